@@ -1,0 +1,41 @@
+# Count slice scan shift mode
+
+# Define the clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Hold scan_en high, so every flop shifts and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM by 10%, because its Liberty has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drive and load the ports like a top-level buffer
+# Timing views are written without the driving cell, which would otherwise add its delay to every arc.
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+if {![info exists ::timing_model_view] || !$::timing_model_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# Budget every port against the mean clock arrival
+# The 775 ps outside the partition cover the top route (450), the far partition (200), clock skew between
+# partition pins (50), clock OCV below the root gates (20) and margin (55). The minimum delays stay at 0
+# until flat timing at FF gives the earliest arrival over every placed copy.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 775 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 775 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

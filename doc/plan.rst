@@ -1,0 +1,636 @@
+===========================================
+Translation retirement unit: specification
+===========================================
+
+The translation retirement unit (TRU) counts the references that remote hosts hold to the 16,384
+pages of 2 MiB in the adapter's 32 GiB of pooled memory. It refuses new references into a range
+that is being reclaimed, and it tells you when such a range holds no reference any more. The
+adapter carries two copies, one for each x16 fabric port.
+
+Four ingress lanes bring 128-bit messages from the fabric port's transaction layer: grant,
+release, kill-range and configuration. A filter partition decodes them, refuses grants into a
+range that is being killed, and dispatches the updates by page interleave to four count slices.
+Each slice holds 4,096 page counts in eight 128 x 64 two-port SRAMs and runs two read-modify-write
+pipelines. When a range is killed, every slice scans it and keeps an outstanding total for that
+shootdown context. The top sums the totals and sends a completion when a range drains. Grants,
+kills and configuration writes are answered on four 64-bit response lanes.
+
+The unit is built in ASAP7 for 1.0 GHz, with about 110,000 placed cells and 32 SRAM macros in
+five hardened partitions. What you see at the ports and registers, with every outcome and every
+limit that the testbench checks, is given in *Translation retirement unit: interface*. This
+document gives the structure, the floorplan, the budgets and the clocking behind it.
+
+Levels and sizes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 14 10
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - Macros
+   * - ``tru``
+     - top
+     - response merge, counting tree, context states, management registers, reset register,
+       root clock gates, port buffers
+     - 10,000 of its own
+     - none
+   * - ``tru_filter``
+     - ``u_filter``
+     - lane decode, page limit and kill-range compares, context allocation, eight dispatch
+       queues, per-lane response queues, configuration registers
+     - 20,000
+     - none
+   * - ``tru_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - page counts, two pipelines, scans, per-context partial totals
+     - 20,000 each
+     - 8 x ``fakeregfile_128x64``
+
+The number of shootdown contexts, ``tru_pkg::CONTEXTS``, moves the size most. It is 8 now and may
+lie anywhere from 4 to 16. It is a package constant and never a parameter override, because a
+hardened block is instantiated without overrides. You set it once, after the first synthesis of
+all three levels, to the value that brings the total nearest 110,000 placed cells. Because the
+sustained workload needs eight shootdowns in flight, a value below 8 lowers that workload too and
+must be listed as a miss.
+
+How a message flows
+===================
+
+A grant arrives on a lane and is accepted when ``reqN_valid`` and ``reqN_ready`` are both high.
+The filter checks the page against the page limit and against the range of every allocated
+context, including kills accepted on lower lanes in the same cycle. A grant that survives is
+written into the dispatch queue of its pipe (pipe index ``slice * 2 + pipe``, from page bits
+[1:0] and [2]). The slice reads the page's count, checks its parity and the ceiling, adds one,
+writes it back, and sends the result to the top. The top merges slice results and filter
+refusals into the response lane on which the grant arrived.
+
+A release follows the same path and has no response. A kill allocates the lowest free context,
+and the filter writes a kill marker into all eight dispatch queues in lane order with the updates
+of its cycle. Each pipe then scans the words of the range between its updates, adds the counts it
+finds to the context's partial total, and lowers the total for every release into a word that it
+has already scanned. The top sums the four slice totals of each context in a two-level tree. When
+every slice has finished scanning and the sum is zero, or any slice reports a parity failure in
+the range, the context completes.
+
+Inside a slice pipe the four stages S0 to S3 never stall. Updates to one word issue back to back,
+so a later operation takes its word from S2 (one ahead), from S3 (two ahead) or from the write
+that the array sampled at the edge of its read (three ahead), whichever is youngest. The array's
+own read of an address written at the same edge is undefined and never used. The forwarded add,
+saturate and select loop closes in one cycle (about 650 ps with RVT at SS, estimate).
+
+Cycle budgets
+=============
+
+Cycle 0 is the cycle in which ``reqN_valid`` and ``reqN_ready`` are both high. Each row is one
+register stage of the planned pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Grant
+     - Release that drains a range
+   * - 1
+     - decode, limit check, kill-range compare, slice wake (filter)
+     - same, context mask
+   * - 2
+     - refusal, or dispatch to the boundary register, bypassing an empty queue (filter)
+     - same
+   * - 3
+     - slice input register
+     - same
+   * - 4
+     - issue, hazard compare, SRAM read address (S0)
+     - scanned flags per context (S0)
+   * - 5
+     - SRAM read data registered, parity (S1)
+     - S1
+   * - 6
+     - forward, add, saturate, outcome (S2)
+     - count falls to zero (S2)
+   * - 7
+     - SRAM write, result register on ``resP_`` (S3)
+     - partial total lowered (S3)
+   * - 8
+     - response merge queue (top)
+     - sum of both pipes, ``tot_`` register (slice)
+   * - 9
+     - lane arbiter, ``rspN_`` output register (top)
+     - top tree, first level
+   * - 10
+     - ``rspN_valid`` high
+     - top tree, second level, zero and done
+   * - 11
+     -
+     - completion mask register
+   * - 12
+     -
+     - ``cpl_`` output register
+   * - 13
+     -
+     - ``cpl_valid`` high
+
+Against limits of 11 cycles for a grant's response and 14 for a completion, the plan leaves one
+cycle of margin on each path. The RTL may spend it on one extra stage where timing needs it. A
+slice whose clock is stopped is woken in cycle 1, and an idle unit meets the same numbers. The
+limits hold without contention. A scan pending in the grant's pipe counts as contention, because
+a forced scan slot can take the grant's issue cycle.
+
+Queues and credits
+==================
+
+No ready signal crosses a partition. Each partition boundary uses credits, and each queue is sized
+from the round trip of its credit in the planned pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 52
+
+   * - Queue
+     - Place
+     - Depth
+     - Basis
+   * - Dispatch queue, one per pipe (8)
+     - filter
+     - 16
+     - takes up to four writes a cycle and is bypassed when empty. The common ready (below)
+       reserves room for the writes in flight, counted exactly in the lane registers and the
+       decode stage and as four for the cycle being accepted, plus four more.
+   * - Slice input FIFO, one per pipe
+     - slice
+     - 6 (``DSP_CREDITS``)
+     - a dispatch credit comes back five cycles after the entry that used it was sent (boundary
+       register, slice input register, issue, credit register, filter credit register), so six
+       credits let a pipe issue every cycle with one to spare.
+   * - Result queue, one per pipe per lane (32)
+     - top
+     - 4 (``RES_CREDITS``)
+     - a result credit comes back about eight cycles after the grant issued. Four credits let one
+       pipe answer one lane at one grant every two cycles, four times the uniform share of 1/8.
+   * - Filter response queue, one per lane
+     - filter
+     - 8
+     - holds the lane's refusals and accepts. The common ready reserves room for the three
+       messages of the lane that may be in flight and one more.
+   * - Filter response queue in the merge, one per lane
+     - top
+     - 4 (``FRS_CREDITS``)
+     - a credit comes back about six cycles after its response was sent, so four credits carry
+       about two responses every three cycles on a lane, above the 0.5 a cycle that a lane offers
+       in the sustained workload (estimate).
+
+The slice keeps one result credit counter per lane for each pipe, and a grant issues only when its
+pipe holds a credit for the grant's lane. A grant that waits for a credit holds the pipe's issue,
+so a response lane that stays blocked eventually fills the pipe's input FIFO and then the dispatch
+queue.
+
+The filter accepts on all four lanes together. Every ``reqN_ready`` comes from one filter
+register, and it is high only when every dispatch queue and every filter response queue has room
+for everything already in flight (the lane registers, the decode stage and the cycle now being
+accepted) plus four more. Because of this reservation, a message never waits between acceptance
+and its queue, its range compare can never go stale, and a kill cannot be starved by traffic to
+one pipe.
+
+At four messages a cycle spread uniformly, each pipe receives 0.5 a cycle and issues up to one.
+Scans yield to a backlog. While a scan is pending a pipe takes a scan slot in at least one of
+every four cycles while its input FIFO holds at most two entries, and in at least one of every
+sixteen otherwise. The workload run measures the resulting rate.
+
+Floorplan
+=========
+
+The die is a rectangle of aspect 1.5:1, width to height. Utilization here means standard-cell area
+(with scan) plus macro area, over the region's area. The mean cell area of 0.13 um² is an estimate
+until the first synthesis.
+
+.. code-block:: text
+
+    west: fabric lanes                                                              east
+    +-----+------------------------------------+------+--------------------------------+ north
+    | rsp | u_slice0 (R0)                      |      | u_slice1 (MY)                  |
+    |     | macros along the north edge        | 12   | macros along the north edge    |
+    |     | ports on its south edge            | um   | ports on its south edge        |
+    +---------------------------------- 6 um channel ----------------------------------+
+    | req | u_filter: lanes in at west,        | root | top logic: merge, tree,        |
+    |     | dispatch north and south           | gates| contexts, management           |
+    +---------------------------------- 6 um channel ----------------------------------+
+    | rsp | u_slice2 (MX)                      |      | u_slice3 (R180)                |
+    |     | ports on its north edge            |      |                                |
+    |     | macros along the south edge        |      | macros along the south edge    |
+    +-----+------------------------------------+------+--------------------------------+ south
+    south port strip: management, completion, clk (at the centre channel), rst_n, scan
+
+Region sizes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Region
+     - Size (um)
+     - Derivation
+   * - slice
+     - 132 x 68
+     - 20,000 x 0.13 = 2,600 um² of cells and 8 x 280.9 = 2,247 um² of macros (8.36 x 33.6 um
+       each). At 54% this needs 4,847 / 0.54 = 8,976 um², which is 132 x 68.
+   * - filter
+     - 132 x 34
+     - 2,600 um² at 58% needs 4,483 um². As wide as the west slice column, it is 34 um high.
+   * - top logic
+     - 132 x 34
+     - 10,000 x 0.13 = 1,300 um² in 4,488 um² is 29%, which leaves room for repeaters and port
+       buffers under 40%.
+   * - centre channel
+     - 12 wide
+     - between the slice columns. It carries ``clk`` up from the south edge and holds the root
+       gates in the band.
+   * - row channels
+     - 6 high
+     - between each slice row and the band.
+   * - port strips
+     - 6 wide
+     - along the west and south edges, one buffer per port.
+
+With the west strip and the centre channel the width is 6 + 132 + 12 + 132 = 282 um. With the
+south strip, two slice rows, two row channels and the band the height is 6 + 68 + 6 + 34 + 6 + 68
+= 188 um. The outline is 282 x 188 um (53,016 um²), exactly 1.5:1, and the whole die is at 44%
+(14,300 um² of cells and 8,989 um² of macros).
+
+The outline is recomputed from the first synthesis and fixed at RTL freeze, when it joins the
+limits. To recompute it, take the cell area of each level from its synthesis report (with scan),
+and let *A_s* be a slice's area at 54% and *A_f* the filter's at 58%. The column width *w* then
+solves
+
+.. code-block:: text
+
+    18 + 2w = 1.5 x (18 + (2 A_s + A_f) / w)
+
+which gives 2w² - 9w - (3 A_s + 1.5 A_f) = 0. With today's estimates *w* = 132.0 um. The slice
+height is *A_s / w* and the band height *A_f / w*. Check that the top logic stays under 40% in the
+band's east half, and widen the band if it does not.
+
+Pins
+----
+
+The 520 ``reqN_`` pins sit on the band's 34 um stretch of the west edge, on M2, M4 and M6, facing
+the filter's west edge across the port strip. With one free track between pins the three layers
+hold 472 + 354 + 265 = 1,091 pins there (pitches 36, 48 and 64 nm). The lanes use 48% of the
+stretch. The 264 ``rspN_`` pins sit on the west edge just north and south of the band. The
+management, completion, reset and scan pins (196 of them) and ``clk`` are on the south edge, with
+``clk`` at the centre channel.
+
+Every slice port is on the slice's band edge (its south edge in R0, on M3 and M5). The four
+slices are one abstract placed in R0, MY, MX and R180. All their ports face the band, and each
+clock pin, at the band-edge corner nearest the centre line, lies 29 um from the root gates. The filter has its lanes on its west edge and its dispatch ports on its north and south
+edges. No dispatch route is longer than about 200 um.
+
+Inside a slice
+--------------
+
+The eight macros sit along the slice's outer long edge in four bays of 33 um. A bay is two macros
+with their pin edges (M4, on the left in R0) facing a shared logic column of about 16 um, the left
+macro in MY and the right one in R0. Pipe 0 owns the two west bays and pipe 1 the two east bays.
+The macros fill 33.6 um of the slice's 68 um height, and the pipeline logic fills the half next to
+the band, with the boundary registers along that edge.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Signal layers
+     - Notes
+   * - ``tru_slice``
+     - M1 to M5
+     - pins on M3 and M5 along the band edge
+   * - ``tru_filter``
+     - M1 to M6
+     - lane pins on M2, M4 and M6 on the west edge
+   * - ``tru``
+     - M1 to M7
+     - routes over the slices on M6 and M7 and over the filter on M7 only
+
+M8 and M9 carry power alone. Because M7 is vertical in ASAP7, the top crosses the filter only
+north to south. East-west routes between the west edge, the filter and the top logic run on M6
+over the slice rows or in the row channels.
+
+Partition boundaries
+====================
+
+Every partition port other than ``clk`` and the scan ports is registered on both sides. An output
+comes from a flip-flop through at most a buffer, and an input goes to a flip-flop through at most
+a buffer, so no path crosses a partition combinationally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 32 20
+
+   * - Prefix
+     - Direction
+     - Contents
+     - Flow control
+   * - ``reqN_`` (N = 0..3)
+     - top ports to filter
+     - lane messages
+     - valid/ready, ready from a filter register
+   * - ``dspP_`` (filter P = 0..7, slice P = 0..1)
+     - filter to slice pipe
+     - update or kill marker, tag, lane, context mask
+     - valid, credit
+   * - ``resP_`` (slice P = 0..1)
+     - slice to top merge
+     - grant outcome, tag, lane, count
+     - valid, one credit per lane
+   * - ``frsN_`` (N = 0..3)
+     - filter to top merge
+     - the filter's own responses for lane N
+     - valid, credit
+   * - ``tot_``
+     - slice to top tree
+     - partial total, scan done, failed and generation of each context
+     - registered levels
+   * - ``ctx_free``
+     - top to filter and slices
+     - contexts freed
+     - one-cycle pulse
+   * - ``cfg_``
+     - filter to slices and top
+     - page limit and ceiling
+     - registered levels
+   * - ``err_``
+     - slices to top
+     - parity and underflow events, per pipe
+     - one-cycle pulses
+   * - ``wake_slice``
+     - filter to top
+     - slice clock wake requests
+     - levels
+   * - ``sts_``
+     - partitions to top, top to filter
+     - busy, initialization done, run
+     - levels
+
+Boundary timing budget
+----------------------
+
+A path between two partitions has one 1,000 ps cycle at SS with 5% OCV, shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Share
+     - ps
+   * - launching partition (clock to output and buffer)
+     - 200
+   * - top route
+     - 450
+   * - capturing partition (buffer and setup)
+     - 200
+   * - setup uncertainty
+     - 25
+   * - skew between partition clock pins
+     - 50
+   * - clock OCV on the unshared paths below the root gates
+     - 20
+   * - margin
+     - 55
+   * - total
+     - 1,000
+
+Each partition SDC therefore sets 0.775 ns of input and output delay (450 + 200 + 50 + 20 + 55
+outside the partition) with the 25 ps uncertainty, one set per partition type for every placed
+copy. The minimum delays for hold come from the earliest arrival over all four slice placements at
+FF. The top route of 450 ps covers the longest dispatch route of about 200 um with repeaters
+(estimate). Flat timing with extracted parasitics across both levels must meet the same targets.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - Ports
+     - Edge
+     - Input and output delay
+     - Left inside
+   * - ``reqN_valid``, ``reqN_ready``, ``reqN_msg[127:0]``
+     - west
+     - 400 ps
+     - 575 ps
+   * - ``rspN_valid``, ``rspN_ready``, ``rspN_msg[63:0]``
+     - west
+     - 400 ps
+     - 575 ps
+   * - ``mgmt_*``, ``cpl_*``
+     - south
+     - 550 ps
+     - 425 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - south
+     - 550 ps
+     - 425 ps
+   * - ``clk``
+     - south
+     - clock
+     -
+
+The delays are the maximum. The minimum input and output delay is 0. "Left inside" is the period
+less the delay and the 25 ps uncertainty. On the west edge it covers the 6 um strip and the
+filter's lane registers for inputs, and the route from the ``rspN_`` output registers over the
+slice rows for outputs (about 280 um at most, estimate).
+
+Port drivers and loads
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Ports
+     - Driver or load
+     - Basis
+   * - every top-level input, ``clk`` included
+     - ``BUFx4_ASAP7_75t_R``
+     - the neighbour's output buffer
+   * - top-level outputs on the west edge
+     - 4 fF
+     - an adjacent block's input and about 20 um of M4 (0.19 fF/um)
+   * - top-level outputs on the south edge
+     - 10 fF
+     - the first repeater of a route across the die after about 50 um
+   * - partition inputs
+     - ``BUFx4_ASAP7_75t_R``
+     - a top repeater
+   * - partition outputs
+     - 5 fF
+     - the first top repeater within about 25 um
+
+The SDC from which a partition's timing views are written leaves out the driver on ``clk``, since
+it would count into every arc of the abstract.
+
+Clocking
+========
+
+There is one clock, ``clk``, at 1.0 GHz in the functional mode and 100 MHz in scan shift. It enters
+at the middle of the south edge and runs up the centre channel to the root clock gates at the
+middle of the band. The top has one root gate for each partition. Each is ``tru_clock_gate``, a
+wrapper around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. Partitions gate their own
+registers further down, through clock gates inserted in synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Root gate
+     - Open in a cycle when
+   * - slice *s*
+     - reset or memory initialization is in progress, ``wake_slice[s]`` or the slice's
+       ``sts_busy`` is high, or the top drives a credit or a ``ctx_free`` pulse into it
+   * - filter
+     - reset or memory initialization is in progress, any ``reqN_valid`` or the filter's
+       ``sts_busy`` is high, or the top drives a credit or a ``ctx_free`` pulse into it
+   * - every gate
+     - ``scan_en`` is high
+
+A partition is busy while any of its queues, pipes or scans hold work, while it is owed a credit,
+and while it holds an allocated context. Opening the gate in every cycle in which the top sends a
+pulse or a credit keeps those from being lost in a stopped partition. The wake from the filter is
+registered in cycle 1, and the slice's clock therefore runs at the edge that loads its input
+register. The
+top holds each gate open for a few cycles after its last reason, because a partition's
+``sts_busy`` reaches the enable two registers after its work starts.
+
+Every partition clock pin sits at its corner nearest the root gates. The top routes to all five
+are short and near equal (29 um to each slice, 6 um to the filter). Every partition tree is built
+to one insertion-delay target. You set that target from the first slice clock tree, the filter
+meets it too, and the top balances its own registers to it. The skew between partition clock pins
+must stay within the 50 ps of the boundary budget at every corner.
+
+The SRAM clock pins take an early tap of the slice tree, about 40 ps ahead of the pipeline
+registers at FF. The macros need 50 ps of input hold, 58 ps with the 8 ps uncertainty, and a scan
+flip-flop's clock to output at FF is only 27 to 35 ps. With the macro clock 40 ps early the need
+falls to 18 ps, so hold is met by skew rather than by buffers on each of the 4,608 macro inputs of
+a slice. The read address and write paths are one register deep and keep enough setup slack for
+the early clock. This answers row R9 of *Design review*.
+
+Reset and initialization
+========================
+
+There is one reset pin, ``rst_n``, active low and synchronous (ASAP7 scan flip-flops have no
+asynchronous reset). With one pin, no level can be reset alone. The top registers ``rst_n`` once, and each
+partition registers the top's reset again. The top reset register gates every top-level ready and
+valid output directly and opens every root gate.
+
+Reset reaches every flip-flop in three edges. At the first edge at which ``rst_n`` is sampled low
+the top reset register falls, the ready and valid outputs go low and the root gates open. At the
+second the partition reset registers fall. At the third every flip-flop with a reset is cleared,
+including the boundary registers that may still carry a credit or a pulse sent before reset. The
+minimum reset length is 8 cycles, which leaves five cycles of margin over those three edges.
+
+After reset each slice pipe writes a zero count with good parity to its 512 words, one row of all
+four of its macros at a time, in 128 cycles. The root gates stay open and every ready and valid
+output stays low until all four slices report this done. The configuration returns to its reset
+values, every context is free and the error counters are zero.
+
+Scan
+====
+
+Each partition has four scan chains and the top logic has four, 24 in all. Each chain lies inside
+one level and is stitched by placement after synthesis. Until then ``scan_out`` is tied low in
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Top scan bits
+     - Level
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - top logic
+   * - ``[7:4]``
+     - ``u_filter``
+   * - ``[11:8]``
+     - ``u_slice0``
+   * - ``[15:12]``
+     - ``u_slice1``
+   * - ``[19:16]``
+     - ``u_slice2``
+   * - ``[23:20]``
+     - ``u_slice3``
+
+Every clock gate is an ICG whose test enable is ``scan_en``. A shift at 100 MHz (the ``shift``
+mode, 10 ns) therefore reaches all flip-flops with the gates open.
+
+Power and physical targets
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - static IR drop
+     - 3% per rail in all, 2% (14 mV at 0.7 V) in the top grid from the bumps to the partition
+       power pins, 1% (7 mV) inside each partition
+   * - SRAM power in the IR analysis
+     - 3 mW for each macro (estimate), 24 mW for each slice
+   * - idle power
+     - standard-cell power in the idle run at most 15% of that in the sustained workload run
+   * - SLVT cells
+     - at most 28% of cells at every level
+   * - signal layers
+     - as in the layer table above, M8 and M9 for power only
+
+The drops of the two levels add, which is why the 3% is shared out. In the idle run the lanes are
+idle and no context is active. The partition clocks are then stopped at their root gates, and
+what is left is leakage, the top trunk and the top's registers. The flow maps to LVT and RVT cells and
+swaps a cell to SLVT only on a failing path.
+
+Verification
+============
+
+Two Murphi models (``make model``) check the message protocol (grants, releases, kills,
+completion and context reuse) and the slice pipeline cycle by cycle with the bypasses above. The
+top-level testbench is self-checking against a message-level reference model written from the
+interface specification. It has the runs below (``+test=NAME``), which must take under 40 seconds
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it exercises
+   * - ``sanity``
+     - every opcode and register once
+   * - ``same_page``
+     - one page on several lanes in one cycle, back-to-back updates through the forwarding paths
+   * - ``collisions``
+     - kills against grants and releases in one cycle, context reuse, completion held back
+   * - ``reset``
+     - reset from idle, in mid-traffic and at the minimum length, and an access in the first
+       cycle after initialization
+   * - ``errors``
+     - injected parity errors, underflow, refusals and configuration
+   * - ``latency``
+     - uncontended grant and completion latency, simultaneous drains
+   * - ``workload``
+     - the sustained rate with eight shootdowns in flight, and the activity for power
+   * - ``concentrated``
+     - grants concentrated on some lanes and traffic concentrated on one pipe
+   * - ``idle``
+     - the idle activity for power, and wake-up from stopped clocks
+
+The partitions are tested where they stand, through the top bench.

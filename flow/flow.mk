@@ -1,0 +1,108 @@
+# Implementation flow: synthesis, floorplan, power grid and placement for each level
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+THREADS ?= 8
+export THREADS
+LEVELS := tru_slice tru_filter tru
+PARTITIONS := tru_slice tru_filter
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+COMMON_TCL := flow/platform.tcl flow/open.tcl
+RTL := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: flow place abstracts images FORCE $(addprefix place-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
+	$(addprefix floorplan-,$(LEVELS))
+
+flow: place images
+place: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_SS.lib)
+images: $(foreach level,$(LEVELS),build/$(level)/3_place.png)
+
+# Rewrite a stage's input record only when the content of its inputs changes, so that make reruns a stage
+# on new content and never on a new date alone.
+define record_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run one stage and keep its log and run time
+define run_stage
+	@echo "running $(2) for $(1)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=build/$(1) $(3) > build/$(1)/$(2).log 2>&1; status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" >> build/$(1)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -20 build/$(1)/$(2).log; echo "$(2) failed for $(1)"; exit 1; fi
+	@if grep -q '^\[ERROR' build/$(1)/$(2).log; then grep '^\[ERROR' build/$(1)/$(2).log | head; exit 1; fi
+endef
+
+IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef))
+
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# Extra inputs of each level's floorplan: the partitions' outlines and views
+floorplan_extra_tru_slice :=
+floorplan_extra_tru_filter := build/tru_slice/outline.txt
+floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_SS.lib)
+
+define level_rules
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+place-$(1): build/$(1)/3_place.odb
+
+build/$(1)/1_synth.inputs: $(RTL) flow/synth.tcl flow/platform.tcl flow/$(1).tcl FORCE
+	$$(record_inputs)
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
+	$$(call run_stage,$(1),1_synth,TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
+
+build/$(1)/2_1_floorplan.inputs: build/$(1)/1_synth.v flow/floorplan.tcl $(COMMON_TCL) flow/$(1).tcl \
+		constraints/$(1).func.sdc $(floorplan_extra_$(1)) FORCE
+	$$(record_inputs)
+
+build/$(1)/2_1_floorplan.odb build/$(1)/outline.txt &: build/$(1)/2_1_floorplan.inputs
+	$$(call run_stage,$(1),2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+
+build/$(1)/2_2_pdn.inputs: build/$(1)/2_1_floorplan.odb flow/pdn.tcl $(COMMON_TCL) flow/$(1).tcl FORCE
+	$$(record_inputs)
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_2_pdn.inputs
+	$$(call run_stage,$(1),2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+build/$(1)/3_place.inputs: build/$(1)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(COMMON_TCL) flow/$(1).tcl \
+		constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/3_place.odb: build/$(1)/3_place.inputs
+	$$(call run_stage,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
+
+build/$(1)/3_place.png: build/$(1)/3_place.odb flow/image.tcl flow/image.py
+	$$(call run_stage,$(1),3_image,$(OPENROAD_RUN) flow/image.tcl && $(KLAYOUT) -zz -r flow/image.py \
+		-rd def_file=build/$(1)/3_place.def -rd png_file=build/$(1)/3_place.png \
+		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd lefs="$(IMAGE_LEFS) $(image_lefs_$(1))")
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Write each partition's abstract and slow-corner timing view in a session of its own
+define abstract_rules
+build/$(1)/abstract.inputs: build/$(1)/3_place.odb flow/abstract.tcl $(COMMON_TCL) constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib &: build/$(1)/abstract.inputs
+	$$(call run_stage,$(1),4_abstract,CORNER=SS $(OPENROAD_RUN) flow/abstract.tcl)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# Hold each placed level to its floorplan and scan targets
+.PHONY: check-floorplan
+check-floorplan: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+	@for level in $(LEVELS); do \
+		$(OPENROAD) -no_init -no_splash -exit -python scripts/check_floorplan.py $$level || exit 1; \
+	done

@@ -1,0 +1,49 @@
+# Top level settings
+
+set design tru
+set partitions {
+  u_slice0 tru_slice
+  u_slice1 tru_slice
+  u_slice2 tru_slice
+  u_slice3 tru_slice
+  u_filter tru_filter
+}
+set top_blackboxes {tru_slice tru_filter}
+
+# Arrange the partitions around the middle band
+set aspect 1.5
+set orientation {
+  u_slice0 R0
+  u_slice1 MY
+  u_slice2 MX
+  u_slice3 R180
+  u_filter R0
+}
+set port_strip 6.0
+set column_channel 12.0
+set band_channel 6.0
+set block_halo 1.0
+set core_margin 1.08
+
+# Route signals on M2 to M7, with M8 and M9 for power only
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# Put lanes west, beside the filter, and management south
+set pin_edges {
+  {req*} left band
+  {rsp0_* rsp1_*} left above_band
+  {rsp2_* rsp3_*} left below_band
+  {*} bottom any
+}
+set pin_layers_horizontal_edge {M3 M5 M7}
+set pin_layers_vertical_edge {M2 M4 M6}
+set clock_pin_place {bottom middle}
+
+# Stitch four chains through the top logic
+set scan_chains 4
+
+# Time the placement stages at the slow corner
+set place_corners {SS}
+set place_density 0.55

@@ -1,0 +1,79 @@
+// Response merge
+
+module tru_merge
+  import tru_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            result_valid,
+  input  logic [7:0][RES_W-1:0] result_data,
+  output logic [7:0][3:0]       result_credit,
+  input  logic [3:0]            response_valid,
+  input  logic [3:0][FRS_W-1:0] response_data,
+  output logic [3:0]            response_credit,
+  input  logic [3:0]            lane_taken,
+  output logic [3:0]            lane_valid,
+  output logic [3:0][63:0]      lane_msg,
+  output logic [3:0]            arrival_valid,
+  output logic [3:0][FRS_W-1:0] arrival_data
+);
+
+  logic [7:0] result_valid_q;
+  logic [7:0][RES_W-1:0] result_data_q;
+  logic [3:0] response_valid_q;
+  logic [3:0][FRS_W-1:0] response_data_q;
+  logic [3:0][7:0] lane_result_valid;
+  logic [3:0][7:0] lane_result_credit;
+  logic [7:0][1:0] result_lane;
+
+  // capture partition ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid_q <= '0;
+      response_valid_q <= '0;
+    end else begin
+      result_valid_q <= result_valid;
+      response_valid_q <= response_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_data_q <= result_data;
+    response_data_q <= response_data;
+  end
+
+  // steer each result to its lane
+  for (genvar pipe = 0; pipe < 8; pipe++) begin : g_result
+    res_t result;
+
+    assign result = res_t'(result_data_q[pipe]);
+    assign result_lane[pipe] = result.lane;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_steer
+    for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
+      assign lane_result_valid[lane][pipe] = result_valid_q[pipe] && (result_lane[pipe] == 2'(lane));
+      assign result_credit[pipe][lane] = lane_result_credit[lane][pipe];
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    tru_merge_lane u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .result_valid(lane_result_valid[lane]),
+      .result_data(result_data_q),
+      .response_valid(response_valid_q[lane]),
+      .response_data(response_data_q[lane]),
+      .taken(lane_taken[lane]),
+      .valid(lane_valid[lane]),
+      .msg(lane_msg[lane]),
+      .result_credit(lane_result_credit[lane]),
+      .response_credit(response_credit[lane])
+    );
+  end
+
+  assign arrival_valid = response_valid_q;
+  assign arrival_data = response_data_q;
+
+endmodule

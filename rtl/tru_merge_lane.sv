@@ -1,0 +1,227 @@
+// Response merge for one lane
+
+module tru_merge_lane
+  import tru_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [7:0]           result_valid,
+  input  logic [7:0][RES_W-1:0] result_data,
+  input  logic                 response_valid,
+  input  logic [FRS_W-1:0]     response_data,
+  input  logic                 taken,
+  output logic                 valid,
+  output logic [63:0]          msg,
+  output logic [7:0]           result_credit,
+  output logic                 response_credit
+);
+
+  localparam int ENTRY_W = RES_W - 2;
+  localparam int FILTER = 8;
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [3:0] status;
+    logic [COUNT_W-1:0] count;
+  } entry_t;
+
+  logic [7:0][ENTRY_W-1:0] arriving;
+  logic [7:0] queue_available;
+  logic [7:0] queue_push;
+  logic [7:0] queue_pop;
+  logic [7:0][3:0] term_status;
+  logic [7:0][15:0] term_tag;
+  logic [7:0][COUNT_W-1:0] term_count;
+
+  frs_t response_arriving;
+  frs_t response_head;
+  logic [FRS_CREDITS-1:0] response_read_select;
+  logic [FRS_CREDITS-1:0][FRS_W-1:0] response_entries;
+  logic response_available;
+  logic response_push;
+  logic response_pop;
+
+  logic [FILTER:0] request;
+  logic [FILTER:0] grant;
+  logic [FILTER:0] fire;
+  logic load;
+
+  logic [3:0] select_opcode;
+  logic [3:0] select_status;
+  logic [15:0] select_tag;
+  logic [COUNT_W-1:0] select_count;
+  logic [CTX_W-1:0] select_context;
+
+  logic [3:0] opcode_q;
+  logic [3:0] status_q;
+  logic [15:0] tag_q;
+  logic [COUNT_W-1:0] count_q;
+  logic [CTX_W-1:0] context_q;
+
+  // load the output register when it is empty or leaving
+  assign load = !valid || taken;
+
+  // queue slice pipe results
+  for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
+    entry_t arriving_entry;
+    logic [RES_CREDITS-1:0] read_select;
+    logic [RES_CREDITS-1:0][ENTRY_W-1:0] entries;
+
+    // drop the lane field, which the queue implies
+    assign arriving[pipe] = result_data[pipe][ENTRY_W-1:0];
+    assign arriving_entry = entry_t'(arriving[pipe]);
+
+    // bypass an empty queue
+    assign request[pipe] = queue_available[pipe] || result_valid[pipe];
+    assign queue_pop[pipe] = fire[pipe] && queue_available[pipe];
+    assign queue_push[pipe] = result_valid[pipe] && !(fire[pipe] && !queue_available[pipe]);
+
+    // Queue entries and the bypassed arrival are separate terms of one AND-OR, which is cheaper than a
+    // head multiplexer and a bypass multiplexer per queue.
+    always_comb begin
+      entry_t queued_entry;
+
+      term_status[pipe] = '0;
+      term_tag[pipe] = '0;
+      term_count[pipe] = '0;
+      for (int entry = 0; entry < RES_CREDITS; entry++) begin
+        queued_entry = entry_t'(entries[entry]);
+        if (grant[pipe] && queue_available[pipe] && read_select[entry]) begin
+          term_status[pipe] = term_status[pipe] | queued_entry.status;
+          term_tag[pipe] = term_tag[pipe] | queued_entry.tag;
+          term_count[pipe] = term_count[pipe] | queued_entry.count;
+        end
+      end
+      if (grant[pipe] && !queue_available[pipe]) begin
+        term_status[pipe] = arriving_entry.status;
+        term_tag[pipe] = arriving_entry.tag;
+        term_count[pipe] = arriving_entry.count;
+      end
+    end
+
+    tru_merge_queue #(
+      .WIDTH(ENTRY_W),
+      .DEPTH(RES_CREDITS)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .push(queue_push[pipe]),
+      .push_data(arriving[pipe]),
+      .pop(queue_pop[pipe]),
+      .available(queue_available[pipe]),
+      .read_select(read_select),
+      .entries(entries)
+    );
+  end
+
+  // queue filter responses
+  assign response_arriving = frs_t'(response_data);
+
+  always_comb begin
+    response_head = response_available ? '0 : response_arriving;
+    for (int entry = 0; entry < FRS_CREDITS; entry++) begin
+      if (response_available && response_read_select[entry]) begin
+        response_head = response_head | response_entries[entry];
+      end
+    end
+  end
+
+  assign request[FILTER] = response_available || response_valid;
+  assign response_pop = fire[FILTER] && response_available;
+  assign response_push = response_valid && !(fire[FILTER] && !response_available);
+
+  tru_merge_queue #(
+    .WIDTH(FRS_W),
+    .DEPTH(FRS_CREDITS)
+  ) u_response_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(response_push),
+    .push_data(response_arriving),
+    .pop(response_pop),
+    .available(response_available),
+    .read_select(response_read_select),
+    .entries(response_entries)
+  );
+
+  // arbitrate between sources
+  tru_arbiter #(
+    .SOURCES(FILTER + 1)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(request),
+    .advance(load && (request != '0)),
+    .grant(grant)
+  );
+
+  assign fire = load ? grant : '0;
+
+  // select the granted entry
+  always_comb begin
+    select_status = '0;
+    select_tag = '0;
+    select_count = '0;
+    for (int pipe = 0; pipe < 8; pipe++) begin
+      select_status = select_status | term_status[pipe];
+      select_tag = select_tag | term_tag[pipe];
+      select_count = select_count | term_count[pipe];
+    end
+    select_opcode = OP_GRANT;
+    select_context = '0;
+    if (grant[FILTER]) begin
+      select_opcode = response_head.opcode;
+      select_status = response_head.status;
+      select_tag = response_head.tag;
+    end
+    if (grant[FILTER] && response_head.opcode == OP_KILL && response_head.status == ST_ACCEPT) begin
+      select_context = response_head.ctx;
+    end
+
+    // clear the count of a refused grant
+    if (select_status != ST_ACCEPT) begin
+      select_count = '0;
+    end
+  end
+
+  // register the lane output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else if (load) begin
+      valid <= (request != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && request != '0) begin
+      opcode_q <= select_opcode;
+      status_q <= select_status;
+      tag_q <= select_tag;
+      count_q <= select_count;
+      context_q <= select_context;
+    end
+  end
+
+  // return a credit for every entry sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_credit <= '0;
+      response_credit <= 1'b0;
+    end else begin
+      result_credit <= fire[7:0];
+      response_credit <= fire[FILTER];
+    end
+  end
+
+  // assemble the response message
+  always_comb begin
+    msg = '0;
+    msg[RSP_OPCODE_LSB +: 4] = opcode_q;
+    msg[RSP_STATUS_LSB +: 4] = status_q;
+    msg[RSP_TAG_LSB +: 16] = tag_q;
+    msg[RSP_CONTEXT_LSB +: CTX_W] = context_q;
+    msg[RSP_COUNT_LSB +: COUNT_W] = count_q;
+  end
+
+endmodule

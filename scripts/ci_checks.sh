@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Continuation checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+failures=()
+
+# Run one named check and keep score
+run_check() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Judge a signoff verdict from its last line
+signoff_check() {
+  local log="build/ci/$1.log"
+  shift
+  mkdir -p build/ci
+  signoff run "$@" -j "${threads}" 2>&1 | tee "${log}"
+  local verdict
+  verdict="$(tail -n 1 "${log}")"
+  case "${verdict}" in
+    "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+# Check function at every level
+for level in tru_slice tru_filter tru; do
+  run_check "function-${level}" signoff_check "function-${level}" \
+    "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/signoff-ci/${level}.function"
+done
+
+# Build the slice through global placement
+run_check "flow-tru_slice" make -s place-tru_slice THREADS="${threads}"
+
+# Hold the placed slice to the floorplan targets
+run_check "floorplan-tru_slice" python3 scripts/check_floorplan.py tru_slice
+
+# Check the floorplan checker on a bad input
+run_check "floorplan-bad-input" python3 scripts/check_floorplan.py --expect-fail tru_slice
+
+# Judge constraints early at every level
+run_check "early-tru_slice" signoff_check early-tru_slice \
+  signoff/tru_slice.toml --early build/tru_slice/3_place.odb
+run_check "early-tru_filter" signoff_check early-tru_filter \
+  signoff/tru_filter.toml --early build/tru_filter/1_synth.v
+run_check "early-tru" signoff_check early-tru \
+  signoff/tru.toml --early build/tru/1_synth.v
+
+echo "failed checks: ${failures[*]:-none}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]

@@ -1,0 +1,25 @@
+include = "signoff/tru.limits.toml"
+design = "designs/tru.json"
+
+[files]
+synth = "build/tru/1_synth.v"
+odb = "build/tru/6_final.odb"
+gds = "build/tru/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tru.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tru.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]

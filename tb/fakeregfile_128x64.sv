@@ -1,0 +1,44 @@
+// Two-port register file model
+
+module fakeregfile_128x64
+  import tru_inject_pkg::*;
+(
+  input  logic rclk,
+  input  logic wclk,
+  input  logic [6:0] raddr_in,
+  input  logic [6:0] waddr_in,
+  input  logic ren_in,
+  input  logic wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [128];
+
+  // write the masked bits
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // read the old word, unknown when the same row is written at this edge
+  always @(posedge rclk) begin
+    if (ren_in && wen_in && wclk && raddr_in == waddr_in)
+      rdata_out <= 'x;
+    else if (ren_in)
+      rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= 'x;
+  end
+
+  // flip stored bits once when the testbench asks for this macro
+  // The flip lands between clock edges, so it never races a write.
+  always @(negedge wclk) begin
+    if (inject_armed && site_matches($sformatf("%m"))) begin
+      mem[inject_row[6:0]] <= mem[inject_row[6:0]] ^ inject_mask;
+      record($sformatf("%m"));
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// Translation retirement unit testbench
+
+`timescale 1ns / 1ps
+
+module tru_tb;
+  import tru_tb_pkg::*;
+
+  real period_ns;
+  logic clk = 0;
+  tru_bench bench;
+
+  tru_tb_if bus (
+    .clk(clk)
+  );
+
+  tru dut (
+    .clk(clk),
+    .rst_n(bus.rst_n),
+    .scan_en(bus.scan_en),
+    .scan_in(bus.scan_in),
+    .scan_out(bus.scan_out),
+    .req0_valid(bus.req_valid[0]),
+    .req0_ready(bus.req_ready[0]),
+    .req0_msg(bus.req_msg[0]),
+    .req1_valid(bus.req_valid[1]),
+    .req1_ready(bus.req_ready[1]),
+    .req1_msg(bus.req_msg[1]),
+    .req2_valid(bus.req_valid[2]),
+    .req2_ready(bus.req_ready[2]),
+    .req2_msg(bus.req_msg[2]),
+    .req3_valid(bus.req_valid[3]),
+    .req3_ready(bus.req_ready[3]),
+    .req3_msg(bus.req_msg[3]),
+    .rsp0_valid(bus.rsp_valid[0]),
+    .rsp0_ready(bus.rsp_ready[0]),
+    .rsp0_msg(bus.rsp_msg[0]),
+    .rsp1_valid(bus.rsp_valid[1]),
+    .rsp1_ready(bus.rsp_ready[1]),
+    .rsp1_msg(bus.rsp_msg[1]),
+    .rsp2_valid(bus.rsp_valid[2]),
+    .rsp2_ready(bus.rsp_ready[2]),
+    .rsp2_msg(bus.rsp_msg[2]),
+    .rsp3_valid(bus.rsp_valid[3]),
+    .rsp3_ready(bus.rsp_ready[3]),
+    .rsp3_msg(bus.rsp_msg[3]),
+    .mgmt_valid(bus.mgmt_valid),
+    .mgmt_ready(bus.mgmt_ready),
+    .mgmt_write(bus.mgmt_write),
+    .mgmt_addr(bus.mgmt_addr),
+    .mgmt_wdata(bus.mgmt_wdata),
+    .mgmt_rvalid(bus.mgmt_rvalid),
+    .mgmt_rdata(bus.mgmt_rdata),
+    .cpl_valid(bus.cpl_valid),
+    .cpl_ready(bus.cpl_ready),
+    .cpl_msg(bus.cpl_msg)
+  );
+
+  // make the clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // start the bench
+  initial begin
+    bus.rst_n = 0;
+    bus.scan_en = 0;
+    bus.scan_in = '0;
+    bus.req_valid = '0;
+    bus.req_msg = '0;
+    bus.rsp_ready = '0;
+    bus.mgmt_valid = 0;
+    bus.mgmt_write = 0;
+    bus.mgmt_addr = '0;
+    bus.mgmt_wdata = '0;
+    bus.cpl_ready = 0;
+    bench = new(bus);
+    bench.run();
+  end
+
+  // drive and check at every falling edge
+  always @(negedge clk)
+    if (bench != null)
+      bench.step();
+
+endmodule

@@ -1,0 +1,37 @@
+# Count slice settings with faults
+
+set design tru_slice
+set partitions {}
+set top_blackboxes {}
+
+# Size the outline from the synthesized area
+set utilization 0.60
+set aspect 1.88
+set core_margin 1.08
+
+# Route signals on M2 to M5 and keep M6 for the grid pins
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+set grid_pin_layer M6
+
+# Place every port on the band edge, which is south in R0
+set pin_edges {
+  {dsp0_* res0_*} top west
+  {dsp1_* res1_*} bottom east
+  {*} bottom any
+}
+set pin_layers_horizontal_edge {M3 M5}
+set pin_layers_vertical_edge {M4}
+set clock_pin_place {bottom east}
+
+# Put the eight macros along the north edge, pin edges facing a column
+set macro_halo 0.6
+set macro_bays 4
+
+# Stitch four chains through the partition
+set scan_chains 4
+
+# Time the placement stages at the slow corner
+set place_corners {SS}
+set place_density 0.62
