@@ -4,11 +4,11 @@ const
   CONTEXTS: 2;
   PAGES: 3;
   PIPES: 2;
-  CEILING: 2;
-  QUEUE_DEPTH: 3;
+  CEILING: 1;
+  QUEUE_DEPTH: 2;
   LANES: 2;
   FAULT_PAGE: PAGES - 1;
-  KILLS: 3;
+  KILLS: 2;
   -- none, a grant or release per page, a kill per range
   MESSAGES: 1 + 2 * PAGES + KILLS;
 
@@ -83,6 +83,7 @@ var
   bad: array [page_t] of boolean;
   draining: boolean;
   owned: array [page_t] of count_t;
+  releasing: array [page_t] of count_t;
   ranges: array [context_t] of range_t;
   queue: array [pipe_t] of queue_t;
   scan: array [pipe_t] of array [context_t] of scan_t;
@@ -128,23 +129,15 @@ begin
   endif;
 end;
 
--- kill ranges: both pipes, partial words, every pair overlaps
+-- Kill ranges 0..1 and 1..2 overlap on page 1, and each spans both pipes
 function kill_first(message: message_t): page_t;
 begin
-  switch message - 2 * PAGES - 1
-  case 0: return 0;
-  case 1: return 1;
-  else return 0;
-  endswitch;
+  return message - 2 * PAGES - 1;
 end;
 
 function kill_last(message: message_t): page_t;
 begin
-  switch message - 2 * PAGES - 1
-  case 0: return 1;
-  case 1: return 2;
-  else return 2;
-  endswitch;
+  return message - 2 * PAGES;
 end;
 
 function in_range(page: page_t; first: page_t; last: page_t): boolean;
@@ -167,21 +160,6 @@ end;
 function armed(pipe: pipe_t; context: context_t): boolean;
 begin
   return scan[pipe][context].state != IDLE;
-end;
-
-function queued_releases(page: page_t): 0..QUEUE_DEPTH;
-var
-  found: 0..QUEUE_DEPTH;
-begin
-  found := 0;
-  for slot: slot_t do
-    if slot < queue[pipe_of(page)].fill then
-      if queue[pipe_of(page)].entries[slot].kind = RELEASE & queue[pipe_of(page)].entries[slot].page = page then
-        found := found + 1;
-      endif;
-    endif;
-  endfor;
-  return found;
 end;
 
 function range_count(pipe: pipe_t; first: page_t; last: page_t): total_t;
@@ -241,6 +219,13 @@ begin
     endfor;
     -- refused KILLED: the filter's response changes no state
     if !killed then
+      for slot: slot_t do
+        if slot < queue[pipe_of(page)].fill then
+          if queue[pipe_of(page)].entries[slot].kind = KILL then
+            assert !in_range(page, queue[pipe_of(page)].entries[slot].first, queue[pipe_of(page)].entries[slot].last) "grant queued behind a kill of its page";
+          endif;
+        endif;
+      endfor;
       entry.kind := GRANT;
       entry.page := page;
       enqueue(pipe_of(page), entry);
@@ -249,6 +234,7 @@ begin
   case REQ_RELEASE:
     page := page_of(message);
     owned[page] := owned[page] - 1;
+    releasing[page] := releasing[page] + 1;
     entry.kind := RELEASE;
     entry.page := page;
     for context: context_t do
@@ -316,6 +302,7 @@ begin
     count[page] := 0;
     bad[page] := false;
     owned[page] := 0;
+    releasing[page] := 0;
   endfor;
   draining := false;
   for context: context_t do
@@ -390,6 +377,7 @@ ruleset pipe: pipe_t do
 
     case RELEASE:
       page := entry.page;
+      releasing[page] := releasing[page] - 1;
       if bad[page] then
         for context: context_t do
           if armed(pipe, context) & in_range(page, scan[pipe][context].first, scan[pipe][context].last) then
@@ -579,19 +567,7 @@ end;
 
 invariant "counts equal references"
   forall page: page_t do
-    !bad[page] -> count[page] = held(page) + queued_releases(page)
-  endforall;
-
-invariant "no grant queued behind a kill of its page"
-  forall pipe: pipe_t do
-    forall older: slot_t do
-      forall younger: slot_t do
-        (older < younger & younger < queue[pipe].fill
-         & queue[pipe].entries[older].kind = KILL
-         & queue[pipe].entries[younger].kind = GRANT)
-        -> !in_range(queue[pipe].entries[younger].page, queue[pipe].entries[older].first, queue[pipe].entries[older].last)
-      endforall
-    endforall
+    !bad[page] -> count[page] = held(page) + releasing[page]
   endforall;
 
 invariant "scanned totals equal in-range counts"

@@ -146,7 +146,7 @@ module tru_filter
     end
   end
 
-  // Lane input registers
+  // Capture lane messages
   logic advance;
   logic [LANES-1:0] lane_valid;
   logic [LANES-1:0][3:0] lane_opcode;
@@ -156,7 +156,7 @@ module tru_filter
   logic [LANES-1:0][7:0] lane_index;
   logic [LANES-1:0][31:0] lane_value;
 
-  // Lanes hold while a configuration is pending, and ready is low then.
+  // The lanes hold while a configuration is pending. Ready is low then, so nothing is lost.
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       lane_valid <= '0;
@@ -178,7 +178,7 @@ module tru_filter
     end
   end
 
-  // Configuration registers
+  // Broadcast configuration registers
   cfg_t config_q;
   logic [PAGE_W:0] page_limit;
 
@@ -197,6 +197,7 @@ module tru_filter
   logic [LANES-1:0][PIPES-1:0] lane_target;
   logic [LANES-1:0][2:0] lane_pipe;
   logic [LANES-1:0][COUNT_W-1:0] config_value;
+  logic [LANES-1:0] value_small;
 
   for (genvar i = 0; i < LANES; i++) begin : g_decode
     assign is_grant[i] = lane_opcode[i] == OP_GRANT;
@@ -206,9 +207,20 @@ module tru_filter
     assign is_update[i] = is_grant[i] || is_release[i];
     assign config_limit[i] = is_config[i] && lane_index[i] == CFG_PAGE_LIMIT;
     assign config_ceiling[i] = is_config[i] && lane_index[i] == CFG_CEILING;
-    assign config_legal[i] = (config_limit[i] && lane_value[i] <= 32'(PAGES)) || (config_ceiling[i] && lane_value[i] <= 32'(COUNT_MAX));
+    assign config_legal[i] = config_limit[i] || config_ceiling[i];
+    assign value_small[i] = lane_value[i][31:COUNT_W] == '0;
     assign lane_pipe[i] = {lane_page[i][1:0], lane_page[i][2]};
-    assign config_value[i] = lane_value[i][COUNT_W-1:0];
+
+    // Clamp values to the register range
+    always_comb begin
+      config_value[i] = lane_value[i][COUNT_W-1:0];
+      if (!value_small[i]) begin
+        config_value[i] = COUNT_MAX;
+      end
+      if (config_limit[i] && (!value_small[i] || lane_value[i][COUNT_W-1:0] > COUNT_W'(PAGES))) begin
+        config_value[i] = COUNT_W'(PAGES);
+      end
+    end
 
     always_comb begin
       lane_target[i] = '0;
@@ -222,7 +234,9 @@ module tru_filter
   end
 
   // Apply page limits in lane order
-  // A page limit written on a lower lane already holds for the higher lanes of its cycle.
+  // A page limit written on a lower lane already holds for the higher lanes of its cycle. Every
+  // candidate limit is compared in parallel and then selected, which keeps the configuration decode
+  // off the compare path.
   logic [LANES-1:0] over_limit;
   logic [LANES-1:0] last_legal;
   logic [LANES-1:0] range_legal;
@@ -230,18 +244,16 @@ module tru_filter
 
   logic [LANES-1:0] limit_write;
 
-  assign limit_write = lane_valid & config_limit & config_legal;
+  assign limit_write = lane_valid & config_limit;
 
-  // Compare against every limit a lane can see in parallel, then select, to keep the configuration
-  // decode off the compare path.
   for (genvar i = 0; i < LANES; i++) begin : g_limit
     logic [LANES-1:0] over_candidate;
     logic [LANES-1:0] last_candidate;
 
     for (genvar j = 0; j < LANES; j++) begin : g_candidate
       if (j < i) begin : g_lower
-        assign over_candidate[j] = {1'b0, lane_page[i]} >= config_value[j][PAGE_W:0];
-        assign last_candidate[j] = {1'b0, lane_last[i]} < config_value[j][PAGE_W:0];
+        assign over_candidate[j] = value_small[j] && {1'b0, lane_page[i]} >= lane_value[j][PAGE_W:0];
+        assign last_candidate[j] = !value_small[j] || {1'b0, lane_last[i]} < lane_value[j][PAGE_W:0];
       end else begin : g_register
         assign over_candidate[j] = {1'b0, lane_page[i]} >= page_limit;
         assign last_candidate[j] = {1'b0, lane_last[i]} < page_limit;
@@ -348,11 +360,11 @@ module tru_filter
       end
       decode_entry[i] = entry;
       decode_response[i] = response;
-      decode_valid[i] = lane_valid[i] && (decode_respond[i] || decode_write[i] != '0 || is_config[i]);
+      decode_valid[i] = lane_valid[i] && !(is_release[i] && over_limit[i]);
     end
   end
 
-  // Decoded stage registers
+  // Register decoded lanes
   logic [LANES-1:0] decoded_valid;
   logic [LANES-1:0] decoded_config;
   logic [LANES-1:0] decoded_respond;
@@ -470,7 +482,7 @@ module tru_filter
     end
   end
 
-  // Dispatch queues
+  // Queue dispatches per pipe
   logic [PIPES-1:0][LANES-1:0] dispatch_write;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_dispatch
@@ -494,7 +506,7 @@ module tru_filter
     );
   end
 
-  // Response queues
+  // Queue responses per lane
   logic [LANES-1:0] response_write;
   logic [LANES-1:0] response_busy;
   logic [LANES-1:0][RESPONSE_COUNT_W-1:0] response_count;
@@ -576,15 +588,15 @@ module tru_filter
 
   // Report busy
   // Busy also covers the cycle after an acceptance or a change of sts_run, because the root clock
-  // gate reads this register one cycle late.
+  // gate reads this register one cycle late. The lane valids join at the last gate, since they
+  // arrive late from the port.
+  logic busy_state;
+  logic busy_accept;
   logic busy_next;
 
-  always_comb begin
-    busy_next = |lane_valid || |decoded_valid || |dispatch_busy || |response_busy || any_allocated;
-    if (|free_q || ready_next != ready_q || sts_run != run_q || (|req_valid && ready_q)) begin
-      busy_next = 1'b1;
-    end
-  end
+  assign busy_state = |lane_valid || |decoded_valid || |dispatch_busy || |response_busy || any_allocated || |free_q || ready_next != ready_q || sts_run != run_q;
+  assign busy_accept = |req_valid && ready_q;
+  assign busy_next = busy_state || busy_accept;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin

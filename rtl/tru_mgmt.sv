@@ -57,6 +57,8 @@ module tru_mgmt
   logic underflow_clear;
   logic [3:0] parity_events;
   logic [3:0] underflow_events;
+  logic [3:0] parity_events_q;
+  logic [3:0] underflow_events_q;
   logic [2:0] configs_started;
   logic [2:0] configs_finished;
   logic [16:0] parity_sum;
@@ -65,15 +67,7 @@ module tru_mgmt
   logic [CONTEXTS-1:0] failed_visible;
   logic [5:0] total_index;
   logic [3:0][TOTAL_W-1:0] selected_total;
-  logic [TOTAL_W-1:0] partial_sum;
-  logic [TOTAL_W:0] partial_carry;
-  logic [TOTAL_W-1:0] partial_sum_q;
-  logic [TOTAL_W:0] partial_carry_q;
-  logic [TOTAL_W-1:0] remaining_total_q;
   logic total_read;
-  logic total_read_q;
-  logic [TOTAL_W:0] final_sum;
-  logic [TOTAL_W+1:0] final_carry;
   logic [SUM_W-1:0] total_sum;
   cfg_t config_value;
   logic [3:0] config_finished;
@@ -127,10 +121,20 @@ module tru_mgmt
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_events_q <= '0;
+      underflow_events_q <= '0;
+    end else begin
+      parity_events_q <= parity_events;
+      underflow_events_q <= underflow_events;
+    end
+  end
+
   // add events to the counters
   // Errors in the cycle of a clear are counted after the clear, so none is lost.
-  assign parity_sum = 17'(parity_clear ? 16'd0 : parity_count) + 17'(parity_events);
-  assign underflow_sum = 17'(underflow_clear ? 16'd0 : underflow_count) + 17'(underflow_events);
+  assign parity_sum = 17'(parity_clear ? 16'd0 : parity_count) + 17'(parity_events_q);
+  assign underflow_sum = 17'(underflow_clear ? 16'd0 : underflow_count) + 17'(underflow_events_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,8 +143,8 @@ module tru_mgmt
       parity_count <= '0;
       underflow_count <= '0;
     end else begin
-      parity_seen <= (parity_seen && !parity_clear) || (parity_events != '0);
-      underflow_seen <= (underflow_seen && !underflow_clear) || (underflow_events != '0);
+      parity_seen <= (parity_seen && !parity_clear) || (parity_events_q != '0);
+      underflow_seen <= (underflow_seen && !underflow_clear) || (underflow_events_q != '0);
       parity_count <= parity_sum[16] ? COUNT_LIMIT : parity_sum[15:0];
       underflow_count <= underflow_sum[16] ? COUNT_LIMIT : underflow_sum[15:0];
     end
@@ -173,15 +177,13 @@ module tru_mgmt
 
   // select read data
   assign config_value = cfg_t'(cfg);
-  assign total_index = address[7:2];
+  assign total_index = address_q[7:2];
 
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_failed
     assign failed_visible[context_index] = failed[context_index] && state[context_index][1];
   end
 
   // sum the four slice totals of the addressed context
-  // The totals are selected from the address pins and three of them compressed to two in the accepting
-  // cycle, which leaves the next cycle for a three-input adder.
   for (genvar slice = 0; slice < 4; slice++) begin : g_total
     logic [CONTEXTS-1:0][TOTAL_W-1:0] candidate;
     logic [TOTAL_W-1:0] selected;
@@ -202,29 +204,11 @@ module tru_mgmt
     assign selected_total[slice] = selected;
   end
 
-  assign partial_sum = selected_total[0] ^ selected_total[1] ^ selected_total[2];
-  assign partial_carry = {(selected_total[0] & selected_total[1])
-      | (selected_total[0] & selected_total[2])
-      | (selected_total[1] & selected_total[2]), 1'b0};
-  assign total_read = (address[11:8] == ADDR_TOTAL[11:8])
-      && (address[1:0] == 2'd0)
-      && (address[7:2] < 6'(CONTEXTS));
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      partial_sum_q <= partial_sum;
-      partial_carry_q <= partial_carry;
-      remaining_total_q <= selected_total[3];
-      total_read_q <= total_read;
-    end
-  end
-
-  // compress the fourth total in, then add once
-  assign final_sum = {1'b0, partial_sum_q} ^ partial_carry_q ^ {1'b0, remaining_total_q};
-  assign final_carry = {({1'b0, partial_sum_q} & partial_carry_q)
-      | ({1'b0, partial_sum_q} & {1'b0, remaining_total_q})
-      | (partial_carry_q & {1'b0, remaining_total_q}), 1'b0};
-  assign total_sum = SUM_W'(final_sum) + SUM_W'(final_carry);
+  assign total_read = (address_q[11:8] == ADDR_TOTAL[11:8])
+      && (address_q[1:0] == 2'd0)
+      && (total_index < 6'(CONTEXTS));
+  assign total_sum = SUM_W'(selected_total[0]) + SUM_W'(selected_total[1])
+      + SUM_W'(selected_total[2]) + SUM_W'(selected_total[3]);
 
   always_comb begin
     read_value = '0;
@@ -244,7 +228,7 @@ module tru_mgmt
       ADDR_UNDERFLOW_COUNT: read_value[15:0] = underflow_count;
       default: read_value = '0;
     endcase
-    if (total_read_q) begin
+    if (total_read) begin
       read_value[SUM_W-1:0] = total_sum;
     end
   end

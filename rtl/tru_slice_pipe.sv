@@ -119,6 +119,47 @@ module tru_slice_pipe
     return result;
   endfunction
 
+  // compare two counts in a tree of bit pairs
+  // Written as a tree so that mapping cannot fall back to a ripple chain inside the
+  // one-cycle forwarding loop.
+  function automatic logic at_least(input logic [COUNT_W-1:0] count, input logic [COUNT_W-1:0] limit);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = {1'b0, count & ~limit};
+    equal = {1'b1, ~(count ^ limit)};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 0; k + span < 16; k = k + 2 * span) begin
+        greater[k] = greater[k + span] | (equal[k + span] & greater[k]);
+        equal[k] = equal[k + span] & equal[k];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
+  // add or remove one with every carry taken from the bits below
+  function automatic logic [COUNT_W-1:0] step(input logic [COUNT_W-1:0] count, input logic up);
+    logic [COUNT_W-1:0] probe;
+    logic [COUNT_W-1:0] result;
+    probe = up ? count : ~count;
+    for (int k = 0; k < COUNT_W; k++) begin
+      result[k] = count[k] ^ (&(probe | ~COUNT_W'((1 << k) - 1)));
+    end
+    return result;
+  endfunction
+
+  // tell whether a step of one flips an odd number of count bits
+  // A step flips the lowest zero (up) or lowest one (down) and every bit below it.
+  function automatic logic odd_step(input logic [COUNT_W-1:0] count, input logic up);
+    logic [COUNT_W-1:0] probe;
+    logic odd;
+    probe = up ? count : ~count;
+    odd = 1'b0;
+    for (int k = 0; k < COUNT_W; k += 2) begin
+      odd = odd | (~probe[k] & (&(probe | ~COUNT_W'((1 << k) - 1))));
+    end
+    return odd;
+  endfunction
+
   // pick the lowest set context
   function automatic logic [CTX_W-1:0] lowest_set(input logic [CONTEXTS-1:0] vector);
     logic [CTX_W-1:0] index;
@@ -214,12 +255,16 @@ module tru_slice_pipe
   stage_t s2;
   logic [63:0] s2_base_word;
   logic [3:0] s2_base_bad;
-  logic [COUNT_W-1:0] s2_base_count;
+  logic [15:0] s2_base_value;
   logic s2_base_count_bad;
-  logic [COUNT_W-1:0] s2_pre_count;
+  logic [15:0] s2_pre_value;
+  logic s2_take_s3;
+  logic s2_take_pre;
   logic s2_pre_bad;
 
+  logic [15:0] value_in;
   logic [COUNT_W-1:0] count_in;
+  logic new_parity;
   logic count_bad;
   logic [63:0] forward_word;
   logic [3:0] forward_bad;
@@ -231,7 +276,7 @@ module tru_slice_pipe
   logic release_lower;
   logic write;
   logic [COUNT_W-1:0] new_count;
-  logic [COUNT_W-1:0] result_count;
+  logic [15:0] result_value;
   logic [3:0] result_status;
   logic [3:0] slot_select;
   logic [63:0] result_word;
@@ -243,10 +288,9 @@ module tru_slice_pipe
   stage_t s3;
   logic [63:0] s3_data;
   logic [3:0] s3_bad;
-  logic [COUNT_W-1:0] s3_count;
+  logic [15:0] s3_value;
   logic s3_count_bad;
   logic [3:0] s3_status;
-  logic s3_lowered;
   logic s3_parity_error;
   logic s3_underflow;
   logic [1:0][COUNT_W:0] s3_scan_pair;
@@ -254,7 +298,6 @@ module tru_slice_pipe
   logic [SCAN_SUM_W-1:0] scan_sum;
 
   logic s4_valid;
-  logic [CTX_W-1:0] s4_ctx;
   logic s4_final_word;
   logic [SCAN_SUM_W-1:0] s4_sum;
   logic [SCAN_SUM_W:0] s4_sum_less;
@@ -269,8 +312,9 @@ module tru_slice_pipe
   logic [3:0] retired_bad;
 
   logic [ROW_W-1:0] init_row;
-  logic [CONTEXTS-1:0] s3_scanned;
-  logic [CONTEXTS-1:0] s3_hit;
+  logic [CONTEXTS-1:0] s3_lower;
+  logic [CONTEXTS-1:0] s3_fail;
+  logic [CONTEXTS-1:0] s4_add;
   logic [CONTEXTS-1:0] retire_add;
   logic [CONTEXTS-1:0] retire_lower;
   logic [CONTEXTS-1:0] retire_fail;
@@ -565,28 +609,36 @@ module tru_slice_pipe
     s2.account <= s1.account & ~clear[s1.ctx];
     s2_base_word <= base_word;
     s2_base_bad <= base_bad;
-    s2_base_count <= base_word[16*s1.slot +: COUNT_W];
+    s2_base_value <= base_word[16*s1.slot +: 16];
     s2_base_count_bad <= base_bad[s1.slot];
-    s2_pre_count <= s2.match1 ? s3_data[16*s1.slot +: COUNT_W] : s2_base_word[16*s1.slot +: COUNT_W];
+    s2_pre_value <= s2.match1 ? s3_data[16*s1.slot +: 16] : s2_base_word[16*s1.slot +: 16];
+    s2_take_s3 <= s1.match1 & s1.same1;
+    s2_take_pre <= s1.match1 & ~s1.same1;
     s2_pre_bad <= s2.match1 ? s3_bad[s1.slot] : s2_base_bad[s1.slot];
   end
 
   // select the youngest copy of the count
-  assign count_in = s2.match1 ? (s2.same1 ? s3_count : s2_pre_count) : s2_base_count;
-  assign count_bad = s2.match1 ? (s2.same1 ? s3_count_bad : s2_pre_bad) : s2_base_count_bad;
+  // take the count select from its own flops, off the wide word select
+  assign value_in = s2_take_s3 ? s3_value : (s2_take_pre ? s2_pre_value : s2_base_value);
+  assign count_in = value_in[COUNT_W-1:0];
+  assign count_bad = s2_take_s3 ? s3_count_bad : (s2_take_pre ? s2_pre_bad : s2_base_count_bad);
   assign forward_word = s2.match1 ? s3_data : s2_base_word;
   assign forward_bad = s2.match1 ? s3_bad : s2_base_bad;
 
   // decide the outcome
   assign is_grant = s2.kind == DSP_GRANT;
   assign is_release = s2.kind == DSP_RELEASE;
-  assign at_ceiling = count_in >= ceiling;
+  assign at_ceiling = at_least(count_in, ceiling);
   assign is_zero = count_in == '0;
   assign grant_accept = is_grant & ~count_bad & ~at_ceiling;
   assign release_lower = is_release & ~count_bad & ~is_zero;
   assign write = s2_valid & (grant_accept | release_lower);
-  assign new_count = is_grant ? count_in + 1'b1 : count_in - 1'b1;
-  assign result_count = write ? new_count : count_in;
+  assign new_count = step(count_in, is_grant);
+  assign result_value = write ? {new_parity, new_count} : value_in;
+
+  // flip the parity bit when a step of one changes an odd number of bits
+  // This runs beside the adder instead of after it, which keeps the loop short.
+  assign new_parity = value_in[COUNT_W] ^ odd_step(count_in, is_grant);
 
   always_comb begin
     if (count_bad)
@@ -601,7 +653,7 @@ module tru_slice_pipe
   assign slot_select = write ? (4'b0001 << s2.slot) : 4'b0000;
 
   for (genvar k = 0; k < 4; k++) begin : g_insert
-    assign result_word[16*k +: 16] = slot_select[k] ? {count_parity(new_count), new_count} : forward_word[16*k +: 16];
+    assign result_word[16*k +: 16] = slot_select[k] ? {new_parity, new_count} : forward_word[16*k +: 16];
   end
 
   assign result_bad = forward_bad & ~slot_select;
@@ -631,14 +683,24 @@ module tru_slice_pipe
     s3.hit <= s2.hit & ~clear;
     s3.account <= s2.account & ~clear[s2.ctx];
     s3_bad <= result_bad;
-    s3_count <= result_count;
+    s3_value <= result_value;
     s3_count_bad <= count_bad;
     s3_status <= result_status;
-    s3_lowered <= is_release & release_lower;
     s3_parity_error <= is_release & count_bad;
     s3_underflow <= is_release & ~count_bad & is_zero;
     s3_scan_pair <= scan_pair;
     s3_scan_bad <= scan_bad;
+  end
+
+  // decode the context updates a cycle ahead of S3
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s3_lower <= '0;
+      s3_fail <= '0;
+    end else begin
+      s3_lower <= (s2_valid && release_lower) ? (s2.scanned & ~clear) : '0;
+      s3_fail <= (s2_valid && is_release && count_bad) ? (s2.hit & ~clear) : '0;
+    end
   end
 
   // fill every word with a zero count during initialization
@@ -698,14 +760,16 @@ module tru_slice_pipe
   assign scan_sum = SCAN_SUM_W'(s3_scan_pair[0]) + SCAN_SUM_W'(s3_scan_pair[1]);
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       s4_valid <= 1'b0;
-    else
+      s4_add <= '0;
+    end else begin
       s4_valid <= s3_valid && s3.kind == KIND_SCAN && s3.account && !clear[s3.ctx];
+      s4_add <= (s3_valid && s3.kind == KIND_SCAN && s3.account) ? ((CONTEXTS'(1) << s3.ctx) & ~clear) : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    s4_ctx <= s3.ctx;
     s4_final_word <= s3.final_word;
     s4_sum <= scan_sum;
     s4_sum_less <= {1'b0, scan_sum} - 1'b1;
@@ -713,24 +777,17 @@ module tru_slice_pipe
   end
 
   // retire into the contexts
-  assign s3_scanned = s3.scanned;
-  assign s3_hit = s3.hit;
-
-  always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      retire_add[c] = s4_valid && s4_ctx == CTX_W'(c);
-      retire_done[c] = retire_add[c] && s4_final_word;
-      retire_lower[c] = s3_valid && s3_lowered && s3_scanned[c];
-      retire_fail[c] = (retire_add[c] && s4_bad) || (s3_valid && s3_parity_error && s3_hit[c]);
-    end
-  end
+  assign retire_add = s4_add;
+  assign retire_done = s4_final_word ? s4_add : '0;
+  assign retire_lower = s3_lower;
+  assign retire_fail = (s4_bad ? s4_add : '0) | s3_fail;
 
   // register results and events
   always_comb begin
     result.lane = s3.lane;
     result.tag = s3.tag;
     result.status = s3_status;
-    result.count = (s3_status == ST_ACCEPT) ? s3_count : '0;
+    result.count = (s3_status == ST_ACCEPT) ? s3_value[COUNT_W-1:0] : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -710,7 +710,6 @@
     free_closed();
   endtask
 
-  // inject a parity fault into the stored count of one page
   // flip the low count bit of one page in its macro row
   // The macro model applies the flip at its next falling write clock, which comes
   // before any read that a later message or scan makes of the row.

@@ -65,7 +65,7 @@
 
   task expect_state(int c, int state);
     if (ctx_state[c] != state)
-      fail($sformatf("context %0d in state %0d, expected %0d", c, ctx_state[c], state));
+      fail($sformatf("context %0d (pages %0d..%0d, %0d references, failed %0d, killed in cycle %0d) in state %0d, expected %0d", c, ctx_first[c], ctx_last[c], ctx_sum[c], ctx_failed[c], ctx_kill_cycle[c], ctx_state[c], state));
   endtask
 
   // sanity: registers, each opcode, one shootdown
@@ -449,6 +449,42 @@
     free_closed();
     check_registers();
 
+    // a reused context refuses grants into its new range
+    $display("collisions: grants into the range of a reused context");
+    for (int order = 0; order < 2; order++) begin
+      if (order == 1)
+        set_rsp_ready(1, 0);
+      c = lowest_free();
+      send_one(1, kill_msg(8400, 8431));
+      wait_sent();
+      wait_state(c, CX_CLOSED);
+      mgmt_write_word(12'h014, 32'(1) << c);
+      tick(10);
+      set_rsp_ready(1, 100);
+      wait_quiet();
+      tick(10);
+      raise_count(8600, 1);
+      wait_quiet();
+      send_one(2, kill_msg(8600, 8700));
+      wait_quiet();
+      expect_state(c, CX_ACTIVE);
+      for (int k = 0; k < 4; k++) begin
+        tick(10);
+        send_one(k, grant_msg(8610 + k));
+        wait_quiet();
+      end
+      tick(40);
+      send_one(0, grant_msg(8650));
+      wait_quiet();
+      check_totals();
+      lower_count(8600, 1);
+      for (int k = 0; k < 4; k++)
+        lower_count(8610 + k, count_model[8610 + k]);
+      lower_count(8650, count_model[8650]);
+      wait_quiet();
+      free_closed();
+    end
+
     // C1 and C5: kills behind steady traffic into one pipe
     $display("collisions: kills behind steady single-pipe traffic");
     set_generator(GEN_PIPE);
@@ -638,11 +674,43 @@
       send_empty(gap);
       send_four(grant_msg(1530), grant_msg(1540), grant_msg(1701), grant_msg(1550));
       wait_quiet();
+      send_four(kill_msg(1900, 1901), config_msg(int'(CFG_CEILING), 200 + gap), kill_msg(1910, 1911), grant_msg(1560));
+      send_empty(gap);
+      send_four(kill_msg(1920, 1921), grant_msg(1570), grant_msg(1912), kill_msg(1930, 1931));
+      wait_quiet();
+      tick(30);
+      check_registers();
+      free_closed();
     end
     send_one(3, config_msg(int'(CFG_CEILING), 32767));
     send_one(2, grant_msg(1560));
     wait_quiet();
     lower_count(1500, 1);
+    wait_quiet();
+    free_closed();
+
+    // the same with the range drained and its completion held
+    for (int gap = 0; gap < 3; gap++) begin
+      raise_count(1500, 1);
+      raise_count(1800, 1);
+      wait_quiet();
+      kill_range(0, 1500, 1600, c);
+      set_cpl_ready(0);
+      lower_count(1500, 1);
+      wait_sent();
+      wait_state(c, CX_REPORTED);
+      send_four(request(4'd0, 0, 0, 0, 0), request(4'd0, 0, 0, 0, 0), release_msg(1800), grant_msg(1700));
+      send_four(config_msg(int'(CFG_CEILING), 32767), request(4'd0, 0, 0, 0, 0), release_msg(1700), grant_msg(1710));
+      send_empty(gap);
+      send_four(request(4'd0, 0, 0, 0, 0), request(4'd0, 0, 0, 0, 0), release_msg(1801), grant_msg(1590));
+      tick(30);
+      set_cpl_ready(100);
+      wait_quiet();
+      lower_count(1590, count_model[1590]);
+      lower_count(1710, count_model[1710]);
+      wait_quiet();
+      free_closed();
+    end
     lower_count(1700, count_model[1700]);
     lower_count(1701, count_model[1701]);
     wait_quiet();
