@@ -39,12 +39,16 @@
       "rtl/tru_mgmt.sv",
       "rtl/tru.sv",
       "tb/tru_inject_pkg.sv",
+      "tb/tru_tb_if.sv",
+      "tb/tru_tb_pkg.sv",
       "tb/tru_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/tru_directed.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=sanity",
@@ -54,7 +58,10 @@
       "+test=errors",
       "+test=latency",
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=cases"
     ],
     "instance": "dut.u_filter"
   },

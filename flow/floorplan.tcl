@@ -58,7 +58,9 @@ if {$design eq "tru_slice"} {
   set slice_height [microns [$slice_master getHeight]]
   set filter_width [microns [$filter_master getWidth]]
   set filter_height [microns [$filter_master getHeight]]
-  set core_width [snap [expr {$port_strip + 2 * $slice_width + $column_channel}] [expr {4 * $site_width}]]
+  set west_x [expr {ceil(($core_margin + $port_strip) / $site_width) * $site_width}]
+  set east_x [expr {floor(($west_x + $slice_width + $column_channel) / $site_width) * $site_width}]
+  set core_width [expr {ceil(($east_x + $slice_width - $core_margin) / (4 * $site_width)) * 4 * $site_width}]
   set core_height [snap [expr {$core_width / $aspect}] [expr {2 * $row_height}]]
   set band_height [expr {$core_height - $port_strip - 2 * $slice_height - 2 * $band_channel}]
   if {$band_height < $filter_height} {
@@ -112,9 +114,7 @@ if {$design eq "tru_slice"} {
 
 # Place the partitions around the middle band
 if {$design eq "tru"} {
-  set east_x [expr {$core_margin + $port_strip + $slice_width + $column_channel}]
-  set west_x [expr {$core_margin + $port_strip}]
-  set south_y [expr {$core_margin + $port_strip}]
+  set south_y [expr {ceil(($core_margin + $port_strip) / $row_height) * $row_height}]
   set north_y [expr {$core_margin + $core_height - $slice_height}]
   set band_bottom [expr {$south_y + $slice_height + $band_channel}]
   set band_top [expr {$north_y - $band_channel}]

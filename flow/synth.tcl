@@ -91,3 +91,16 @@ check -assert -mapped
 tee -o $build/1_synth.stat stat {*}$abc_libs -liberty $macro_lib
 tee -q -o $build/1_synth.stat.json stat -json {*}$abc_libs -liberty $macro_lib
 write_verilog -noexpr -noattr -nohex -nodec $build/1_synth.v
+
+# Drop the package constants that the partition black boxes carry as parameters, since a hardened block takes none
+if {[llength $top_blackboxes]} {
+  set handle [open $build/1_synth.v]
+  set netlist [read $handle]
+  close $handle
+  foreach module $top_blackboxes {
+    regsub -all "\n  $module #\\(\n(    \\.\[^\n\]*\n)*  \\) " $netlist "\n  $module " netlist
+  }
+  set handle [open $build/1_synth.v w]
+  puts -nonewline $handle $netlist
+  close $handle
+}

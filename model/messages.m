@@ -91,11 +91,11 @@ var
   top: array [context_t] of top_t;
   cpl_done: mask_t;
   cpl_failed: mask_t;
-  -- kill accepts on their way to the hosts, in no order
+  -- Hosts own a page from the slice's accept; kill accepts travel in no order
   kill_accepts: array [context_t] of boolean;
   kill_accept_gen: array [context_t] of boolean;
 
--- page map: pipe is the low page bit, word the rest
+-- Map a page to its pipe and word
 function pipe_of(page: page_t): pipe_t;
 begin
   return page % PIPES;
@@ -106,7 +106,7 @@ begin
   return page / PIPES;
 end;
 
--- decode the message index of one lane
+-- Decode a lane's message index
 function kind_of(message: message_t): request_kind_t;
 begin
   if message = 0 then
@@ -145,7 +145,7 @@ begin
   return first <= page & page <= last;
 end;
 
--- armed in this pipe and already past the page's word
+-- Test whether the scan has passed a page
 function scanned(pipe: pipe_t; context: context_t; page: page_t): boolean;
 begin
   if scan[pipe][context].state = DONE then
@@ -175,11 +175,6 @@ begin
   return sum;
 end;
 
-function held(page: page_t): count_t;
-begin
-  return owned[page];
-end;
-
 procedure enqueue(pipe: pipe_t; entry: entry_t);
 begin
   assert queue[pipe].fill < QUEUE_DEPTH "dispatch queue overflow";
@@ -198,7 +193,7 @@ begin
   undefine queue[pipe].entries[queue[pipe].fill];
 end;
 
--- filter decode of one accepted lane, after all lower lanes
+-- Decode one lane after every lower lane
 procedure decode(message: message_t);
 var
   entry: entry_t;
@@ -217,7 +212,7 @@ begin
         killed := true;
       endif;
     endfor;
-    -- refused KILLED: the filter's response changes no state
+    -- Queue only accepted grants, because a refusal changes no state here
     if !killed then
       for slot: slot_t do
         if slot < queue[pipe_of(page)].fill then
@@ -250,14 +245,14 @@ begin
         free_context := context;
       endif;
     endfor;
-    -- refused NO_CONTEXT when every context is allocated
+    -- Take the lowest free context, else refuse NO_CONTEXT
     if found then
       assert top[free_context].state = FREE "kill accept for a context that is not free";
       ranges[free_context].allocated := true;
       ranges[free_context].gen := !ranges[free_context].gen;
       ranges[free_context].first := kill_first(message);
       ranges[free_context].last := kill_last(message);
-      -- the top takes the accept from the frs_ port in the same step
+      -- Activate the top context in the same step
       top[free_context].state := ACTIVE;
       top[free_context].gen := ranges[free_context].gen;
       top[free_context].failed := false;
@@ -335,8 +330,8 @@ end;
 ruleset lane0: message_t; lane1: message_t do
   rule "accept lanes"
     lane0 != 0
-    & (draining -> (kind_of(lane0) = REQ_RELEASE & kind_of(lane1) != REQ_GRANT & kind_of(lane1) != REQ_KILL))
     & (forall pipe: pipe_t do queue[pipe].fill + LANES <= QUEUE_DEPTH endforall)
+    & (draining -> (kind_of(lane0) = REQ_RELEASE & kind_of(lane1) != REQ_GRANT & kind_of(lane1) != REQ_KILL))
     & (forall page: page_t do
          ((kind_of(lane0) = REQ_RELEASE & page_of(lane0) = page) ? 1 : 0)
          + ((kind_of(lane1) = REQ_RELEASE & page_of(lane1) = page) ? 1 : 0)
@@ -369,7 +364,7 @@ ruleset pipe: pipe_t do
           assert !in_range(page, scan[pipe][context].first, scan[pipe][context].last) "grant reached the slice inside an armed range";
         endif;
       endfor;
-      -- refused PARITY or CEILING with the count unchanged
+      -- Refuse PARITY or CEILING with the count unchanged
       if !bad[page] & count[page] < CEILING then
         count[page] := count[page] + 1;
         owned[page] := owned[page] + 1;
@@ -410,7 +405,7 @@ ruleset pipe: pipe_t do
   end;
 end;
 
--- Issue a scan operation; the order against updates is left free here
+-- Issue a scan operation in any order against updates
 ruleset pipe: pipe_t; context: context_t do
   rule "scan word"
     scan[pipe][context].state = SCANNING
@@ -480,7 +475,7 @@ begin
   draining := false;
 end;
 
--- Corrupt the count of the last page; it then stays bad
+-- Corrupt the stored parity of the last page
 rule "parity fault"
   !bad[FAULT_PAGE]
 ==>
@@ -505,7 +500,7 @@ ruleset context: context_t do
     if !failed then
       for page: page_t do
         if in_range(page, ranges[context].first, ranges[context].last) then
-          assert held(page) = 0 "completion while a host holds a page in the range";
+          assert owned[page] = 0 "completion while a host holds a page in the range";
           assert count[page] = 0 "completion of a range with a nonzero count";
         endif;
       endfor;
@@ -567,7 +562,7 @@ end;
 
 invariant "counts equal references"
   forall page: page_t do
-    !bad[page] -> count[page] = held(page) + releasing[page]
+    !bad[page] -> count[page] = owned[page] + releasing[page]
   endforall;
 
 invariant "scanned totals equal in-range counts"
@@ -586,4 +581,9 @@ invariant "top state follows the filter"
 invariant "completion mask names reported contexts"
   forall context: context_t do
     cpl_done[context] -> top[context].state = REPORTED
+  endforall;
+
+invariant "failed mask within the done mask"
+  forall context: context_t do
+    cpl_failed[context] -> cpl_done[context]
   endforall;

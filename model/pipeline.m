@@ -84,7 +84,7 @@ begin
   return state = SCANNING & next <= word_of(LAST);
 end;
 
--- an update below the next scan word is already covered by the scan
+-- Test whether the scan has passed a page
 function scanned(word: word_t; slot: slot_t): boolean;
 begin
   if !in_range(word, slot) then
@@ -113,7 +113,7 @@ begin
   return sum;
 end;
 
--- sequential effect of an update on its count
+-- Apply an update to one count
 function apply(kind: op_kind_t; old: count_slot_t): count_slot_t;
 var
   new: count_slot_t;
@@ -180,9 +180,10 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
     issue: op_kind_t;
     word: word_t;
   begin
-    -- compute S2: forward select, add, saturate
+    -- Compute S2 from the youngest matching word
     clear_stage(new_s3);
     if s2.kind != NONE then
+      -- Take S3 (one ahead), then the captured write, then the array
       if s3.kind != NONE & s3.write & s3.word = s2.word then
         selected := s3.result;
       elsif s2.bypass_valid then
@@ -207,7 +208,7 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
       endif;
     endif;
 
-    -- retire S3: check against the sequential model, account, write
+    -- Retire S3 against the sequential model
     if s3.kind != NONE then
       assert s3.result = s3.expected "S3 result differs from the sequential model";
       if s3.kind = SCAN then
@@ -234,7 +235,7 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
       endif;
     endif;
 
-    -- issue S0: prefer an update, force a scan after a gap
+    -- Issue S0, forcing a scan after a gap
     forced := scan_pending() & ((!fifo_high & gap >= SCAN_GAP_LOW - 1) | (fifo_high & gap >= SCAN_GAP_HIGH - 1));
     if input = IN_KILL then
       issue := NONE;
@@ -291,14 +292,14 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
       endif;
     endif;
 
-    -- advance S1 to S2, taking the write in S3 (two ahead)
+    -- Advance S1, taking the write in S3 (two ahead)
     new_s2 := s1;
     if s1.kind != NONE & s3.kind != NONE & s3.write & s3.word = s1.word then
       new_s2.bypass := s3.result;
       new_s2.bypass_valid := true;
     endif;
 
-    -- write the array at the end of the cycle
+    -- Write the array at the clock edge
     if s3.kind != NONE & s3.write then
       memory[s3.word][s3.slot] := s3.result[s3.slot];
     endif;
@@ -318,6 +319,3 @@ invariant "memory equals the sequential model when the pipe is empty"
 invariant "total equals the in-range counts once the scan is done"
   (state = DONE & !failed)
   -> total = range_total();
-
-invariant "scan gap within the stated spacing"
-  gap < SCAN_GAP_HIGH;

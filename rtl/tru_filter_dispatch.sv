@@ -39,7 +39,7 @@ module tru_filter_dispatch
 
   logic [DEPTH-1:0][ENTRY_W-1:0] storage;
   logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [CREDIT_W-1:0] credits;
   logic credit_q;
 
@@ -115,6 +115,7 @@ module tru_filter_dispatch
   end
 
   // Select head or bypassed writer
+  // The read pointer is one-hot, which keeps its fanout into the head multiplexer shallow.
   always_comb begin
     first_entry = '0;
     for (int i = 3; i >= 0; i--) begin
@@ -122,7 +123,12 @@ module tru_filter_dispatch
         first_entry = lane_entry[i];
       end
     end
-    head_entry = storage[read_pointer];
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_select[e]) begin
+        head_entry = head_entry | storage[e];
+      end
+    end
     next_entry = count != '0 ? head_entry : first_entry;
   end
 
@@ -162,14 +168,14 @@ module tru_filter_dispatch
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
       credits <= CREDIT_W'(DSP_CREDITS);
       credit_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_W'(writers);
       if (send) begin
-        read_pointer <= read_pointer + POINTER_W'(1);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + OCCUPANCY_W'(writers) - OCCUPANCY_W'(send);
       credits <= credits - CREDIT_W'(send) + CREDIT_W'(credit_q);

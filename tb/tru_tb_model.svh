@@ -189,7 +189,7 @@
     int n;
     n = 0;
     for (int c = 0; c < CONTEXTS; c++)
-      if (ctx_due(c))
+      if (ctx_due(c) || ctx_state[c] == CX_REPORTED)
         n++;
     return n;
   endfunction

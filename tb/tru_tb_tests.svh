@@ -282,7 +282,7 @@
     int page;
     logic [31:0] data;
 
-    // R3: kill with a grant or release in one cycle
+    // pair a kill with a grant or release
     $display("collisions: kill with grant and release on every lane pair");
     for (int i = 0; i < LANES; i++) begin
       for (int j = 0; j < LANES; j++) begin
@@ -330,7 +330,7 @@
     wait_quiet();
     free_closed();
 
-    // R1: drain with cpl_ready low, then the earliest kill on the freed context
+    // hold a completion, then reuse its context early
     $display("collisions: completion held, then the earliest reuse of its context");
     for (int k = 0; k < CONTEXTS - 1; k++) begin
       held[k] = 2000 + 300 * k;
@@ -382,7 +382,7 @@
     free_closed();
     check_registers();
 
-    // C2: a closed context keeps refusing until CTX_FREE
+    // refuse grants until CTX_FREE
     $display("collisions: closed context refuses grants until freed");
     raise_count(7000, 1);
     wait_quiet();
@@ -401,7 +401,7 @@
     lower_count(7000, 1);
     wait_quiet();
 
-    // C2: grants around the completion handshake, freed at once
+    // grant around a completion freed at once
     $display("collisions: grants around a completion freed at once");
     set_auto_free(1);
     for (int offset = 0; offset < 6; offset++) begin
@@ -426,7 +426,7 @@
     end
     set_auto_free(0);
 
-    // C4: completion before the kill response, then free and reuse
+    // complete before the kill response
     $display("collisions: completion overtakes its kill response");
     set_rsp_ready(2, 0);
     c = lowest_free();
@@ -485,7 +485,7 @@
       free_closed();
     end
 
-    // C1 and C5: kills behind steady traffic into one pipe
+    // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");
     set_generator(GEN_PIPE);
     set_pipe(1, 1);
@@ -522,7 +522,7 @@
     int page;
     logic [31:0] data;
 
-    // R6: reset from idle with contexts, counts and configuration set
+    // reset an idle unit with state set
     $display("reset: from idle");
     raise_count(321, 5);
     send_one(1, config_msg(int'(CFG_CEILING), 77));
@@ -547,7 +547,7 @@
     free_closed();
     check_registers();
 
-    // R8: reset in each cycle of a grant's transfer
+    // reset in each cycle of a grant
     $display("reset: in each cycle of a grant");
     for (int offset = 0; offset < 14; offset++) begin
       send_one(offset % LANES, grant_msg(4444));
@@ -713,6 +713,7 @@
     end
     lower_count(1700, count_model[1700]);
     lower_count(1701, count_model[1701]);
+    lower_count(1912, count_model[1912]);
     wait_quiet();
     free_closed();
 
@@ -743,7 +744,7 @@
     tick(30);
     check_registers();
 
-    // R7: parity fault before the scan
+    // inject a fault before the scan
     $display("errors: parity fault before the scan");
     raise_count(3000, 2);
     raise_count(3008, 1);
@@ -755,7 +756,7 @@
     check_registers();
     free_context(c);
 
-    // C3: releases leave a corrupted count and its parity alone
+    // release a corrupted count
     $display("errors: release on a corrupted count");
     mgmt_write_word(12'h020, 32'h3);
     tick(30);
@@ -771,7 +772,7 @@
     check_registers();
     free_context(c);
 
-    // R7: parity fault after the scan, found by a release
+    // inject a fault after the scan
     $display("errors: parity fault after the scan");
     raise_count(3500, 2);
     raise_count(3501, 1);
@@ -847,7 +848,7 @@
     free_closed();
     check_registers();
 
-    // R2: idle completion accepted late, then kill and grant
+    // accept an idle completion late
     $display("errors: idle completion accepted late");
     set_cpl_ready(0);
     c = lowest_free();
@@ -873,7 +874,7 @@
     tick(60);
     free_closed();
 
-    // R2: isolated grants whose responses are taken late
+    // take isolated responses late
     $display("errors: isolated grants with rsp0_ready low");
     for (int k = 0; k < 2 * RES_CREDITS + 2; k++) begin
       set_rsp_ready(0, 0);
@@ -967,7 +968,7 @@
       end
     end
 
-    // R5: four ranges drained by one cycle of releases
+    // drain four ranges in one cycle
     $display("latency: four completions in one cycle");
     for (int k = 0; k < 4; k++) begin
       pages[k] = page_at(k, k % 2, 300 + 20 * k, 1);
@@ -1040,7 +1041,7 @@
     drain_all();
     check_registers();
 
-    // C6: grants on two lanes, releases on the other two
+    // split grants and releases by lane
     $display("workload: grants on lanes 0 and 1, releases on lanes 2 and 3");
     set_generator(GEN_FILL);
     tick(60);
@@ -1049,7 +1050,7 @@
     if (rate < 3.9)
       fail($sformatf("grants on two lanes and releases on two reach %0.3f updates a cycle", rate));
 
-    // C6: grants on all four lanes
+    // grant on all four lanes
     $display("workload: grants on all four lanes");
     measure(GEN_GRANTS, 500, rate);
     $display("FIGURE grants_updates_per_cycle %0.3f", rate);
