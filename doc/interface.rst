@@ -249,7 +249,7 @@ Response
      - unknown opcode
    * - 8
      - REGISTER
-     - configuration of an unknown register or with a value out of range
+     - configuration of an unknown register
 
 A grant, kill, configuration or unknown opcode always has exactly one response. A release never
 has one. The unit neither checks nor needs unique tags. Because the order of responses on a lane
@@ -302,9 +302,6 @@ outcome. "Allocated" means a context in the active, reported or closed state.
      - otherwise
      - count + 1, ACCEPT with the new count
    * - RELEASE
-     - page >= page limit
-     - dropped, counted as an underflow error
-   * -
      - the page's count has bad parity
      - counted as a parity error, count and parity bit unchanged, contexts marked failed (below)
    * -
@@ -323,11 +320,12 @@ outcome. "Allocated" means a context in the active, reported or closed state.
      - otherwise
      - the lowest free context is allocated, ACCEPT with its number
    * - CONFIG
-     - index other than 0 or 1, or value above 16,384 (index 0) or 32,767 (index 1)
+     - index other than 0 or 1
      - REGISTER, nothing written
    * -
      - otherwise
-     - the register is written, ACCEPT
+     - the register is written, ACCEPT; a value above 16,384 (index 0) or 32,767 (index 1) is
+       written as that maximum
    * - other
      - always
      - OPCODE
@@ -490,8 +488,9 @@ A CONFIG message writes one of two registers. Both values are broadcast to the s
      - Range and effect
    * - 0
      - PAGE_LIMIT
-     - 0 to 16,384. Grants and releases to pages at or above it, and kills that reach it, are
-       refused as listed in Outcomes.
+     - 0 to 16,384. Grants to pages at or above it, and kills that reach it, are refused as
+       listed in Outcomes. Releases are never checked against it, so a reference granted before
+       the limit was lowered can still be returned.
    * - 1
      - CEILING
      - 0 to 32,767. Grants to counts at or above it are refused CEILING.
@@ -502,7 +501,7 @@ responds. Messages accepted after the CONFIG, including those on higher lanes in
 see the new value, and those accepted before it, including those on lower lanes in its cycle, see
 the old one. Two CONFIG messages in one cycle are applied in lane order. A CONFIG refused with
 REGISTER also serializes. Counts above a lowered ceiling, or on pages above a lowered page limit,
-keep their values, and releases to such pages are dropped as underflow errors.
+keep their values, and releases to such pages lower them as usual.
 
 Where requests meet
 ===================

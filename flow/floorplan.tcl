@@ -147,11 +147,11 @@ proc port_names {patterns} {
   return [lsort -unique $names]
 }
 
-# Place the clock pin
-set clock_layer [lindex $pin_layers_horizontal_edge end]
+# Place the clock pin at its planned spot, at its layer's minimum width
 lassign $clock_pin_place clock_edge clock_spot
 if {$clock_edge eq "bottom"} {
   set clock_layer [lindex $pin_layers_horizontal_edge end]
+  set clock_width [microns [[[ord::get_db_tech] findLayer $clock_layer] getWidth]]
   if {$clock_spot eq "middle"} {
     set clock_x [expr {$die_width / 2}]
   } elseif {$clock_spot eq "east"} {
@@ -159,10 +159,11 @@ if {$clock_edge eq "bottom"} {
   } else {
     set clock_x 2.0
   }
-  place_pin -pin_name clk -layer $clock_layer -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+  place_pin -pin_name clk -layer $clock_layer -location [list $clock_x 0] -pin_size [list $clock_width 0.4] -force_to_die_boundary
 } else {
   set clock_layer [lindex $pin_layers_vertical_edge end]
-  place_pin -pin_name clk -layer $clock_layer -location [list $die_width [expr {$die_height / 2}]] -pin_size {0.4 0.032} -force_to_die_boundary
+  set clock_width [microns [[[ord::get_db_tech] findLayer $clock_layer] getWidth]]
+  place_pin -pin_name clk -layer $clock_layer -location [list $die_width [expr {$die_height / 2}]] -pin_size [list 0.4 $clock_width] -force_to_die_boundary
 }
 
 # Constrain the other pins to their edges, and keep the constraints for placement

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Feed the rows from M1 and M2 rails under M5 and M6 straps
 if {$design eq "tru"} {
-  define_pdn_grid -name core -voltage_domains CORE
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
 } else {
   define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 }
@@ -37,15 +37,10 @@ if {$design eq "tru"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  # Reach each partition's M6 grid pins from M7
+  # Reach each partition's M6 grid pins from the M7 straps that run over it
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tru_slice tru_filter} \
     -halo [list $block_halo $block_halo $block_halo $block_halo]
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid partitions -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-  add_pdn_connect -grid partitions -layers {M7 M8}
-  add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
 # Strap each SRAM's M4 supply pins from M5

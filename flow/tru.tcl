@@ -20,7 +20,8 @@ set orientation {
   u_filter R0
 }
 set port_strip 6.0
-set column_channel 12.0
+# Leave 0.1 um for the shift that puts the mirrored copies' pins on tracks
+set column_channel 11.9
 set band_channel 6.0
 set block_halo 1.0
 set core_margin 1.08

@@ -22,7 +22,8 @@ set pin_edges {
   {dsp1_* res1_*} bottom east
   {*} bottom any
 }
-set pin_layers_horizontal_edge {M3 M5}
+# Pins use one layer per edge direction, so that the MY and R180 copies can still put every pin on a track
+set pin_layers_horizontal_edge {M5}
 set pin_layers_vertical_edge {M4}
 set clock_pin_place {bottom east}
 

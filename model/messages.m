@@ -157,9 +157,36 @@ begin
   endif;
 end;
 
+-- Stop a pipe's scan at its last word that holds a page
+function scan_end(pipe: pipe_t; last: page_t): word_t;
+var
+  end_page: page_t;
+begin
+  end_page := last;
+  while pipe_of(end_page) != pipe & end_page > 0 do
+    end_page := end_page - 1;
+  endwhile;
+  return word_of(end_page);
+end;
+
 function armed(pipe: pipe_t; context: context_t): boolean;
 begin
   return scan[pipe][context].state != IDLE;
+end;
+
+-- Read a context's tot_ fields, zero while idle
+function total_of(pipe: pipe_t; context: context_t): total_t;
+begin
+  if armed(pipe, context) then
+    return scan[pipe][context].total;
+  else
+    return 0;
+  endif;
+end;
+
+function failed_of(pipe: pipe_t; context: context_t): boolean;
+begin
+  return armed(pipe, context) & scan[pipe][context].failed;
 end;
 
 function range_count(pipe: pipe_t; first: page_t; last: page_t): total_t;
@@ -399,7 +426,11 @@ ruleset pipe: pipe_t do
       scan[pipe][entry.context].failed := false;
       scan[pipe][entry.context].first := entry.first;
       scan[pipe][entry.context].last := entry.last;
-      scan[pipe][entry.context].next := word_of(entry.first);
+      if word_of(entry.first) <= scan_end(pipe, entry.last) then
+        scan[pipe][entry.context].next := word_of(entry.first);
+      else
+        scan[pipe][entry.context].next := scan_end(pipe, entry.last);
+      endif;
       scan[pipe][entry.context].total := 0;
     endswitch;
   end;
@@ -423,7 +454,7 @@ ruleset pipe: pipe_t; context: context_t do
         endif;
       endif;
     endfor;
-    if word = word_of(scan[pipe][context].last) then
+    if word = scan_end(pipe, scan[pipe][context].last) then
       scan[pipe][context].state := DONE;
       undefine scan[pipe][context].next;
     else
@@ -477,7 +508,7 @@ end;
 
 -- Corrupt the stored parity of the last page
 rule "parity fault"
-  !bad[FAULT_PAGE]
+  !bad[FAULT_PAGE] & !draining
 ==>
 begin
   bad[FAULT_PAGE] := true;
@@ -489,13 +520,13 @@ ruleset context: context_t do
     & (forall pipe: pipe_t do
          report[pipe][context].done & report[pipe][context].gen = top[context].gen
        endforall)
-    & ((exists pipe: pipe_t do scan[pipe][context].failed endexists)
-       | (forall pipe: pipe_t do scan[pipe][context].total = 0 endforall))
+    & ((exists pipe: pipe_t do failed_of(pipe, context) endexists)
+       | (forall pipe: pipe_t do total_of(pipe, context) = 0 endforall))
   ==>
   var
     failed: boolean;
   begin
-    failed := exists pipe: pipe_t do scan[pipe][context].failed endexists;
+    failed := exists pipe: pipe_t do failed_of(pipe, context) endexists;
     assert ranges[context].allocated "completion of a free range";
     if !failed then
       for page: page_t do

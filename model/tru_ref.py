@@ -160,9 +160,6 @@ class TruModel:
         return response(GRANT, ACCEPT, tag, count=self.counts[page])
 
     def _release(self, page):
-        if page >= self.page_limit:
-            self._underflow()
-            return
         if page in self.corrupt:
             # The count and its parity stay as they are, so later scans still fail.
             self.parity_errors += 1
@@ -618,7 +615,7 @@ def self_test():
     model.inject_parity(12)
     model.accept([(0, request(RELEASE, 6, 12))])
     assert model.parity_errors == 1 and 12 in model.corrupt
-    # a release at or above the page limit is an underflow
+    # a release above the page limit reaches its zero count and underflows
     model.accept([(0, request(CONFIG, 7, index=CFG_PAGE_LIMIT, value=100)), (1, request(RELEASE, 8, 100))])
     assert model.underflows == 1
     print("tru_ref: self test passed")

@@ -287,11 +287,7 @@
         expected[lane * 65536 + int'(tag)].page = page;
       end
       OP_RELEASE: begin
-        if (page >= page_limit_model) begin
-          underflow_model++;
-          underflow_seen_model = 1;
-          error_change_cycle = cycle;
-        end else if (corrupt_model[page]) begin
+        if (corrupt_model[page]) begin
           parity_model++;
           parity_seen_model = 1;
           error_change_cycle = cycle;
