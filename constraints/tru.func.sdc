@@ -11,6 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold scan_en low, since only shift mode raises it
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold status bit 3 of each slice result at 0. A slice reports only ACCEPT, CEILING and PARITY, so the bit is
+# tied inside the slice and its timing view has no arc to the pin.
+set_case_analysis 0 [get_pins {u_slice*/res0_data[18] u_slice*/res1_data[18]}]
+
 # Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

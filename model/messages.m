@@ -402,7 +402,7 @@ ruleset pipe: pipe_t do
       releasing[page] := releasing[page] - 1;
       if bad[page] then
         for context: context_t do
-          if armed(pipe, context) & in_range(page, scan[pipe][context].first, scan[pipe][context].last) then
+          if entry.mask[context] & armed(pipe, context) then
             scan[pipe][context].failed := true;
           endif;
         endfor;

@@ -24,7 +24,7 @@ type
   fault_t: 0..PAGES;
 
   op_kind_t: enum { NONE, GRANT, RELEASE, SCAN };
-  input_kind_t: enum { NO_INPUT, IN_GRANT, IN_RELEASE, IN_KILL };
+  input_kind_t: enum { NO_INPUT, IN_GRANT, IN_RELEASE, IN_KILL, IN_BLOCKED };
   scan_state_t: enum { IDLE, SCANNING, DONE };
 
   -- 16-bit count with its parity; bad means the stored parity is wrong
@@ -162,8 +162,9 @@ ruleset fault: fault_t do
   end;
 end;
 
--- One clock cycle. The input is what the FIFO offers at issue; a grant into
+-- One clock cycle. The input is what the FIFO offers at issue. A grant into
 -- the killed range is refused in the filter and never offered after the kill.
+-- A blocked input is a grant that waits for a result credit.
 ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
   rule "cycle"
     (input = IN_GRANT | input = IN_RELEASE | page = 0)
@@ -183,8 +184,8 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
     -- Compute S2 from the youngest matching word
     clear_stage(new_s3);
     if s2.kind != NONE then
-      -- Take S3 (one ahead), then the captured write, then the array
-      if s3.kind != NONE & s3.write & s3.word = s2.word then
+      -- Take S3 (one ahead), then a captured word, then the array
+      if s3.kind != NONE & s3.word = s2.word then
         selected := s3.result;
       elsif s2.bypass_valid then
         selected := s2.bypass;
@@ -249,6 +250,8 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
       issue := GRANT;
     elsif input = IN_RELEASE then
       issue := RELEASE;
+    elsif input = IN_BLOCKED then
+      issue := NONE;
     elsif scan_pending() then
       issue := SCAN;
     else
@@ -280,21 +283,24 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
       endif;
       new_s1.expected := reference[word];
       -- The array's read of the word written at this edge is undefined, so
-      -- take the write data instead (three ahead).
+      -- take the word in S3 instead (three ahead).
       if s3.kind != NONE & s3.write & s3.word = word then
         new_s1.raw_undefined := true;
-        new_s1.bypass := s3.result;
-        new_s1.bypass_valid := true;
       else
         new_s1.raw := memory[word];
         new_s1.raw_undefined := false;
+      endif;
+      if s3.kind != NONE & s3.word = word then
+        new_s1.bypass := s3.result;
+        new_s1.bypass_valid := true;
+      else
         new_s1.bypass_valid := false;
       endif;
     endif;
 
-    -- Advance S1, taking the write in S3 (two ahead)
+    -- Advance S1, taking the word in S3 (two ahead)
     new_s2 := s1;
-    if s1.kind != NONE & s3.kind != NONE & s3.write & s3.word = s1.word then
+    if s1.kind != NONE & s3.kind != NONE & s3.word = s1.word then
       new_s2.bypass := s3.result;
       new_s2.bypass_valid := true;
     endif;

@@ -3,11 +3,23 @@
 
 import argparse
 import random
+import re
 import sys
 from pathlib import Path
 
 PAGES = 16384
-CONTEXTS = 8
+
+
+def package_contexts():
+    """Read the context count from the RTL package, so that the model follows the design."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "tru_pkg.sv"
+    found = re.search(r"localparam int CONTEXTS = (\d+);", package.read_text())
+    if not found:
+        sys.exit("tru_ref: CONTEXTS not found in " + str(package))
+    return int(found.group(1))
+
+
+CONTEXTS = package_contexts()
 COUNT_MAX = (1 << 15) - 1
 PAGE_LIMIT_RESET = PAGES
 CEILING_RESET = COUNT_MAX

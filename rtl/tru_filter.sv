@@ -332,16 +332,16 @@ module tru_filter
           decode_write[i] = lane_target[i];
         end
       end else if (is_release[i]) begin
+        // Send every release to its pipe, since the page limit refuses only grants and kills.
         entry.kind = DSP_RELEASE;
-        if (!over_limit[i]) begin
-          decode_write[i] = lane_target[i];
-        end
+        decode_write[i] = lane_target[i];
       end else if (is_kill[i]) begin
-        // Pack a queued marker as the dispatch queue expects it.
         entry.kind = DSP_KILL;
-        entry.lane = lane_page[i][1:0];
-        entry.tag = 16'(lane_last[i]);
-        entry.mask = CONTEXTS'({lane_page[i][2], kill_generation[i], kill_context[i]});
+        entry.tag = '0;
+        entry.last = lane_last[i];
+        entry.ctx = kill_context[i];
+        entry.gen = kill_generation[i];
+        entry.mask = '0;
         decode_respond[i] = 1'b1;
         if (!range_legal[i]) begin
           response.status = ST_RANGE;
@@ -360,7 +360,7 @@ module tru_filter
       end
       decode_entry[i] = entry;
       decode_response[i] = response;
-      decode_valid[i] = lane_valid[i] && !(is_release[i] && over_limit[i]);
+      decode_valid[i] = lane_valid[i];
     end
   end
 

@@ -127,13 +127,31 @@ module tru_filter_context
     assign take_last[c] = ({PAGE_W{kill_select[0][c]}} & lane_last[0]) | ({PAGE_W{kill_select[1][c]}} & lane_last[1]) | ({PAGE_W{kill_select[2][c]}} & lane_last[2]) | ({PAGE_W{kill_select[3][c]}} & lane_last[3]);
   end
 
+  // Hold frees while the lanes wait
+  // Messages held in the lane registers behind a configuration were accepted before these
+  // frees, so their range compares and context choice must not see them yet.
+  logic [CONTEXTS-1:0] free_waiting;
+  logic [CONTEXTS-1:0] free_apply;
+
+  assign free_apply = allocate ? (free_pulse | free_waiting) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      free_waiting <= '0;
+    end else if (allocate) begin
+      free_waiting <= '0;
+    end else begin
+      free_waiting <= free_waiting | free_pulse;
+    end
+  end
+
   // Update context state
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       allocated <= '0;
       generation <= '0;
     end else begin
-      allocated <= (allocated & ~free_pulse) | take;
+      allocated <= (allocated & ~free_apply) | take;
       generation <= generation ^ take;
     end
   end

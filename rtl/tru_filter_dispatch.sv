@@ -36,6 +36,7 @@ module tru_filter_dispatch
 
   localparam int ENTRY_W = $bits(entry_t);
   localparam logic [2:0] PIPE_PAGE = {PIPE[0], PIPE[2:1]};
+  localparam logic [1:0] SLICE = PIPE[2:1];
 
   logic [DEPTH-1:0][ENTRY_W-1:0] storage;
   logic [POINTER_W-1:0] write_pointer;
@@ -52,9 +53,10 @@ module tru_filter_dispatch
   logic [3:0] bank_write;
   logic [3:0][BANK_ROW_W-1:0] bank_row;
   logic [3:0][ENTRY_W-1:0] bank_data;
-  entry_t first_entry;
   entry_t head_entry;
-  entry_t next_entry;
+  dsp_t first_message;
+  dsp_t head_message;
+  dsp_t bypass_message;
   dsp_t next_message;
 
   // Pack lane messages into entries
@@ -68,6 +70,11 @@ module tru_filter_dispatch
       entry.tag = message.tag;
       entry.page = message.page[PAGE_W-1:3];
       entry.mask = message.mask;
+      if (message.kind == DSP_KILL) begin
+        entry.lane = message.page[1:0];
+        entry.tag = 16'(message.last);
+        entry.mask = CONTEXTS'({message.page[2], message.gen, message.ctx});
+      end
       lane_entry[i] = entry;
     end
   end
@@ -117,10 +124,10 @@ module tru_filter_dispatch
   // Select head or bypassed writer
   // The read pointer is one-hot, which keeps its fanout into the head multiplexer shallow.
   always_comb begin
-    first_entry = '0;
+    first_message = '0;
     for (int i = 3; i >= 0; i--) begin
       if (write_valid[i]) begin
-        first_entry = lane_entry[i];
+        first_message = write_data[i];
       end
     end
     head_entry = '0;
@@ -129,25 +136,37 @@ module tru_filter_dispatch
         head_entry = head_entry | storage[e];
       end
     end
-    next_entry = count != '0 ? head_entry : first_entry;
   end
 
   // Unpack kill markers
+  // A marker leaves with the slice index of this port in its lane field, because a hardened
+  // slice has no index of its own and needs it to find its share of the range.
   always_comb begin
-    next_message = '0;
-    next_message.kind = next_entry.kind;
-    next_message.page = {next_entry.page, PIPE_PAGE};
-    if (next_entry.kind == DSP_KILL) begin
-      next_message.page[2:0] = {next_entry.mask[CTX_W + 1], next_entry.lane};
-      next_message.last = next_entry.tag[PAGE_W-1:0];
-      next_message.ctx = next_entry.mask[CTX_W-1:0];
-      next_message.gen = next_entry.mask[CTX_W];
+    head_message = '0;
+    head_message.kind = head_entry.kind;
+    head_message.page = {head_entry.page, PIPE_PAGE};
+    if (head_entry.kind == DSP_KILL) begin
+      head_message.lane = SLICE;
+      head_message.page[2:0] = {head_entry.mask[CTX_W + 1], head_entry.lane};
+      head_message.last = head_entry.tag[PAGE_W-1:0];
+      head_message.ctx = head_entry.mask[CTX_W-1:0];
+      head_message.gen = head_entry.mask[CTX_W];
     end else begin
-      next_message.lane = next_entry.lane;
-      next_message.tag = next_entry.tag;
-      next_message.mask = next_entry.mask;
+      head_message.lane = head_entry.lane;
+      head_message.tag = head_entry.tag;
+      head_message.mask = head_entry.mask;
     end
   end
+
+  // Mark a bypassed kill with the slice
+  always_comb begin
+    bypass_message = first_message;
+    if (first_message.kind == DSP_KILL) begin
+      bypass_message.lane = SLICE;
+    end
+  end
+
+  assign next_message = count != '0 ? head_message : bypass_message;
 
   // Register boundary outputs
   always_ff @(posedge clk) begin

@@ -239,9 +239,6 @@ module tru_slice_pipe
   logic [CONTEXTS-1:0] s0_arm;
   stage_t s0_stage;
 
-  logic slice_known;
-  logic [1:0] slice_learned;
-  logic [1:0] slice_index;
   range_t bypass_range;
   range_t issue_range;
   range_t marker;
@@ -489,28 +486,10 @@ module tru_slice_pipe
   assign s0_update = s0_valid & ((s0_op.kind == DSP_GRANT) | (s0_op.kind == DSP_RELEASE));
   assign s0_kill = s0_valid & (s0_op.kind == DSP_KILL);
 
-  // learn the slice index from the pages of updates
-  // A hardened slice has no index of its own, and a marker carries the raw range, so the
-  // index comes from page[1:0] of the first update after reset. Until one arrives every
-  // count in this pipe is zero, so a range taken with the marker lane field instead
-  // counts nothing wrongly.
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      slice_known <= 1'b0;
-    else if (s0_update)
-      slice_known <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (s0_update)
-      slice_learned <= s0_op.page[1:0];
-  end
-
-  assign slice_index = slice_known ? slice_learned : s0_op.lane;
-
   // compute the marker range in this pipe for both S0 sources
-  assign bypass_range = range_of(input_op.page, input_op.last, slice_index);
-  assign issue_range = range_of(issue_op.page, issue_op.last, slice_index);
+  // A marker carries the slice index in its lane field.
+  assign bypass_range = range_of(input_op.page, input_op.last, input_op.lane);
+  assign issue_range = range_of(issue_op.page, issue_op.last, issue_op.lane);
   assign marker = bypass ? bypass_range : issue_range;
 
   // arm or free contexts

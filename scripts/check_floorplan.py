@@ -223,15 +223,16 @@ def check_taps(check, block):
                  + (f", such as {far[:3]}" if far else ""))
 
 
-def band(block, level):
-    """The middle band between the partition rows of the top."""
+def band(block, settings):
+    """The middle band between the partition rows of the top, inside its channels."""
     rows = {}
     for inst in block.getInsts():
         if inst.getMaster().getName() == "tru_slice":
             box = inst.getBBox()
             rows.setdefault(box.yMin(), box)
     boxes = sorted(rows.values(), key=lambda box: box.yMin())
-    return boxes[0].yMax(), boxes[-1].yMin()
+    channel = float(settings["band_channel"]) * block.getDbUnitsPerMicron()
+    return boxes[0].yMax() + channel, boxes[-1].yMin() - channel
 
 
 def check_pins(check, level, settings, block):
@@ -241,7 +242,7 @@ def check_pins(check, level, settings, block):
     taken, wrong = set(), []
     bottom_band = top_band = None
     if level == "tru":
-        bottom_band, top_band = band(block, level)
+        bottom_band, top_band = band(block, settings)
     for patterns, edge, part in zip(groups[0::3], groups[1::3], groups[2::3]):
         length = die.dy() if edge in ("left", "right") else die.dx()
         span = {"any": (0, length), "west": (0, length / 2), "east": (length / 2, length),
@@ -345,8 +346,13 @@ def check_top_blocks(check, settings, block):
         "north slice row to band": boxes["u_slice0"].yMin() - boxes["u_filter"].yMax(),
         "band to south slice row": boxes["u_filter"].yMin() - boxes["u_slice2"].yMax(),
     }
-    width = boxes["u_filter"].dx() - boxes["u_slice0"].dx()
-    check.expect("partitions/filter_width", abs(width) <= unit, f"filter {boxes['u_filter'].dx() / unit:.2f} um wide, slice {boxes['u_slice0'].dx() / unit:.2f} um")
+    filter_width = boxes["u_filter"].xMax() - boxes["u_filter"].xMin()
+    slice_width = boxes["u_slice0"].xMax() - boxes["u_slice0"].xMin()
+    check.expect("partitions/filter_width", abs(filter_width - slice_width) <= unit,
+                 f"filter {filter_width / unit:.2f} um wide, slice {slice_width / unit:.2f} um")
+    for name in ("north slice row to band", "band to south slice row"):
+        check.expect(f"channels/{name.replace(' ', '_')}", 0 < channels[name] <= CHANNEL_MAX * unit,
+                     f"{channels[name] / unit:.2f} um {name}")
     column = channels["between slice columns"]
     check.expect("channels/columns", 0 < column <= CHANNEL_MAX * unit, f"{column / unit:.2f} um between slice columns")
 

@@ -1,8 +1,6 @@
 // Two-port register file model
 
-module fakeregfile_128x64
-  import tru_inject_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic rclk,
   input  logic wclk,
   input  logic [6:0] raddr_in,
@@ -13,6 +11,8 @@ module fakeregfile_128x64
   input  logic [63:0] wmask_in,
   output logic [63:0] rdata_out
 );
+
+  import tru_inject_pkg::*;
 
   logic [63:0] mem [128];
 
