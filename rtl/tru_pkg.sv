@@ -3,7 +3,7 @@
 package tru_pkg;
 
   // sizing
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 6;
   localparam int CTX_W = $clog2(CONTEXTS);
 
   // page map
