@@ -73,8 +73,7 @@
   "flow": {
     "config": "flow/tru.tcl",
     "sdc": [
-      "constraints/tru.func.sdc",
-      "constraints/tru.shift.sdc"
+      "constraints/tru.func.sdc"
     ]
   },
   "goal": {

@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/tru_filter.tcl",
     "sdc": [
-      "constraints/tru_filter.func.sdc",
-      "constraints/tru_filter.shift.sdc"
+      "constraints/tru_filter.func.sdc"
     ]
   },
   "goal": {

@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/tru_slice.tcl",
     "sdc": [
-      "constraints/tru_slice.func.sdc",
-      "constraints/tru_slice.shift.sdc"
+      "constraints/tru_slice.func.sdc"
     ]
   },
   "goal": {

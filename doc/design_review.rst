@@ -159,7 +159,7 @@ In the last column, ``+test=NAME`` is a run of the top-level testbench.
      - medium
      - The common ready of C1. Every lane stops when any queue is short of room, so the kill is
        accepted with the next set of messages.
-     - ``+test=concentrated``
+     - ``+test=collisions`` (figure ``kill_wait_cycles``)
    * - C6
      - The response merge had one queue per slice pipe, whose head blocked its whole source. With
        grants concentrated on some lanes, a head waiting for a busy lane held back responses for
@@ -167,4 +167,6 @@ In the last column, ``+test=NAME`` is a run of the top-level testbench.
      - medium
      - One result queue per pipe and lane (32 queues of 4 entries) and one result credit counter
        per lane in each pipe, so a grant waits only when its pipe has no credit for its lane.
-     - ``+test=concentrated``, ``+test=workload``
+     - ``+test=workload`` (figures ``split_updates_per_cycle`` and
+       ``grants_updates_per_cycle``). With six contexts the two-lane case measures 3.96, below
+       the required 4.0, and stays open.

@@ -50,12 +50,15 @@ Levels and sizes
      - 20,000 each
      - 8 x ``fakeregfile_128x64``
 
-The number of shootdown contexts, ``tru_pkg::CONTEXTS``, moves the size most. It is 8 now and may
-lie anywhere from 4 to 16. It is a package constant and never a parameter override, because a
-hardened block is instantiated without overrides. You set it once, after the first synthesis of
-all three levels, to the value that brings the total nearest 110,000 placed cells. Because the
-sustained workload needs eight shootdowns in flight, a value below 8 lowers that workload too and
-must be listed as a miss.
+The number of shootdown contexts, ``tru_pkg::CONTEXTS``, moves the size most. It may lie anywhere
+from 4 to 16. It is a package constant and never a parameter override, because a hardened block is
+instantiated without overrides. It was set once, after the first synthesis of all three levels, to
+the value that brings the total nearest 110,000 placed cells, and that value is 6. The first
+synthesis gave 93,204 cells at 4 contexts, 105,693 at 6 and 117,142 at 8, before taps and repair
+buffers (run record *Choice of the context count*). Because the sustained workload of the
+requirements names eight shootdowns in flight, the workload now runs with six, and that item is
+listed as a miss. The cell estimates in the table above are the plan's, and the measured counts
+stand in the run records.
 
 How a message flows
 ===================
@@ -627,10 +630,13 @@ together.
    * - ``latency``
      - uncontended grant and completion latency, simultaneous drains
    * - ``workload``
-     - the sustained rate with eight shootdowns in flight, and the activity for power
-   * - ``concentrated``
-     - grants concentrated on some lanes and traffic concentrated on one pipe
+     - the sustained rate with every context in flight, then grants on two lanes only and on all
+       four, and the activity for power
    * - ``idle``
      - the idle activity for power, and wake-up from stopped clocks
+   * - ``random`` (two seeds)
+     - random traffic of every opcode, configuration between lanes, completions and frees
+   * - ``cases``
+     - the directed cases that the reference model writes to ``tests/cases``
 
 The partitions are tested where they stand, through the top bench.

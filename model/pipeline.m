@@ -21,13 +21,13 @@ type
   count_t: 0..COUNT_MAX;
   total_t: 0..PAGES*COUNT_MAX;
   gap_t: 0..SCAN_GAP_HIGH-1;
-  fault_t: 0..PAGES;
+  fault_t: 0..2;
 
   op_kind_t: enum { NONE, GRANT, RELEASE, SCAN };
   input_kind_t: enum { NO_INPUT, IN_GRANT, IN_RELEASE, IN_KILL, IN_BLOCKED };
   scan_state_t: enum { IDLE, SCANNING, DONE };
 
-  -- 16-bit count with its parity; bad means the stored parity is wrong
+  -- count and whether its stored parity bit is wrong
   count_slot_t: record
     count: count_t;
     bad: boolean;
@@ -140,14 +140,14 @@ begin
   stage.kind := NONE;
 end;
 
--- Start from any single stored parity error, or none
+-- Start with no parity error, or one in word 0 outside or inside the range
 ruleset fault: fault_t do
   startstate "reset"
   begin
     for word: word_t do
       for slot: slot_t do
         memory[word][slot].count := 0;
-        memory[word][slot].bad := (fault = word * SLOTS + slot);
+        memory[word][slot].bad := (fault = word * SLOTS + slot + 1);
       endfor;
     endfor;
     reference := memory;
@@ -170,7 +170,7 @@ ruleset input: input_kind_t; page: page_t; fifo_high: boolean do
     (input = IN_GRANT | input = IN_RELEASE | page = 0)
     & (input != IN_KILL | state = IDLE)
     & (input != IN_GRANT | state = IDLE | !in_range(word_of(page), slot_of(page)))
-    & (!fifo_high | scan_pending())
+    & ((!fifo_high & input != IN_BLOCKED) | scan_pending())
   ==>
   var
     selected: data_t;

@@ -44,14 +44,24 @@ for level in tru_slice tru_filter tru; do
     "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/signoff-ci/${level}.function"
 done
 
-# Build the slice through global placement
+# Build the slice through global placement, and synthesize the other levels
 run_check "flow-tru_slice" make -s place-tru_slice THREADS="${threads}"
+run_check "synth-tru_filter" make -s synth-tru_filter THREADS="${threads}"
+run_check "synth-tru" make -s synth-tru THREADS="${threads}"
 
-# Hold the placed slice to the floorplan targets
-run_check "floorplan-tru_slice" python3 scripts/check_floorplan.py tru_slice
+# Hold the placed slice to the floorplan and scan targets
+run_check "floorplan-tru_slice" openroad -no_init -no_splash -exit -python scripts/check_floorplan.py tru_slice
 
-# Check the floorplan checker on a bad input
-run_check "floorplan-bad-input" python3 scripts/check_floorplan.py --expect-fail tru_slice
+# See the floorplan check fail on settings that break the targets
+expect_failure() {
+  if "$@"; then
+    echo "expected a failure and saw none"
+    return 1
+  fi
+  return 0
+}
+run_check "floorplan-bad-settings" expect_failure openroad -no_init -no_splash -exit -python \
+  scripts/check_floorplan.py tru_slice --settings tests/cases/check_floorplan_bad_slice.tcl
 
 # Judge constraints early at every level
 run_check "early-tru_slice" signoff_check early-tru_slice \

@@ -14,6 +14,13 @@ sdc = ["constraints/tru.func.sdc"]
 name = "shift"
 sdc = ["constraints/tru.shift.sdc"]
 
+# drivers and loads of every top port (the budgets are the specification's)
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

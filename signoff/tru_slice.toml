@@ -14,6 +14,15 @@ sdc = ["constraints/tru_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/tru_slice.shift.sdc"]
 
+# partition boundary budget, one set for every placed copy
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.775]
+output_ns = [0.0, 0.775]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -642,6 +642,10 @@
     int page;
     logic [31:0] data;
 
+    // step counts across carries and ceilings
+    test_carries();
+    test_ceilings();
+
     // saturation at a low ceiling
     $display("errors: low ceiling");
     send_one(0, config_msg(int'(CFG_CEILING), 3));
@@ -1100,3 +1104,4 @@
     check_registers();
   endtask
 
+`include "tru_tb_counts.svh"
