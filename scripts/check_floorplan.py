@@ -1,8 +1,4 @@
-"""Floorplan and scan check of a placed level.
-
-Run inside OpenROAD's Python:
-    openroad -no_init -no_splash -exit -python scripts/check_floorplan.py LEVEL [--settings FILE] [--odb FILE]
-"""
+"""Floorplan and scan check of a placed level."""
 
 import argparse
 import bisect
@@ -440,7 +436,7 @@ def reaches_ports(net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__ + " Run it in OpenROAD's Python (openroad -python).")
     parser.add_argument("level")
     parser.add_argument("--settings")
     parser.add_argument("--odb")

@@ -30,3 +30,7 @@ reason = "scan chains are stitched by placement after synthesis"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
+
+[[mutants.keep]]
+module = "tru_clock_gate"
+reason = "the root clock gate is the kit's latch-based ICG cell, whose edge behaviour the mutant simulation must keep as the cell model gives it"

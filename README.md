@@ -8,7 +8,7 @@ It is built in ASAP7 at 1.0 GHz as one filter partition (`tru_filter`, instance 
 slices (`tru_slice`, `u_slice0` to `u_slice3`, eight `fakeregfile_128x64` SRAMs each) and the top logic
 (`tru`).
 
-![count slice after global placement](runs/images/tru_slice_place.png)
+![top level after placement: four slices, the filter in the west of the middle band, top logic in its centre](runs/images/tru_place.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, budgets, clocking) and `doc/interface.rst`
 (ports, messages, registers and every outcome). `doc/design_review.rst` keeps the faults found in the plan
