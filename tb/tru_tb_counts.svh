@@ -104,3 +104,160 @@
     check_registers();
     $display("errors: ceilings %s", progress());
   endtask
+
+  // scan a range beside steady single-pipe traffic
+  // Under a backlog a pipe gives one slot in sixteen to its scan, so the scan still
+  // finishes while updates keep most of the slots.
+  task scan_under_traffic(int slice, int pipe, int words, int bound, output longint scan_cycles, output longint worst);
+    int c;
+    longint start;
+    c = lowest_free();
+    start = cycle;
+    send_one(slice, kill_msg(32 * 300, 32 * (300 + words) - 1));
+    tick(3);
+    response_latency_max = 0;
+    set_generator(GEN_PIPE);
+    set_pipe(slice, pipe);
+    scan_cycles = -1;
+    while (cycle - start < bound) begin
+      tick();
+      if (scan_cycles < 0 && ctx_state[c] != CX_ACTIVE && ctx_state[c] != CX_FREE)
+        scan_cycles = cycle - start;
+    end
+    worst = response_latency_max;
+    set_generator(GEN_NONE);
+    wait_quiet();
+    if (scan_cycles < 0)
+      fail($sformatf("a %0d-word scan beside steady traffic on slice %0d pipe %0d did not complete in %0d cycles", words, slice, pipe, bound));
+    if (worst > 48)
+      fail($sformatf("responses on slice %0d pipe %0d took up to %0d cycles beside a %0d-word scan (bound 48)", slice, pipe, worst, words));
+    free_closed();
+    drain_all();
+  endtask
+
+  task test_scan_traffic();
+    longint scan_cycles;
+    longint worst;
+    $display("latency: scans beside steady single-pipe traffic");
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        scan_under_traffic(s, p, 64, 1600, scan_cycles, worst);
+        $display("latency: slice %0d pipe %0d scan of 64 words in %0d cycles, responses within %0d cycles", s, p, scan_cycles, worst);
+      end
+    end
+  endtask
+
+  // release held references while their range is still being scanned
+  // Releases behind the scan retire in the cycle that a scan word adds its sum.
+  task test_scan_releases();
+    int c;
+    int pages [$];
+    $display("collisions: releases beside a scan in progress");
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        pages.delete();
+        for (int w = 0; w < 4; w++)
+          for (int slot = 0; slot < 4; slot++)
+            pages.push_back(page_at(s, p, 100 + w, slot));
+        foreach (pages[i])
+          raise_count(pages[i], 24);
+        wait_quiet();
+        for (int k = 0; k < (2 * s + p + 2) % CONTEXTS; k++)
+          kill_range(k % LANES, 16000 + 2 * k, 16001 + 2 * k, c);
+        c = lowest_free();
+        send_one(s, kill_msg(page_at(0, 0, 100, 0), page_at(3, 1, 299, 3)));
+        tick(12);
+        for (int round = 0; round < 24; round++)
+          for (int i = 0; i < pages.size(); i += 4)
+            send_four(release_msg(pages[i]), release_msg(pages[i + 1]), release_msg(pages[i + 2]), release_msg(pages[i + 3]));
+        wait_quiet();
+        expect_state(c, CX_CLOSED);
+        check_totals();
+        free_closed();
+      end
+    end
+    $display("collisions: %s", progress());
+  endtask
+
+  // hold a scanned range with references in its last word while the unit idles
+  task test_idle_totals();
+    int c;
+    int pages [$];
+    $display("collisions: totals of a scanned range held while idle");
+    for (int k = 0; k < CONTEXTS; k++) begin
+      pages.delete();
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 2; p++)
+          pages.push_back(page_at(s, p, 130 + k, 3));
+      foreach (pages[i])
+        raise_count(pages[i], 2 + i);
+      wait_quiet();
+      c = lowest_free();
+      send_one(k % LANES, kill_msg(page_at(0, 0, 128, 0), page_at(3, 1, 130 + k, 3)));
+      wait_quiet();
+      tick(80);
+      check_totals();
+      tick(80);
+      check_totals();
+    end
+    for (int k = 0; k < CONTEXTS; k++)
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 2; p++)
+          lower_count(page_at(s, p, 130 + k, 3), count_model[page_at(s, p, 130 + k, 3)]);
+    wait_quiet();
+    free_closed();
+    $display("collisions: %s", progress());
+  endtask
+
+  // undo an injected parity fault
+  task repair_parity(int page);
+    int word;
+    int waited;
+    waited = 0;
+    while (tru_inject_pkg::inject_armed) begin
+      tick();
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("parity repair of page %0d still pending after 200 cycles", page));
+        return;
+      end
+    end
+    word = page >> 5;
+    tru_inject_pkg::inject_site[0] = $sformatf("u_slice%0d", page & 3);
+    tru_inject_pkg::inject_site[1] = $sformatf("u_pipe%0d", (page >> 2) & 1);
+    tru_inject_pkg::inject_site[2] = $sformatf("u_bank%0d", word >> 7);
+    tru_inject_pkg::inject_site[3] = "";
+    tru_inject_pkg::inject_row = word & 127;
+    tru_inject_pkg::inject_mask = 64'h1 << (16 * ((page >> 3) & 3));
+    tru_inject_pkg::inject_armed = 1;
+    injections_requested++;
+    corrupt_model[page] = 0;
+  endtask
+
+  // grant a bad count right behind two updates to its word
+  task test_forwarded_parity();
+    int page;
+    int bad;
+    $display("errors: parity fault behind updates to its word");
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          int pages [4];
+          for (int slot = 0; slot < 4; slot++)
+            pages[slot] = page_at(s, p, 470 + lane, slot);
+          bad = pages[(lane + 2) % 4];
+          raise_count(bad, 1);
+          wait_quiet();
+          inject_parity(bad);
+          send_four(grant_msg(pages[0]), grant_msg(pages[1]), grant_msg(pages[2]), grant_msg(pages[3]));
+          send_four(grant_msg(pages[3]), grant_msg(pages[2]), grant_msg(pages[1]), grant_msg(pages[0]));
+          wait_quiet();
+          repair_parity(bad);
+          for (int slot = 0; slot < 4; slot++)
+            lower_count(pages[slot], count_model[pages[slot]]);
+          wait_quiet();
+        end
+      end
+    end
+    $display("errors: forwarded parity %s", progress());
+  endtask

@@ -61,6 +61,7 @@
   expect_t expected [int];
   longint grant_latency_max;
   longint grant_latency_last;
+  longint response_latency_max;
   int responses_seen;
 
   // references held by the workload, one entry per granted count
@@ -398,6 +399,8 @@
     expected.delete(key);
     responses_seen++;
     grant_latency_last = cycle - entry.accepted;
+    if (grant_latency_last > response_latency_max)
+      response_latency_max = grant_latency_last;
     if (entry.flexible) begin
       flexible_outstanding--;
       c = int'(msg[27:24]);

@@ -485,6 +485,10 @@
       free_closed();
     end
 
+    // release into a range being scanned
+    test_scan_releases();
+    test_idle_totals();
+
     // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");
     set_generator(GEN_PIPE);
@@ -645,6 +649,7 @@
     // step counts across carries and ceilings
     test_carries();
     test_ceilings();
+    test_forwarded_parity();
 
     // saturation at a low ceiling
     $display("errors: low ceiling");
@@ -950,6 +955,9 @@
     $display("latency: refused grant %0d cycles", grant_latency_last);
     if (grant_latency_last > grant_latency_max)
       grant_latency_max = grant_latency_last;
+
+    // scan beside steady traffic
+    test_scan_traffic();
 
     // one release drains a scanned range
     $display("latency: completions");
