@@ -34,3 +34,9 @@ model = ["tb/fakeregfile_128x64.sv"]
 [[mutants.keep]]
 module = "tru_clock_gate"
 reason = "the root clock gate is the kit's latch-based ICG cell, whose edge behaviour the mutant simulation must keep as the cell model gives it"
+
+[[macro]]
+name = "tru_slice"
+
+[[macro]]
+name = "tru_filter"
