@@ -68,8 +68,10 @@ the RTL.
 
 The top's worst path runs from the registered management address through a 26-cell selection and
 adder chain into the read-data register (-243.9 ps). Commit 8125fe2 registers the selected slice
-totals in the accepting cycle, so the sum has a cycle of its own. Its placement had not finished
-when this record was written.
+totals in the accepting cycle, so the sum has a cycle of its own. After that change the top
+placed at -168.9 ps worst slack and -18,875.4 ps total (23,275 placed cells). The worst path then
+runs through about twenty cells between two top registers and is not traced to its RTL yet, and
+the total grew because more endpoints now sit near the limit.
 
 Not run or not met
 ------------------

@@ -18,8 +18,9 @@ and the test that covers each one.
 
 The design is not signed off. It is at the trial-netlist stage: full-size RTL at all three levels, a
 self-checking bench that passes, and every level placed (global placement and legalization) at 1.0 GHz.
-Clock trees, routing, GDS and the whole `signoff run` are not done yet. Figures below come from commit
-FIGURES_COMMIT and the run records in `runs/`.
+Clock trees, routing, GDS and the whole `signoff run` are not done yet. Figures below come from commits
+6bfa7a2 (slice and filter placement), 8125fe2 (top placement) and the bench at the commit that
+carries this README, as the run records in `runs/` give them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,21 +30,31 @@ FIGURES_COMMIT and the run records in `runs/`.
 | sustained rate, grants on two lanes only | at least 4.0 | 3.96 (open) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| placed worst setup slack at SS, `tru_slice` | at least -50 ps (trial) | SLICE_WNS | `runs/trial-placement.rst` |
-| placed worst setup slack at SS, `tru_filter` | at least -50 ps (trial) | FILTER_WNS | `runs/trial-placement.rst` |
-| placed worst setup slack at SS, `tru` | at least -50 ps (trial) | TOP_WNS | `runs/trial-placement.rst` |
-| placed cells, all levels | about 110,000 | TOTAL_CELLS | `runs/trial-placement.rst` |
+| placed worst setup slack at SS, `tru_slice` | at least -50 ps (trial) | -5.6 ps (met) | `runs/trial-placement.rst` |
+| placed worst setup slack at SS, `tru_filter` | at least -50 ps (trial) | -157.1 ps (open) | `runs/trial-placement.rst` |
+| placed worst setup slack at SS, `tru` | at least -50 ps (trial) | -168.9 ps (open) | `runs/trial-placement.rst` |
+| placed cells, all levels, taps left out | about 110,000 | about 109,400 (6 contexts) | `runs/trial-placement.rst` |
 | setup and hold at SS and FF, routed | 0 | not run | |
 | static IR drop | 2% top, 1% per partition | not run | |
 | idle standard-cell power | at most 15% of sustained | not run | |
-| SLVT share | at most 28% per level | 0% (no SLVT mapped yet) | `runs/trial-placement.rst` |
+| SLVT share | at most 28% per level | 0% (synthesis maps LVT and RVT only) | `flow/platform.tcl` |
 
-Closed: the specification and review table, two Murphi models, the reference model, full-size RTL of
-every level, the bench (eleven runs, all passing), mutants in CI, constraints for both modes at every
-level, and the flow through placement.
+Closed: the specification and review table, two Murphi models (no error found), the reference model,
+full-size RTL of every level, the bench (eleven runs, all passing at every level), mutants in CI
+(passing at `tru_filter`), constraints for both modes at every level, the flow through placement at
+every level, and `signoff run --early` passing at every level.
 
-Open: the sustained rate with grants on two lanes, eight shootdowns in flight (six contexts), placed
-timing where it is short of the trial target, and everything from clock tree synthesis to sign-off.
+Open, each with its reason in `signoff/pending` or the run records:
+
+- mutants at `tru_slice`: 25 of 30 caught against the bar of 26;
+- mutants at `tru`: the mutant check's own reading of the top logic fails the sanity run with no
+  mutant on, while Verilator passes it; the cause is not found;
+- the sustained rate with grants on two lanes only (3.96 per cycle);
+- eight shootdowns in flight: `CONTEXTS` is 6, the value nearest the planned size;
+- placed timing of `tru_filter` and `tru`, where partition ports that are not registered
+  (`sts_run`, `cfg_data`, `reqN_ready`) and long top paths miss by up to 169 ps;
+- coverage, gate-level simulation, clock trees, routing, GDS, hand-off views, flat timing, IR drop,
+  power and the whole `signoff run` at every level, which have not been run.
 
 ## Using the repository
 
