@@ -67,7 +67,9 @@
   "spec": "doc/interface.rst",
   "model": "model/tru_ref.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tru_slice",
+    "tru_filter"
   ],
   "platform": "asap7",
   "flow": {
