@@ -156,20 +156,25 @@
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 2; p++) begin
         pages.delete();
-        for (int w = 0; w < 4; w++)
+        for (int w = 0; w < 64; w++)
           for (int slot = 0; slot < 4; slot++)
             pages.push_back(page_at(s, p, 100 + w, slot));
-        foreach (pages[i])
-          raise_count(pages[i], 24);
+        for (int i = 0; i < pages.size(); i += 4)
+          send_four(grant_msg(pages[i]), grant_msg(pages[i + 1]), grant_msg(pages[i + 2]), grant_msg(pages[i + 3]));
+        for (int i = 0; i < 40; i++)
+          raise_count(pages[i], 8);
         wait_quiet();
         for (int k = 0; k < (2 * s + p + 2) % CONTEXTS; k++)
           kill_range(k % LANES, 16000 + 2 * k, 16001 + 2 * k, c);
         c = lowest_free();
         send_one(s, kill_msg(page_at(0, 0, 100, 0), page_at(3, 1, 299, 3)));
         tick(12);
-        for (int round = 0; round < 24; round++)
-          for (int i = 0; i < pages.size(); i += 4)
+        for (int round = 0; round < 8; round++)
+          for (int i = 0; i < 40; i += 4)
             send_four(release_msg(pages[i]), release_msg(pages[i + 1]), release_msg(pages[i + 2]), release_msg(pages[i + 3]));
+        wait_quiet();
+        for (int i = 0; i < pages.size(); i += 4)
+          send_four(release_msg(pages[i]), release_msg(pages[i + 1]), release_msg(pages[i + 2]), release_msg(pages[i + 3]));
         wait_quiet();
         expect_state(c, CX_CLOSED);
         check_totals();
@@ -180,31 +185,42 @@
   endtask
 
   // hold a scanned range with references in its last word while the unit idles
-  task test_idle_totals();
+  // A context rearmed below the last one scanned makes the round robin wrap.
+  task hold_word(int k, int word);
     int c;
-    int pages [$];
-    $display("collisions: totals of a scanned range held while idle");
-    for (int k = 0; k < CONTEXTS; k++) begin
-      pages.delete();
-      for (int s = 0; s < 4; s++)
-        for (int p = 0; p < 2; p++)
-          pages.push_back(page_at(s, p, 130 + k, 3));
-      foreach (pages[i])
-        raise_count(pages[i], 2 + i);
-      wait_quiet();
-      c = lowest_free();
-      send_one(k % LANES, kill_msg(page_at(0, 0, 128, 0), page_at(3, 1, 130 + k, 3)));
-      wait_quiet();
-      tick(80);
-      check_totals();
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 2; p++)
+        raise_count(page_at(s, p, word, 3), 2 + 2 * s + p);
+    wait_quiet();
+    c = lowest_free();
+    if (c != k)
+      fail($sformatf("context %0d free where %0d was expected", c, k));
+    send_one(k % LANES, kill_msg(page_at(0, 0, word, 0), page_at(3, 1, word, 3)));
+    wait_quiet();
+    tick(80);
+    check_totals();
+  endtask
+
+  task release_word(int word);
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 2; p++)
+        lower_count(page_at(s, p, word, 3), count_model[page_at(s, p, word, 3)]);
+    wait_quiet();
+  endtask
+
+  task test_idle_totals();
+    $display("collisions: totals of scanned ranges held while idle");
+    for (int k = 0; k < CONTEXTS; k++)
+      hold_word(k, 130 + k);
+    for (int k = 3; k >= 2; k--) begin
+      release_word(130 + k);
+      free_closed();
+      hold_word(k, 130 + k);
       tick(80);
       check_totals();
     end
     for (int k = 0; k < CONTEXTS; k++)
-      for (int s = 0; s < 4; s++)
-        for (int p = 0; p < 2; p++)
-          lower_count(page_at(s, p, 130 + k, 3), count_model[page_at(s, p, 130 + k, 3)]);
-    wait_quiet();
+      release_word(130 + k);
     free_closed();
     $display("collisions: %s", progress());
   endtask
@@ -260,4 +276,29 @@
       end
     end
     $display("errors: forwarded parity %s", progress());
+  endtask
+
+  // hold overlapping scanned ranges with references in their last words while idle
+  task test_overlap_totals();
+    int c;
+    int pages [$];
+    $display("collisions: totals of overlapping scanned ranges held while idle");
+    for (int k = 0; k < CONTEXTS; k++) begin
+      pages.delete();
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 2; p++)
+          pages.push_back(page_at(s, p, 130 + k, 3));
+      foreach (pages[i])
+        raise_count(pages[i], 2 + i);
+      wait_quiet();
+      c = lowest_free();
+      send_one(k % LANES, kill_msg(page_at(0, 0, 128, 0), page_at(3, 1, 130 + k, 3)));
+      wait_quiet();
+      tick(80);
+      check_totals();
+    end
+    for (int k = 0; k < CONTEXTS; k++)
+      release_word(130 + k);
+    free_closed();
+    $display("collisions: %s", progress());
   endtask

@@ -488,6 +488,7 @@
     // release into a range being scanned
     test_scan_releases();
     test_idle_totals();
+    test_overlap_totals();
 
     // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");
