@@ -12,7 +12,13 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
 COMMON_TCL := flow/platform.tcl flow/open.tcl
-RTL := $(sort $(wildcard rtl/*.sv))
+# The sources that each level elaborates, package first; the elaborator needs the partitions' whole sources
+# at the top too, though it keeps them as black boxes
+rtl_tru_slice := rtl/tru_pkg.sv rtl/tru_slice.sv rtl/tru_slice_pipe.sv rtl/tru_slice_context.sv \
+	rtl/tru_slice_queue.sv rtl/tru_sram.sv
+rtl_tru_filter := rtl/tru_pkg.sv rtl/tru_filter.sv rtl/tru_filter_context.sv rtl/tru_filter_dispatch.sv \
+	rtl/tru_filter_response.sv
+rtl_tru := rtl/tru_pkg.sv $(filter-out rtl/tru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .PHONY: flow place abstracts images FORCE $(addprefix place-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
 	$(addprefix floorplan-,$(LEVELS))
@@ -56,11 +62,11 @@ synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
 
-build/$(1)/1_synth.inputs: $(RTL) flow/synth.tcl flow/platform.tcl flow/$(1).tcl FORCE
+build/$(1)/1_synth.inputs: $(rtl_$(1)) flow/synth.tcl flow/platform.tcl flow/$(1).tcl FORCE
 	$$(record_inputs)
 
 build/$(1)/1_synth.v: build/$(1)/1_synth.inputs
-	$$(call run_stage,$(1),1_synth,TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
+	$$(call run_stage,$(1),1_synth,TMPDIR=/tmp RTL_FILES="$(rtl_$(1))" $(YOSYS) -c flow/synth.tcl)
 
 build/$(1)/2_1_floorplan.inputs: build/$(1)/1_synth.v flow/floorplan.tcl $(COMMON_TCL) flow/$(1).tcl \
 		constraints/$(1).func.sdc $(floorplan_extra_$(1)) FORCE

@@ -19,9 +19,11 @@ foreach file [corner_libs SS LVT] {
 read_liberty -lib -overwrite $macro_lib
 
 # Elaborate the level, with partitions as black boxes at the top
-set sources [lsort [glob $project_dir/rtl/*.sv]]
-set package $project_dir/rtl/tru_pkg.sv
-set sources [concat [list $package] [lsearch -all -inline -not -exact $sources $package]]
+# The make file names the level's sources, package first
+set sources {}
+foreach file $::env(RTL_FILES) {
+  lappend sources $project_dir/$file
+}
 set slang_args [list --top $design -D SYNTHESIS --ignore-assertions -j $::env(THREADS)]
 foreach module $top_blackboxes {
   lappend slang_args --blackboxed-module $module

@@ -587,15 +587,15 @@ module tru_filter
   end
 
   // Report busy
-  // Busy also covers the cycle after an acceptance or a change of sts_run, because the root clock
-  // gate reads this register one cycle late. The port inputs join at the last gate, since they
-  // arrive late.
+  // Busy also covers the cycle after an acceptance, because the root clock gate reads this register
+  // one cycle late. A change of sts_run needs no term here, since the top keeps this partition's gate
+  // open while run is low and for its linger cycles after.
   logic busy_state;
   logic busy_input;
   logic busy_next;
 
   assign busy_state = |lane_valid || |decoded_valid || |dispatch_busy || |response_busy || any_allocated || |free_q || ready_next != ready_q;
-  assign busy_input = (|req_valid && ready_q) || sts_run != run_q;
+  assign busy_input = |req_valid && ready_q;
   assign busy_next = busy_state || busy_input;
 
   always_ff @(posedge clk) begin

@@ -32,6 +32,7 @@ module tru_merge_lane
   logic [7:0][3:0] term_status;
   logic [7:0][15:0] term_tag;
   logic [7:0][COUNT_W-1:0] term_count;
+  entry_t [7:0] head;
 
   frs_t response_arriving;
   frs_t response_head;
@@ -76,28 +77,20 @@ module tru_merge_lane
     assign queue_pop[pipe] = fire[pipe] && queue_available[pipe];
     assign queue_push[pipe] = result_valid[pipe] && !(fire[pipe] && !queue_available[pipe]);
 
-    // Queue entries and the bypassed arrival are separate terms of one AND-OR, which is cheaper than a
-    // head multiplexer and a bypass multiplexer per queue.
+    // select the queue head, or the arrival when the queue is empty
+    // The head does not wait for the grant, so that the grant drives one AND-OR term per source.
     always_comb begin
-      entry_t queued_entry;
-
-      term_status[pipe] = '0;
-      term_tag[pipe] = '0;
-      term_count[pipe] = '0;
+      head[pipe] = queue_available[pipe] ? '0 : arriving_entry;
       for (int entry = 0; entry < RES_CREDITS; entry++) begin
-        queued_entry = entry_t'(entries[entry]);
-        if (grant[pipe] && queue_available[pipe] && read_select[entry]) begin
-          term_status[pipe] = term_status[pipe] | queued_entry.status;
-          term_tag[pipe] = term_tag[pipe] | queued_entry.tag;
-          term_count[pipe] = term_count[pipe] | queued_entry.count;
+        if (queue_available[pipe] && read_select[entry]) begin
+          head[pipe] = head[pipe] | entry_t'(entries[entry]);
         end
       end
-      if (grant[pipe] && !queue_available[pipe]) begin
-        term_status[pipe] = arriving_entry.status;
-        term_tag[pipe] = arriving_entry.tag;
-        term_count[pipe] = arriving_entry.count;
-      end
     end
+
+    assign term_status[pipe] = grant[pipe] ? head[pipe].status : '0;
+    assign term_tag[pipe] = grant[pipe] ? head[pipe].tag : '0;
+    assign term_count[pipe] = grant[pipe] ? head[pipe].count : '0;
 
     tru_merge_queue #(
       .WIDTH(ENTRY_W),
