@@ -67,7 +67,6 @@ module tru_mgmt
   logic [CONTEXTS-1:0] failed_visible;
   logic [5:0] total_index;
   logic [3:0][TOTAL_W-1:0] selected_total;
-  logic [3:0][TOTAL_W-1:0] selected_total_q;
   logic total_read;
   logic [SUM_W-1:0] total_sum;
   cfg_t config_value;
@@ -178,7 +177,7 @@ module tru_mgmt
 
   // select read data
   assign config_value = cfg_t'(cfg);
-  assign total_index = address[7:2];
+  assign total_index = address_q[7:2];
 
   for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_failed
     assign failed_visible[context_index] = failed[context_index] && state[context_index][1];
@@ -205,18 +204,11 @@ module tru_mgmt
     assign selected_total[slice] = selected;
   end
 
-  // Register the addressed totals in the accepting cycle so that the sum has a cycle of its own.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      selected_total_q <= selected_total;
-    end
-  end
-
   assign total_read = (address_q[11:8] == ADDR_TOTAL[11:8])
       && (address_q[1:0] == 2'd0)
       && (address_q[7:2] < 6'(CONTEXTS));
-  assign total_sum = SUM_W'(selected_total_q[0]) + SUM_W'(selected_total_q[1])
-      + SUM_W'(selected_total_q[2]) + SUM_W'(selected_total_q[3]);
+  assign total_sum = SUM_W'(selected_total[0]) + SUM_W'(selected_total[1])
+      + SUM_W'(selected_total[2]) + SUM_W'(selected_total[3]);
 
   always_comb begin
     read_value = '0;
