@@ -4,14 +4,28 @@ source [file join [file dirname [info script]] open.tcl]
 
 # Load one corner only, so the view keeps that corner's clock-to-output
 set corner $::env(CORNER)
-read_db $build/3_place.odb
+set stage $::env(STAGE)
+set views $::env(VIEWS_DIR)
+read_db $build/$stage.odb
 read_views [list $corner]
 
 # Time the view without the ports' driving cells
 set ::timing_model_view 1
+if {$stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 read_constraints $project_dir/constraints/$design.func.sdc
-set_parasitics
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/6_final.spef
+} else {
+  set_parasitics
+  estimate_parasitics -placement
+}
 
-write_abstract_lef -bloat_occupied_layers $build/$design.lef
-write_timing_model -library_name ${design}_$corner $build/${design}_$corner.lib
+# Write the physical view once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+puts "views: wrote ${design}_$corner.lib from $stage"

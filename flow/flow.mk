@@ -10,6 +10,7 @@ PARTITIONS := tru_slice tru_filter
 YOSYS ?= yosys
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 
 COMMON_TCL := flow/platform.tcl flow/open.tcl
 # The sources that each level elaborates, package first; the elaborator needs the partitions' whole sources
@@ -20,12 +21,12 @@ rtl_tru_filter := rtl/tru_pkg.sv rtl/tru_filter.sv rtl/tru_filter_context.sv rtl
 	rtl/tru_filter_response.sv
 rtl_tru := rtl/tru_pkg.sv $(filter-out rtl/tru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: flow place abstracts images FORCE $(addprefix place-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
-	$(addprefix floorplan-,$(LEVELS))
+.PHONY: flow place views images FORCE $(addprefix place-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
+	$(addprefix floorplan-,$(LEVELS)) $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 flow: place images
 place: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
-abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_SS.lib)
+views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_SS.lib) $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
 images: $(foreach level,$(LEVELS),build/$(level)/3_place.png)
 
 # Rewrite a stage's input record only when the content of its inputs changes, so that make reruns a stage
@@ -48,19 +49,25 @@ endef
 
 IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
-image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef))
+image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef))
 
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
 # Extra inputs of each level's floorplan: the partitions' outlines and views
 floorplan_extra_tru_slice :=
 floorplan_extra_tru_filter := build/tru_slice/outline.txt
-floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_SS.lib)
+floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_SS.lib)
+
+# The top's tree balances to the partitions' latencies at both corners
+route_extra_tru_slice :=
+route_extra_tru_filter :=
+route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib)
 
 define level_rules
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
 
 build/$(1)/1_synth.inputs: $(rtl_$(1)) flow/synth.tcl flow/platform.tcl flow/$(1).tcl FORCE
 	$$(record_inputs)
@@ -88,6 +95,13 @@ build/$(1)/3_place.inputs: build/$(1)/2_floorplan.odb flow/place.tcl flow/scan.t
 build/$(1)/3_place.odb: build/$(1)/3_place.inputs
 	$$(call run_stage,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
 
+build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock.tcl flow/cts_settings.tcl $(COMMON_TCL) flow/$(1).tcl \
+		constraints/$(1).func.sdc $(route_extra_$(1)) FORCE
+	$$(record_inputs)
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.inputs
+	$$(call run_stage,$(1),4_cts,$(OPENROAD_RUN) flow/cts.tcl)
+
 build/$(1)/3_place.png: build/$(1)/3_place.odb flow/image.tcl flow/image.py
 	$$(call run_stage,$(1),3_image,$(OPENROAD_RUN) flow/image.tcl && $(KLAYOUT) -zz -r flow/image.py \
 		-rd def_file=build/$(1)/3_place.def -rd png_file=build/$(1)/3_place.png \
@@ -96,15 +110,64 @@ build/$(1)/3_place.png: build/$(1)/3_place.odb flow/image.tcl flow/image.py
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Write each partition's abstract and slow-corner timing view in a session of its own
+# Write each partition's hand-off views from its final database, one corner a session
 define abstract_rules
-build/$(1)/abstract.inputs: build/$(1)/3_place.odb flow/abstract.tcl $(COMMON_TCL) constraints/$(1).func.sdc FORCE
+build/$(1)/views.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl $(COMMON_TCL) \
+		constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_SS.lib &: build/$(1)/abstract.inputs
-	$$(call run_stage,$(1),4_abstract,CORNER=SS $(OPENROAD_RUN) flow/abstract.tcl)
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib &: \
+		build/$(1)/views.inputs
+	@mkdir -p build/$(1)/views
+	$$(call run_stage,$(1),7_views_SS,CORNER=SS STAGE=6_final VIEWS_DIR=build/$(1)/views $(OPENROAD_RUN) flow/abstract.tcl)
+	$$(call run_stage,$(1),7_views_TT,CORNER=TT STAGE=6_final VIEWS_DIR=build/$(1)/views $(OPENROAD_RUN) flow/abstract.tcl)
+	$$(call run_stage,$(1),7_views_FF,CORNER=FF STAGE=6_final VIEWS_DIR=build/$(1)/views $(OPENROAD_RUN) flow/abstract.tcl)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# Route, extract and stream every level
+gds_extra_tru_slice :=
+gds_extra_tru_filter :=
+gds_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
+lef_extra_tru := $(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level).lef))
+GDS_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
+	asap7sc7p5t_28_SL_220121a.gds)
+
+define route_rules
+route-$(1): build/$(1)/6_final.gds
+
+build/$(1)/5_1_grt.inputs: build/$(1)/4_cts.odb flow/global_route.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.inputs
+	$$(call run_stage,$(1),5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
+
+build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(COMMON_TCL) FORCE
+	$$(record_inputs)
+
+build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.inputs
+	$$(call run_stage,$(1),5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+
+build/$(1)/6_final.inputs: build/$(1)/5_3_fill.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_final.inputs
+	$$(call run_stage,$(1),6_final,$(OPENROAD_RUN) flow/final.tcl)
+
+build/$(1)/klayout.lyt: flow/flow.mk $(lef_extra_$(1))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $$@ --lef-files $(filter %tech_1x_201209.lef,$(IMAGE_LEFS)) \
+		$(filter-out %tech_1x_201209.lef,$(IMAGE_LEFS)) $(lef_extra_$(1)) --reference-dir $(abspath build/$(1))
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def build/$(1)/klayout.lyt $(gds_extra_$(1))
+	$$(call run_stage,$(1),6_gds,GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+		-rd in_def=build/$(1)/6_final.def -rd in_files="$(GDS_LIBS) $(gds_extra_$(1))" -rd seal_file="" \
+		-rd out_file=build/$(1)/6_final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py)
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 # Hold each placed level to its floorplan and scan targets
 .PHONY: check-floorplan

@@ -19,7 +19,7 @@ proc read_views {corners} {
     }
     read_liberty -corner $corner $macro_lib
     foreach partition [lsort -unique [dict values $partitions]] {
-      read_liberty -corner $corner $project_dir/build/$partition/${partition}_$corner.lib
+      read_liberty -corner $corner $project_dir/build/$partition/views/${partition}_$corner.lib
     }
   }
 }
@@ -33,7 +33,7 @@ proc read_abstracts {} {
   }
   read_lef $macro_lef
   foreach partition [lsort -unique [dict values $partitions]] {
-    read_lef $project_dir/build/$partition/$partition.lef
+    read_lef $project_dir/build/$partition/views/$partition.lef
   }
 }
 

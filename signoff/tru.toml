@@ -37,6 +37,12 @@ reason = "the root clock gate is the kit's latch-based ICG cell, whose edge beha
 
 [[macro]]
 name = "tru_slice"
+lef = "build/tru_slice/views/tru_slice.lef"
+gds = "build/tru_slice/6_final.gds"
+lib = { slow = "build/tru_slice/views/tru_slice_SS.lib", typical = "build/tru_slice/views/tru_slice_TT.lib", fast = "build/tru_slice/views/tru_slice_FF.lib" }
 
 [[macro]]
 name = "tru_filter"
+lef = "build/tru_filter/views/tru_filter.lef"
+gds = "build/tru_filter/6_final.gds"
+lib = { slow = "build/tru_filter/views/tru_filter_SS.lib", typical = "build/tru_filter/views/tru_filter_TT.lib", fast = "build/tru_filter/views/tru_filter_FF.lib" }

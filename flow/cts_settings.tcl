@@ -1,0 +1,19 @@
+# Clock tree and repair settings
+
+# Repair at the slow and the fast corner
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 5
+
+# Build the tree from LVT buffers, since the flops are LVT
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_pad_buffer BUFx4_ASAP7_75t_L
+
+# Clock the slice's SRAMs about 40 ps ahead of the registers at FF, so that their 50 ps input hold is met by
+# skew
+set cts_trunk_buffer BUFx12f_ASAP7_75t_L
+set cts_tap_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 40

@@ -1,0 +1,23 @@
+# Detailed routing and fill
+
+source [file join [file dirname [info script]] open.tcl]
+source $project_dir/flow/route_settings.tcl
+
+read_db $build/5_1_grt.odb
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# Route, with a report of the markers left
+detailed_route -output_drc $build/5_2_route.drc -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+set markers [detailed_route_num_drvs]
+puts "route: $markers markers after detailed routing"
+write_db $build/5_2_route.odb
+
+# Fill the rows and join the fillers to the supplies
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $build/5_3_fill.odb
+if {$markers > 0} {
+  error "detailed routing left $markers markers"
+}

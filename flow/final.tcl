@@ -1,0 +1,25 @@
+# Extraction, final timing and hand-off views
+
+source [file join [file dirname [info script]] open.tcl]
+source $project_dir/flow/cts_settings.tcl
+source $project_dir/flow/route_settings.tcl
+
+read_db $build/5_3_fill.odb
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $build/6_final.v
+write_abstract_lef -bloat_occupied_layers $build/6_final.lef
+
+# Extract the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# Time both modes at both corners with the extracted parasitics
+read_views $repair_corners
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+report_stage_timing 6_final
+write_sdc $build/6_final.sdc

@@ -1,0 +1,42 @@
+# Global routing and repair
+
+source [file join [file dirname [info script]] open.tcl]
+source $project_dir/flow/cts_settings.tcl
+source $project_dir/flow/route_settings.tcl
+
+read_db $build/4_cts.odb
+read_views $repair_corners
+set ::clock_tree_built 1
+read_constraints $project_dir/constraints/$design.func.sdc
+set_parasitics
+set_propagated_clock [all_clocks]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+
+# Route the signals and the clock
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+pin_access
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_routed
+
+# Repair with the routed parasitics, then route what moved
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
+set_case_analysis 0 [get_ports scan_en]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_stage_timing 5_1_grt
+report_cells 5_1_grt
+report_design_area
+write_db $build/5_1_grt.odb
