@@ -211,9 +211,9 @@ class TruModel:
 
     def _config(self, tag, index, value):
         if index == CFG_PAGE_LIMIT:
-            self.page_limit = value & 0x7FFF
+            self.page_limit = min(value, PAGES)
         elif index == CFG_CEILING:
-            self.ceiling = value & 0x7FFF
+            self.ceiling = min(value, COUNT_MAX)
         else:
             return response(CONFIG, REGISTER, tag)
         return response(CONFIG, ACCEPT, tag)
@@ -630,6 +630,10 @@ def self_test():
     # a release above the page limit reaches its zero count and underflows
     model.accept([(0, request(CONFIG, 7, index=CFG_PAGE_LIMIT, value=100)), (1, request(RELEASE, 8, 100))])
     assert model.underflows == 1
+    # configuration values above a register's range are written as its maximum
+    model.accept([(0, request(CONFIG, 9, index=CFG_PAGE_LIMIT, value=0x0001_0005)),
+                  (1, request(CONFIG, 10, index=CFG_CEILING, value=0x8000))])
+    assert model.page_limit == PAGES and model.ceiling == COUNT_MAX
     print("tru_ref: self test passed")
 
 

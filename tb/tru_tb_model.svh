@@ -345,12 +345,12 @@
       end
       OP_CONFIG: begin
         if (index == int'(CFG_PAGE_LIMIT)) begin
-          page_limit_model = value & 32'h7fff;
+          page_limit_model = unsigned'(value) > PAGES ? PAGES : value;
           config_outstanding++;
           config_change_cycle = cycle;
           expect_response(lane, response(opcode, ST_ACCEPT, tag, 0, 0));
         end else if (index == int'(CFG_CEILING)) begin
-          ceiling_model = value & 32'h7fff;
+          ceiling_model = unsigned'(value) > 32767 ? 32767 : value;
           config_outstanding++;
           config_change_cycle = cycle;
           expect_response(lane, response(opcode, ST_ACCEPT, tag, 0, 0));
