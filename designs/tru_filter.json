@@ -61,7 +61,8 @@
       "+test=idle",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cases"
+      "+test=cases",
+      "+test=coverage"
     ],
     "instance": "dut.u_filter"
   },

@@ -769,6 +769,7 @@
       "idle": test_idle();
       "random": test_random();
       "cases": test_cases();
+      "coverage": test_coverage();
       default: fail($sformatf("unknown test %s", test));
     endcase
     all_ready();

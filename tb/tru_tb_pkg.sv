@@ -26,6 +26,7 @@ package tru_tb_pkg;
     `include "tru_tb_bench.svh"
     `include "tru_tb_tests.svh"
     `include "tru_tb_cases.svh"
+    `include "tru_tb_coverage.svh"
 
   endclass
 
