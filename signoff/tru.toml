@@ -40,3 +40,15 @@ name = "tru_slice"
 
 [[macro]]
 name = "tru_filter"
+
+# a scan pending at a gap of 15 is always forced, so the gap never holds there
+[[coverage.exclude]]
+module = "tru_slice_pipe"
+text = ["else if (scan_gap != 4'd15)"]
+reason = "a pending scan at scan_gap 15 always sets scan_force, and scans pend only after initialization, so take_scan clears the gap in that cycle and the hold arm is never reached."
+
+# the free-context prefix count saturates only with eight or more contexts
+[[coverage.exclude]]
+module = "tru_filter_context"
+text = ["sum > 4'd7 ? 3'd7 : sum[2:0]"]
+reason = "with six contexts the two windows that each step adds hold at most six free contexts together, so the sum never exceeds 7. The clamp serves builds with eight or more contexts."

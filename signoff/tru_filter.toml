@@ -28,3 +28,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# the free-context prefix count saturates only with eight or more contexts
+[[coverage.exclude]]
+module = "tru_filter_context"
+text = ["sum > 4'd7 ? 3'd7 : sum[2:0]"]
+reason = "with six contexts the two windows that each step adds hold at most six free contexts together, so the sum never exceeds 7. The clamp serves builds with eight or more contexts."

@@ -32,3 +32,9 @@ reason = "scan chains are stitched by placement after synthesis"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
+
+# a scan pending at a gap of 15 is always forced, so the gap never holds there
+[[coverage.exclude]]
+module = "tru_slice_pipe"
+text = ["else if (scan_gap != 4'd15)"]
+reason = "a pending scan at scan_gap 15 always sets scan_force, and scans pend only after initialization, so take_scan clears the gap in that cycle and the hold arm is never reached."
