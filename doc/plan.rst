@@ -638,5 +638,8 @@ together.
      - random traffic of every opcode, configuration between lanes, completions and frees
    * - ``cases``
      - the directed cases that the reference model writes to ``tests/cases``
+   * - ``coverage``
+     - configuration values above the register ranges, and both error counters up to 65,535 and
+       cleared
 
 The partitions are tested where they stand, through the top bench.

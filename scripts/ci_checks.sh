@@ -38,10 +38,10 @@ signoff_check() {
   esac
 }
 
-# Check function at every level
+# Check function and coverage at every level
 for level in tru_slice tru_filter tru; do
   run_check "function-${level}" signoff_check "function-${level}" \
-    "signoff/${level}.toml" --only lock,design,bench,mutants --out "build/signoff-ci/${level}.function"
+    "signoff/${level}.toml" --only lock,design,bench,mutants,coverage --out "build/signoff-ci/${level}.function"
 done
 
 # Build the slice through global placement, and synthesize the other levels

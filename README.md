@@ -40,9 +40,10 @@ carries this README, as the run records in `runs/` give them.
 | SLVT share | at most 28% per level | 0% (synthesis maps LVT and RVT only) | `flow/platform.tcl` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
-full-size RTL of every level, the bench (eleven runs, all passing at every level), mutants in CI
-(passing at `tru_slice` and `tru_filter`), constraints for both modes at every level, the flow through placement at
-every level, and `signoff run --early` passing at every level.
+full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants in CI
+(passing at `tru_slice` and `tru_filter`), coverage in CI (passing at every level, `runs/coverage.rst`),
+constraints for both modes at every level, the flow through placement at every level, and
+`signoff run --early` passing at every level.
 
 Open, each with its reason in `signoff/pending` or the run records:
 
@@ -52,7 +53,7 @@ Open, each with its reason in `signoff/pending` or the run records:
 - eight shootdowns in flight: `CONTEXTS` is 6, the value nearest the planned size;
 - placed timing of `tru_filter` and `tru`, where partition ports that are not registered
   (`sts_run`, `cfg_data`, `reqN_ready`) and long top paths miss by up to 169 ps;
-- coverage, gate-level simulation, clock trees, routing, GDS, hand-off views, flat timing, IR drop,
+- gate-level simulation, clock trees, routing, GDS, hand-off views, flat timing, IR drop,
   power and the whole `signoff run` at every level, which have not been run.
 
 ## Using the repository
@@ -63,7 +64,7 @@ The Murphi models also need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants` at every level, the slice flow through placement, the floorplan check and `signoff run --early` at every level |
+| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice flow through placement, the floorplan check and `signoff run --early` at every level |
 | `make place` | synthesis, floorplan, power grid and placement of every level under `build/` |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
