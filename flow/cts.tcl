@@ -58,6 +58,18 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
+# Keep timing repair off the tree's buffers, so that it cannot resize or swap them and move the skew
+# The clock gates stay free, because repair buffers scan_en into their test pins.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf|delaybuf|clock_input_buffer|top_register_root|sram_clock)} $name]} {
+    lappend clock_cells $name
+  }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "clock: [llength $clock_cells] tree cells kept from repair"
+
 # Budget the ports against the built tree, then repair setup and hold at both corners
 read_constraints $project_dir/constraints/$design.func.sdc
 unset_case_analysis [get_ports scan_en]

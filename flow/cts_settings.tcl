@@ -17,3 +17,9 @@ set cts_pad_buffer BUFx4_ASAP7_75t_L
 set cts_trunk_buffer BUFx12f_ASAP7_75t_L
 set cts_tap_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead 40
+
+# Bring every partition to the filter's insertion delay at SS, so that the top balances one latency
+# The filter's gated branches set it, since its tree is the deepest.
+if {![llength $partitions]} {
+  set cts_insertion_target 365
+}

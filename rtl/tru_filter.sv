@@ -165,9 +165,11 @@ module tru_filter
     end
   end
 
+  // Load the fields on ready alone, so that the lane registers' clock gate is enabled from a register and not
+  // from the port. The fields are read only while lane_valid is set.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (req_valid[i] && ready_q) begin
+      if (ready_q) begin
         lane_opcode[i] <= req_msg[i][REQ_OPCODE_LSB +: 4];
         lane_tag[i] <= req_msg[i][REQ_TAG_LSB +: 16];
         lane_page[i] <= req_msg[i][REQ_PAGE_LSB +: PAGE_W];
@@ -446,7 +448,20 @@ module tru_filter
     end
   end
 
-  assign drained = config_head && dispatch_busy == '0;
+  // Register the queues' idle state, because it reaches the response queues' clock gates through the
+  // configuration handshake. A stale idle can only start the drain count one cycle early, and the count
+  // restarts unless the queues stay empty for DRAIN_CYCLES.
+  logic dispatch_idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      dispatch_idle_q <= 1'b0;
+    end else begin
+      dispatch_idle_q <= dispatch_busy == '0;
+    end
+  end
+
+  assign drained = config_head && dispatch_idle_q;
   assign config_done = drained && drain_count == 4'(DRAIN_CYCLES);
 
   always_ff @(posedge clk) begin
