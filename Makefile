@@ -15,5 +15,15 @@ include model/model.mk
 test:
 	bash scripts/ci_checks.sh
 
+# Rebuild every level to GDS and its views, then sign off each level, partitions first, and run the
+# project's own checks
+signoff: views
+	@status=0; \
+	for level in tru_slice tru_filter tru; do \
+		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory $(signoff_extra) THREADS=$(THREADS) || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*

@@ -72,11 +72,16 @@ puts "clock: [llength $clock_cells] tree cells kept from repair"
 
 # Budget the ports against the built tree, then repair setup and hold at both corners
 read_constraints $project_dir/constraints/$design.func.sdc
-unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+
+# Free scan_en for hold repair, so that the scan paths get it too
+# The session ignores setup to the test pins, since scan_en is static in both modes.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+reset_path -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

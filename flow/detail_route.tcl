@@ -7,7 +7,7 @@ read_db $build/5_1_grt.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # Route, with a report of the markers left
-detailed_route -output_drc $build/5_2_route.drc -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+detailed_route -output_drc $build/5_2_route.drc \
   -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
 set markers [detailed_route_num_drvs]
 puts "route: $markers markers after detailed routing"
