@@ -17,13 +17,21 @@ ROOT = Path(__file__).resolve().parent.parent
 UTILIZATION = {"tru_slice": 0.54, "tru_filter": 0.58}
 # Utilization may rise this far above the start through taps, port buffers and repair
 GROWTH = 0.10
+# The outline is snapped to rows and sites, which moves the start by a few tenths of a point
+START_TOLERANCE = 0.01
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+PHYSICAL_NAMES = ("TAPCELL", "FILLER", "DECAP")
 # Top outline (requirements, Outline and Layers)
 ASPECT = 1.5
 CHANNEL_MAX = 12.0
+# Two between the slice columns and two between the slice rows and the filter
+CHANNELS = 4
+PARTITION_MASTERS = ("tru_slice", "tru_filter")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TAP_DISTANCE = 30.0
 COLUMN_MIN = 14.0
 LANE_LAYERS = {"M2", "M4", "M6"}
+GROUPS = ("layers", "utilization", "keepouts", "taps", "pins", "outline", "channels", "scan")
 
 
 def parse_settings(path):
@@ -76,11 +84,11 @@ def tcl_list(text):
 class Check:
     def __init__(self):
         self.failed = []
+        self.passed = []
 
     def expect(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
-        if not passed:
-            self.failed.append(name)
+        (self.passed if passed else self.failed).append(name)
 
 
 def microns(block, value):
@@ -140,19 +148,29 @@ def check_layers(check, level, settings, block):
         check.expect("layers/supplies", not over, f"no supply wire above {supply_top}")
 
 
-def check_utilization(check, level, settings, block):
+def core_share(block, physical=True):
+    """Area of the instances over the core, with or without taps and fill."""
     core = block.getCoreArea()
-    core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if not physical and (master.getType() in PHYSICAL_TYPES or master.getName().startswith(PHYSICAL_NAMES)):
+            continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    measured = used / core_area
+    return used / (microns(block, core.dx()) * microns(block, core.dy()))
+
+
+def check_utilization(check, level, settings, block, start_block):
+    measured = core_share(block)
     if level in UTILIZATION:
         target = UTILIZATION[level]
         setting = float(settings["utilization"])
         check.expect("utilization/setting", abs(setting - target) < 1e-6,
                      f"flow sizes the core at {setting:.2f}, the start is {target:.2f}")
+        start = core_share(start_block, physical=False)
+        check.expect("utilization/start", abs(start - target) <= START_TOLERANCE,
+                     f"{start:.3f} of the core in cells with scan and macros at the first placement, taps left out,"
+                     f" the start is {target:.2f}")
         check.expect("utilization/placed", setting - 0.02 <= measured <= setting + GROWTH,
                      f"{measured:.3f} of the core, from {setting:.2f} at the floorplan")
     else:
@@ -337,20 +355,45 @@ def check_top_blocks(check, settings, block):
         ("u_filter west", boxes["u_filter"].xMin() <= boxes["u_slice0"].xMin() + unit),
     ]
     check.expect("partitions/places", all(ok for _, ok in layout), ", ".join(f"{name} {'yes' if ok else 'no'}" for name, ok in layout))
-    channels = {
-        "between slice columns": boxes["u_slice1"].xMin() - boxes["u_slice0"].xMax(),
-        "north slice row to band": boxes["u_slice0"].yMin() - boxes["u_filter"].yMax(),
-        "band to south slice row": boxes["u_filter"].yMin() - boxes["u_slice2"].yMax(),
-    }
     filter_width = boxes["u_filter"].xMax() - boxes["u_filter"].xMin()
     slice_width = boxes["u_slice0"].xMax() - boxes["u_slice0"].xMin()
     check.expect("partitions/filter_width", abs(filter_width - slice_width) <= unit,
                  f"filter {filter_width / unit:.2f} um wide, slice {slice_width / unit:.2f} um")
-    for name in ("north slice row to band", "band to south slice row"):
-        check.expect(f"channels/{name.replace(' ', '_')}", 0 < channels[name] <= CHANNEL_MAX * unit,
-                     f"{channels[name] / unit:.2f} um {name}")
-    column = channels["between slice columns"]
-    check.expect("channels/columns", 0 < column <= CHANNEL_MAX * unit, f"{column / unit:.2f} um between slice columns")
+
+
+def check_channels(check, settings, block):
+    """Every gap between two facing partitions with no partition in it, except the band that holds the top logic."""
+    unit = block.getDbUnitsPerMicron()
+    boxes = {inst.getName(): inst.getBBox() for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getMaster().getName() in PARTITION_MASTERS}
+    check.expect("channels/partitions", len(boxes) == 5, f"{len(boxes)} partitions placed")
+    bottom_band, top_band = band(block, settings)
+    found = 0
+    for one, first in boxes.items():
+        for other, second in boxes.items():
+            if one >= other:
+                continue
+            if first.yMin() < second.yMax() and second.yMin() < first.yMax():
+                across = "columns"
+                west, east = sorted((first, second), key=lambda box: box.xMin())
+                gap = (west.xMax(), max(west.yMin(), east.yMin()), east.xMin(), min(west.yMax(), east.yMax()))
+                width = gap[2] - gap[0]
+            elif first.xMin() < second.xMax() and second.xMin() < first.xMax():
+                across = "rows"
+                south, north = sorted((first, second), key=lambda box: box.yMin())
+                gap = (max(south.xMin(), north.xMin()), south.yMax(), min(south.xMax(), north.xMax()), north.yMin())
+                width = gap[3] - gap[1]
+            else:
+                continue
+            x0, y0, x1, y1 = gap
+            between = [name for name, box in boxes.items() if name not in (one, other)
+                       and box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax()]
+            if between or (across == "rows" and y0 <= bottom_band and top_band <= y1):
+                continue
+            found += 1
+            check.expect(f"channels/{one}_{other}", 0 < width <= CHANNEL_MAX * unit,
+                         f"{width / unit:.2f} um between {one} and {other} across the {across}, limit {CHANNEL_MAX:g}")
+    check.expect("channels/count", found == CHANNELS, f"{found} channels between partitions, {CHANNELS} planned")
 
 
 def check_scan(check, level, settings, block):
@@ -435,36 +478,62 @@ def reaches_ports(net):
     return found
 
 
+def read_block(path):
+    if not Path(path).is_file():
+        raise FileNotFoundError(f"missing {path}")
+    db = odb.read_db(odb.dbDatabase.create(), str(path))
+    if db is None or db.getChip() is None:
+        raise RuntimeError(f"{path} holds no design")
+    return db.getChip().getBlock()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__ + " Run it in OpenROAD's Python (openroad -python).")
     parser.add_argument("level")
     parser.add_argument("--settings")
     parser.add_argument("--odb")
+    parser.add_argument("--start-odb", help="the first placement, for the starting utilization")
+    parser.add_argument("--only", help="comma-separated groups: " + ", ".join(GROUPS))
     options = parser.parse_args()
     level = options.level
+    groups = options.only.split(",") if options.only else list(GROUPS)
+    unknown = [group for group in groups if group not in GROUPS]
+    if unknown:
+        raise ValueError(f"unknown groups {unknown}")
     settings_path = options.settings or ROOT / f"flow/{level}.tcl"
     odb_path = options.odb or ROOT / f"build/{level}/3_place.odb"
-    print(f"checking {odb_path} against {settings_path}", flush=True)
+    start_path = options.start_odb or ROOT / f"build/{level}/3_1_global.odb"
+    print(f"checking {odb_path} against {settings_path}: {', '.join(groups)}", flush=True)
     settings = parse_settings(settings_path)
-    db = odb.dbDatabase.create()
-    db = odb.read_db(db, str(odb_path))
-    block = db.getChip().getBlock()
+    block = read_block(odb_path)
 
     check = Check()
-    check_layers(check, level, settings, block)
-    check_utilization(check, level, settings, block)
-    check_keepouts(check, settings, block)
-    check_taps(check, block)
-    check_pins(check, level, settings, block)
-    if level == "tru_slice":
-        check_slice_macros(check, settings, block)
-    if level == "tru":
-        check_top_blocks(check, settings, block)
-    if level == "tru_filter":
-        width, _ = (float(v) for v in (ROOT / f"build/{settings['width_from']}/outline.txt").read_text().split())
-        own = microns(block, block.getDieArea().dx())
-        check.expect("outline/width", abs(own - width) < 0.01, f"filter {own:.3f} um wide, slice {width:.3f} um")
-    check_scan(check, level, settings, block)
+    if "layers" in groups:
+        check_layers(check, level, settings, block)
+    if "utilization" in groups:
+        start_block = read_block(start_path) if level in UTILIZATION else None
+        check_utilization(check, level, settings, block, start_block)
+    if "keepouts" in groups:
+        check_keepouts(check, settings, block)
+    if "taps" in groups:
+        check_taps(check, block)
+    if "pins" in groups:
+        check_pins(check, level, settings, block)
+    if "outline" in groups:
+        if level == "tru_slice":
+            check_slice_macros(check, settings, block)
+        if level == "tru":
+            check_top_blocks(check, settings, block)
+        if level == "tru_filter":
+            width, _ = (float(v) for v in (ROOT / f"build/{settings['width_from']}/outline.txt").read_text().split())
+            own = microns(block, block.getDieArea().dx())
+            check.expect("outline/width", abs(own - width) < 0.01, f"filter {own:.3f} um wide, slice {width:.3f} um")
+    if "channels" in groups and level == "tru":
+        check_channels(check, settings, block)
+    if "scan" in groups:
+        check_scan(check, level, settings, block)
+    if not check.failed and not check.passed:
+        raise RuntimeError(f"no check of {', '.join(groups)} applies to {level}")
 
     print(f"{len(check.failed)} checks failed" if check.failed else "floorplan check passed", flush=True)
     sys.exit(1 if check.failed else 0)
