@@ -201,14 +201,18 @@ dict for {copy level} $copies {
         continue
       }
       set inside [string match $prefix* [get_full_name $pin]]
-      set max_slack [pin_time $pin slack_max]
-      set min_slack [pin_time $pin slack_min]
-      if {$max_slack ne ""} {
-        set timed 1
-        set setup_slack [expr {min($setup_slack, $max_slack)}]
-      }
-      if {$min_slack ne ""} {
-        set hold_slack [expr {min($hold_slack, $min_slack)}]
+
+      # Take slack at the loads beyond the pin, which no other path reaches
+      if {[$pin is_load] && $inside == $input} {
+        set max_slack [pin_time $pin slack_max]
+        set min_slack [pin_time $pin slack_min]
+        if {$max_slack ne ""} {
+          set timed 1
+          set setup_slack [expr {min($setup_slack, $max_slack)}]
+        }
+        if {$min_slack ne ""} {
+          set hold_slack [expr {min($hold_slack, $min_slack)}]
+        }
       }
       if {$bus in $held} {
         continue
