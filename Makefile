@@ -22,7 +22,7 @@ signoff: views
 	for level in tru_slice tru_filter tru; do \
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory $(signoff_extra) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory $(signoff-extra) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 clean:

@@ -63,11 +63,12 @@ def budgets(level, mode):
 
 
 def inputs(stage, corner, overrides):
-    """Netlist and parasitics of every level: extracted per corner at the final stage, else the placement estimate."""
+    """Netlist and parasitics of every level: extracted at the final stage (the kit has one set of RC rules for
+    every corner), else the placement estimate."""
     files = {}
     for level in LEVELS:
         files[f"netlist,{level}"] = ROOT / f"build/{level}/{stage}.v"
-        spef = f"{stage}_{corner}.spef" if stage == "6_final" else f"{stage}_estimate.spef"
+        spef = f"{stage}.spef" if stage == "6_final" else f"{stage}_estimate.spef"
         files[f"spef,{level}"] = Path(overrides.get(level, ROOT / f"build/{level}/{spef}"))
     missing = [str(path) for path in files.values() if not path.is_file()]
     if missing:
