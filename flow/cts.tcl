@@ -77,11 +77,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 
 # Free scan_en for hold repair, so that the scan paths get it too
-# The session ignores setup to the test pins, since scan_en is static in both modes.
+# The session ignores setup from scan_en to its end, since scan_en is static in both modes.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
-reset_path -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
