@@ -149,7 +149,14 @@ build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/r
 build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.inputs
 	$$(call run_stage,$(1),5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
-build/$(1)/6_final.inputs: build/$(1)/5_3_fill.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/5_4_eco.odb: build/$(1)/5_4_eco.inputs
+	$$(call run_stage,$(1),5_4_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+build/$(1)/6_final.inputs: build/$(1)/5_4_eco.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
 		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
