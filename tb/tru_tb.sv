@@ -9,49 +9,61 @@ module tru_tb;
   logic clk = 0;
   tru_bench bench;
 
+  logic drive_rst_n;
+  logic drive_scan_en;
+  logic [23:0] drive_scan_in;
+  logic [3:0] drive_req_valid;
+  logic [3:0][127:0] drive_req_msg;
+  logic [3:0] drive_rsp_ready;
+  logic drive_mgmt_valid;
+  logic drive_mgmt_write;
+  logic [11:0] drive_mgmt_addr;
+  logic [31:0] drive_mgmt_wdata;
+  logic drive_cpl_ready;
+
   tru_tb_if bus (
     .clk(clk)
   );
 
   tru dut (
     .clk(clk),
-    .rst_n(bus.rst_n),
-    .scan_en(bus.scan_en),
-    .scan_in(bus.scan_in),
+    .rst_n(drive_rst_n),
+    .scan_en(drive_scan_en),
+    .scan_in(drive_scan_in),
     .scan_out(bus.scan_out),
-    .req0_valid(bus.req_valid[0]),
+    .req0_valid(drive_req_valid[0]),
     .req0_ready(bus.req_ready[0]),
-    .req0_msg(bus.req_msg[0]),
-    .req1_valid(bus.req_valid[1]),
+    .req0_msg(drive_req_msg[0]),
+    .req1_valid(drive_req_valid[1]),
     .req1_ready(bus.req_ready[1]),
-    .req1_msg(bus.req_msg[1]),
-    .req2_valid(bus.req_valid[2]),
+    .req1_msg(drive_req_msg[1]),
+    .req2_valid(drive_req_valid[2]),
     .req2_ready(bus.req_ready[2]),
-    .req2_msg(bus.req_msg[2]),
-    .req3_valid(bus.req_valid[3]),
+    .req2_msg(drive_req_msg[2]),
+    .req3_valid(drive_req_valid[3]),
     .req3_ready(bus.req_ready[3]),
-    .req3_msg(bus.req_msg[3]),
+    .req3_msg(drive_req_msg[3]),
     .rsp0_valid(bus.rsp_valid[0]),
-    .rsp0_ready(bus.rsp_ready[0]),
+    .rsp0_ready(drive_rsp_ready[0]),
     .rsp0_msg(bus.rsp_msg[0]),
     .rsp1_valid(bus.rsp_valid[1]),
-    .rsp1_ready(bus.rsp_ready[1]),
+    .rsp1_ready(drive_rsp_ready[1]),
     .rsp1_msg(bus.rsp_msg[1]),
     .rsp2_valid(bus.rsp_valid[2]),
-    .rsp2_ready(bus.rsp_ready[2]),
+    .rsp2_ready(drive_rsp_ready[2]),
     .rsp2_msg(bus.rsp_msg[2]),
     .rsp3_valid(bus.rsp_valid[3]),
-    .rsp3_ready(bus.rsp_ready[3]),
+    .rsp3_ready(drive_rsp_ready[3]),
     .rsp3_msg(bus.rsp_msg[3]),
-    .mgmt_valid(bus.mgmt_valid),
+    .mgmt_valid(drive_mgmt_valid),
     .mgmt_ready(bus.mgmt_ready),
-    .mgmt_write(bus.mgmt_write),
-    .mgmt_addr(bus.mgmt_addr),
-    .mgmt_wdata(bus.mgmt_wdata),
+    .mgmt_write(drive_mgmt_write),
+    .mgmt_addr(drive_mgmt_addr),
+    .mgmt_wdata(drive_mgmt_wdata),
     .mgmt_rvalid(bus.mgmt_rvalid),
     .mgmt_rdata(bus.mgmt_rdata),
     .cpl_valid(bus.cpl_valid),
-    .cpl_ready(bus.cpl_ready),
+    .cpl_ready(drive_cpl_ready),
     .cpl_msg(bus.cpl_msg)
   );
 
@@ -78,13 +90,33 @@ module tru_tb;
     bus.mgmt_addr = '0;
     bus.mgmt_wdata = '0;
     bus.cpl_ready = 0;
+    apply_inputs();
     bench = new(bus);
     bench.run();
   end
 
+  // copy the bench's inputs to the ports
+  // The ports are driven from these module variables and not from the interface, because Verilator
+  // does not re-evaluate some of the netlist's logic after a write through a virtual interface.
+  function automatic void apply_inputs();
+    drive_rst_n = bus.rst_n;
+    drive_scan_en = bus.scan_en;
+    drive_scan_in = bus.scan_in;
+    drive_req_valid = bus.req_valid;
+    drive_req_msg = bus.req_msg;
+    drive_rsp_ready = bus.rsp_ready;
+    drive_mgmt_valid = bus.mgmt_valid;
+    drive_mgmt_write = bus.mgmt_write;
+    drive_mgmt_addr = bus.mgmt_addr;
+    drive_mgmt_wdata = bus.mgmt_wdata;
+    drive_cpl_ready = bus.cpl_ready;
+  endfunction
+
   // drive and check at every falling edge
   always @(negedge clk)
-    if (bench != null)
+    if (bench != null) begin
       bench.step();
+      apply_inputs();
+    end
 
 endmodule
