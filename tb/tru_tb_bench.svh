@@ -385,9 +385,12 @@
       end
 
       // check responses
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
+        if (vif.rsp_valid[l] && vif.rsp_ready[l] && l == departure_lane)
+          departures.push_back(vif.rsp_msg[l][23:8]);
         if (vif.rsp_valid[l] && vif.rsp_ready[l])
           check_response(l, vif.rsp_msg[l]);
+      end
 
       // check completions
       if (vif.cpl_valid)

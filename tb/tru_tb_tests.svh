@@ -489,6 +489,7 @@
     test_scan_releases();
     test_idle_totals();
     test_overlap_totals();
+    test_backed_up_lanes();
 
     // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");
@@ -638,6 +639,7 @@
     wait_quiet();
     drain_all();
     check_registers();
+    test_reset_large_totals();
   endtask
 
   // errors and limits
@@ -1114,3 +1116,4 @@
   endtask
 
 `include "tru_tb_counts.svh"
+`include "tru_tb_top.svh"
