@@ -1,5 +1,5 @@
-Mutant draw at the partitions
-=============================
+Mutant draws
+============
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at
 each level, and runs the top-level bench against each. The first draw at ``tru_slice`` caught 20 of
@@ -21,12 +21,82 @@ and totals held while the unit idles.
      - 26 of 30 (86.7%)
      - 16 of 20 (80%)
    * - ``tru``
-     - not run
-     - not run
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
 
-At ``tru`` the check stops before drawing: with no mutant on, the sanity run gets no response on
-any lane from the top logic as the check reads it, while the same run passes in Verilator on the
-RTL. The cause is not found, and the item stands in ``signoff/pending``.
+The ``tru`` figures come from ``signoff run signoff/tru.toml --only mutants`` at commit 761ef36.
+The partition figures were repeated there with ``--only bench,mutants`` and did not change.
+
+Top level
+---------
+
+At ``tru`` the check first stopped before its draw. With no mutant on, nine of the eleven runs
+failed on the netlist that the check reads with Yosys, while every run passed on the RTL:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=sanity of tru_tb does not pass on the RTL as Yosys
+   reads it: BENCH FAIL 60 errors, stopping, after: ERROR cycle 4195: no response on lane 0 to
+   tag 0101 accepted in cycle 186
+
+A comparison of waveforms from both builds showed that the first difference is the filter's clock
+enable in cycle 186. The lane valid rose on ``req0_valid``, but ``u_clock.reason[4]`` stayed low,
+so the root clock gate of the filter never opened and the message was never registered. The
+netlist's logic is correct there (``reason[4]`` takes ``|{req3_valid, ..., req0_valid}``), and the
+fault is in the simulation. In Verilator 5.046 that OR term is computed only in the settle
+function (``_stl_sequent__TOP__0``) of the netlist build and never in the evaluation loop, so
+it keeps its value from time zero. The bench wrote the ports from class code through a virtual
+interface, which Verilator follows only through its own virtual-interface triggers. Adding
+``-fno-dfg`` to the same build lets the gate open, but the sanity run then reads STATUS as
+``00000603`` instead of ``00000601``, a second fault that the bench change below also removes.
+
+The bench now drives the ports from module variables, and the top module copies them from the
+interface after every step, so that no logic of the unit depends on virtual-interface triggers.
+Both builds pass every run with this change, and the bench figures are unchanged
+(``bench_grant_latency_cycles`` 10, ``bench_completion_latency_cycles`` 12,
+``bench_updates_per_cycle`` 4). The design is unchanged.
+
+The first draw then caught 26 of 30 and 16 of 20. Two new sequences answer three of the eight
+survivors:
+
+- A lane is backed up with three grants to every slice pipe and seven filter responses, more than
+  the merge holds in its credits. When the lane is released, the bench checks that the next nine
+  responses come from nine different sources and that the following nine repeat that order. This
+  catches a priority chain that loses one grant (``tru_arbiter``) and a filter response queue
+  whose read pointer skips entries.
+- Two words on every pipe are given large counts (all 32,767, then random values) in their macro
+  rows and killed. TOTAL is checked after the scans, and a reset then drops the contexts and the
+  counts, after which grants to those pages must return 1. This reaches the high bits of the scan
+  sums, which no sequence of grants reaches within the bench's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tru``
+     - all modules
+     - control logic
+   * - before
+     - not drawn (no-mutant runs fail)
+     - not drawn
+   * - ports driven from module variables
+     - 26 of 30
+     - 16 of 20
+   * - backed-up lanes and large totals added
+     - 28 of 30
+     - 17 of 20
+
+Survivors left at ``tru``
+-------------------------
+
+These readings come from the RTL. The check's proof did not finish on them at the top's size.
+
+- A merge head term with bit 31 of its accumulated value stuck at 0. The read select of a merge
+  queue is one-hot, so the value that an entry is ORed into is always zero when that entry is
+  selected, and the mutant changes nothing.
+- Four clock enables held open: the slice wake on a KILL opcode without its lane valid, the enable
+  of slice 2 stuck at 1, a slice's credit term stuck at 1, and the context pulse term stuck at 1.
+  They only keep root clock gates open for longer, which costs clock power but changes no port.
+  The idle power figure is the measurement that shows them.
 
 Survivors left at ``tru_slice``
 -------------------------------
