@@ -41,13 +41,11 @@ carries this README, as the run records in `runs/` give them.
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level, the bench (eleven runs, all passing at every level), mutants in CI
-(passing at `tru_slice` and `tru_filter`), constraints for both modes at every level, the flow through placement at
+(passing at every level), constraints for both modes at every level, the flow through placement at
 every level, and `signoff run --early` passing at every level.
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- mutants at `tru`: the mutant check's own reading of the top logic fails the sanity run with no
-  mutant on, while Verilator passes it; the cause is not found;
 - the sustained rate with grants on two lanes only (3.96 per cycle);
 - eight shootdowns in flight: `CONTEXTS` is 6, the value nearest the planned size;
 - placed timing of `tru_filter` and `tru`, where partition ports that are not registered
