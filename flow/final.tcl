@@ -8,14 +8,13 @@ read_db $build/5_4_eco.odb
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $build/6_final.v
-write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 
 # Extract the wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
 
-# Time both modes at both corners with the extracted parasitics
+# Time the functional mode at both corners with the extracted parasitics
 read_views $repair_corners
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/$design.func.sdc
