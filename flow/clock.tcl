@@ -313,3 +313,15 @@ proc partition_arrival {corner} {
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
+
+# The tree's buffers, by the names that the tree builder and these procedures give them
+proc clock_tree_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkbuf|delaybuf|clock_input_buffer|top_register_root|sram_clock)} $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}

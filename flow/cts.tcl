@@ -60,13 +60,7 @@ estimate_parasitics -placement
 
 # Keep timing repair off the tree's buffers, so that it cannot resize or swap them and move the skew
 # The clock gates stay free, because repair buffers scan_en into their test pins.
-set clock_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(clkbuf|delaybuf|clock_input_buffer|top_register_root|sram_clock)} $name]} {
-    lappend clock_cells $name
-  }
-}
+set clock_cells [clock_tree_cells]
 set_dont_touch [get_cells $clock_cells]
 puts "clock: [llength $clock_cells] tree cells kept from repair"
 

@@ -1,4 +1,4 @@
-# Detailed routing and fill
+# Detailed routing
 
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/route_settings.tcl
@@ -13,11 +13,6 @@ set markers [detailed_route_num_drvs]
 puts "route: $markers markers after detailed routing"
 write_db $build/5_2_route.odb
 
-# Fill the rows and join the fillers to the supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $build/5_3_fill.odb
 if {$markers > 0} {
   error "detailed routing left $markers markers"
 }

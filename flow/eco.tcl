@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/cts_settings.tcl
 source $project_dir/flow/route_settings.tcl
+source $project_dir/flow/clock.tcl
+source $project_dir/flow/fill_cells.tcl
 
 read_db $build/5_3_fill.odb
 read_views $repair_corners
@@ -24,6 +26,7 @@ set hold_before [sta::worst_slack_cmd min]
 # Repair only when the routed database misses, then route what changed
 if {$setup_before < 0 || $hold_before < 0} {
   remove_fillers
+  set_dont_touch [get_cells [clock_tree_cells]]
   set before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -60,8 +63,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
   detailed_route -output_drc $build/5_4_eco.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-  filler_placement $fill_cells
-  global_connect
+  fill_rows
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   report_stage_timing 5_4_eco
   set markers [detailed_route_num_drvs]

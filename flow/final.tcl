@@ -2,12 +2,19 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/cts_settings.tcl
-source $project_dir/flow/route_settings.tcl
 
 read_db $build/5_4_eco.odb
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog -remove_cells [concat $fill_cells [list $tap_master]] $build/6_final.v
+
+# Leave the fillers and taps out of the netlist
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
+  if {[string match FILLER* $master] || [string match TAPCELL* $master]} {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
 
 # Extract the wires
 define_process_corner -ext_model_index 0 X

@@ -146,10 +146,17 @@ build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.inputs
 build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(COMMON_TCL) FORCE
 	$$(record_inputs)
 
-build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.inputs
+build/$(1)/5_2_route.odb: build/$(1)/5_2_route.inputs
 	$$(call run_stage,$(1),5_2_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
-build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_3_fill.inputs: build/$(1)/5_2_route.odb flow/fill.tcl flow/fill_cells.tcl $(COMMON_TCL) FORCE
+	$$(record_inputs)
+
+build/$(1)/5_3_fill.odb: build/$(1)/5_3_fill.inputs
+	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
+
+build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl flow/clock.tcl \
+		flow/fill_cells.tcl \
 		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 

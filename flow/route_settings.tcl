@@ -8,5 +8,3 @@ set route_congestion_iterations 50
 # Stop the detailed router after this many passes
 set route_end_iteration 64
 
-# Fill with plain fillers; decap cells are left out, since nothing here budgets their leakage
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
