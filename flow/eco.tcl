@@ -11,6 +11,7 @@ read_views $repair_corners
 set ::clock_tree_built 1
 read_constraints $project_dir/constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
+set_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells -quiet */$pattern]
