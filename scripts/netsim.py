@@ -373,11 +373,6 @@ def read_netlist(path):
     return modules
 
 
-def pin_bits(module, pin):
-    """Bit names of a port, MSB first, to pair with an instance's connection list."""
-    return module.port_bits(pin)
-
-
 def stub(module):
     """A module with the ports of a partition and nothing inside."""
     lines = [f"module {module.name} ("]
