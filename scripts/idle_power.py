@@ -95,8 +95,9 @@ def bench_run(binary, run, build, timeout):
     start, end = RUNS[run]
     if start not in values or end not in values:
         raise Failure(f"{run} printed no FIGURE {start} and {end}")
+    rate = f", {values['updates_per_cycle']:.3f} updates per cycle" if "updates_per_cycle" in values else ""
     say(TAG, f"{run}: bench passes on the netlist in {elapsed:.0f} s, window {values[start]:.1f} to "
-             f"{values[end]:.1f} ns")
+             f"{values[end]:.1f} ns{rate}")
     return values[start], values[end]
 
 

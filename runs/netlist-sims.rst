@@ -1,0 +1,183 @@
+Netlist simulations on the placed netlists
+==========================================
+
+The project's own simulations were run on the placed netlists (``3_place.v``) of all three levels,
+built by ``make place`` from the RTL of commit 53840e0, with ``make -k signoff-extra STAGE=3_place
+SIM_THREADS=3`` at commit 3f8a1fe. The routed netlists (``6_final.v``) and extracted parasitics do
+not exist yet, so nothing here was run on them. The whole run took 16 minutes of wall time on three
+threads, and the Verilator build of the power simulation adds about 8 minutes when a netlist changes.
+
+Scan shift
+----------
+
+``scripts/scan_sim.py`` first follows every chain through the netlist, from ``scan_in[i]`` through
+buffers, inverters, scan flip-flops and partition pins to ``scan_out[i]``. It then simulates the
+netlist in Icarus with the kit's cell models, holds ``scan_en`` high with every other input unknown,
+and shifts a random pattern 100 cycles longer than the longest chain. A chain passes when its
+output is unknown until exactly its traced length, then repeats the input with the traced inversion
+(each ``SDFHx1`` inverts), and when the chains together hold every scan flop of the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chains
+     - scan flops in the netlist
+     - measured on the chains
+     - chain lengths
+     - shift cycles
+     - simulation (s)
+   * - ``tru_slice``
+     - 4
+     - 3,056
+     - 3,056
+     - 764 each
+     - 864
+     - 27
+   * - ``tru_filter``
+     - 4
+     - 7,506
+     - 7,506
+     - 1,876 and 1,877
+     - 1,977
+     - 139
+   * - ``tru`` top logic (partitions as stubs)
+     - 4 (``[3:0]``)
+     - 7,110
+     - 7,110
+     - 1,777 and 1,778
+     - 1,878
+     - 97
+   * - flat (top and five partitions)
+     - 24
+     - 26,840
+     - 26,840
+     - as above, by level
+     - 1,977
+     - 799
+
+No flop lies outside a chain and no flop without scan was found. In the flat run, chains 4 to 7
+pass through ``u_filter`` and chains 8 to 23 through ``u_slice0`` to ``u_slice3`` in the order of
+the specification's scan table::
+
+    scan-sim: flat: chains measure 26840 flops against 26840 in the netlist
+    scan-sim: flat: pass
+
+Four-state reset
+----------------
+
+``scripts/reset_sim.py`` starts Icarus from an all-unknown state, holds ``rst_n`` unknown for two
+cycles and low for exactly 8 rising edges, with random handshake inputs and unknown message,
+address and data inputs. It samples 99 control ports in every cycle: the ready and valid outputs of
+the top, and every valid, ready, credit, pulse (``ctx_free``), error, wake and status port of each
+partition instance. In the first cycle that ``reqN_ready`` and ``mgmt_ready`` are high it sends a
+grant on lane 0, a kill on lane 1 and a STATUS read, and it runs 60 cycles more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - unknown control ports after reset
+     - ``reqN_ready`` rises
+     - ``mgmt_ready`` rises
+     - grant response
+     - simulation (s)
+   * - RTL
+     - 0 of 99
+     - 134 cycles after reset
+     - 132 cycles
+     - ACCEPT, count 1, 10 cycles
+     - 1
+   * - flat netlist ``3_place``
+     - 0 of 99
+     - 134 cycles
+     - 132 cycles
+     - ACCEPT, count 1, 10 cycles
+     - 28
+
+Every top ready and valid output is 0 from the first edge that samples ``rst_n`` low until
+initialization ends, and every partition port is known from the third edge, as the specification's
+reset sequence states. The RTL elaborates in Icarus 13, which only notes that some ``always_comb``
+blocks will be sensitive to whole vectors.
+
+Idle power
+----------
+
+``scripts/idle_power.py`` builds the bench around the flat netlist in Verilator, runs
+``+test=workload`` and ``+test=idle`` to BENCH PASS, and reruns each with a VCD over the window that
+the run prints (``workload_start_ns`` to ``workload_end_ns``, ``idle_start_ns`` to ``idle_end_ns``).
+sta then reads the TT views, the three netlists, the functional SDC, the wire parasitics and each
+VCD, and reports power. Standard-cell power is the total less the 32 macros. The workload run
+reaches 4.000 updates per cycle on the netlist, the same as on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power (mW, TT)
+     - workload (1,250 ns)
+     - idle (1,500 ns)
+   * - top logic
+     - 3.665
+     - 2.514
+   * - ``u_filter``
+     - 6.213
+     - 0.028
+   * - four slices
+     - 5.316
+     - 0.048
+   * - all standard cells
+     - 15.195
+     - 2.590
+   * - macros (not counted)
+     - 11.257
+     - 4.125
+
+::
+
+    idle-power: idle 2.590 mW over workload 15.195 mW = 17.0% (limit 15%)
+    FIGURE idle_power_ratio 0.1705
+    idle-power: FAIL: idle power ratio 17.0% exceeds 15%
+
+The ratio misses the 15% limit. The partition clocks are stopped in the idle window, as planned,
+and the filter and slices draw only leakage. The top logic does not: 1,904 of its 7,110 flip-flops
+are clocked by the ungated ``clk``, and their clock pins alone draw 2.49 mW. By their nets they are
+the 720 registers that capture the slices' ``tot_`` reports, 239 of the slice result data, 108 of the
+filter response data, 60 of the configuration levels and 771 whose nets the netlist leaves
+unnamed. The ``tot_`` and ``cfg_`` levels change only while their partition's clock runs, so
+enabling those capture registers from the same conditions as the root gates would remove a large
+part of this power. That design change is open.
+
+Two problems with the simulation were found and fixed on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power simulation
+     - before
+     - after
+   * - sequential cells
+     - the kit's table-based models: a flip-flop sees the new value of a flop clocked at the same
+       edge in Verilator, so ``reqN_ready`` never rose (watchdog at 200,000 cycles after 1,537 s)
+     - behavioural models of the kit's flip-flops, latches and ICGs (the enable latch is
+       transparent while ``CLK`` is low): both runs pass, in 10 and 5 s
+   * - traced nets
+     - 5,116 nets in the top, because Verilator leaves out names that start with an underscore
+     - ``--trace-underscore``: activity on 100.00% of cell pins
+
+The Icarus runs keep the kit's models, which behave correctly there.
+
+What was not run
+----------------
+
+- Nothing on ``6_final`` or with extracted SPEF: the routed netlists do not exist yet. The power
+  figures use wire parasitics estimated from placement (``estimate_parasitics -placement``).
+- The placed netlists have no clock tree, so the figures leave out clock-buffer power. The top trunk
+  runs in both windows, so the tree will add to idle power and the ratio is likely to rise.
+- The SRAM model is the project's own behavioural model. Macro power comes from the kit's
+  ``fakeregfile_128x64`` Liberty view and is left out of the ratio.
+- Scan capture, the scan-shift timing at 100 MHz and reset from a known random state are not part
+  of these simulations. All simulations have zero delay.
+
+Each script fails on its bad input in ``tests/cases`` (``make sim-cases``): a chain whose middle
+flop has its scan enable tied low, a merge queue whose count misses the reset, and power reports
+with idle at 30% of the workload.
