@@ -22,29 +22,70 @@ signoff: views
 	for level in tru_slice tru_filter tru; do \
 		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory $(signoff-extra) THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-extra THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/*
 
-# Checks of the whole unit that the sign-off command leaves to the project
-signoff-extra += flat-timing slvt channels utilization
+# Netlist stage that the project's own simulations read
+STAGE ?= 6_final
+SIM_THREADS ?= 3
 
-# Judge the stage that CHECK_STAGE names; before routing, flat timing reads the placement estimate
-CHECK_STAGE ?= 6_final
+# The project's own checks that make signoff runs besides the sign-off command
+SIGNOFF_EXTRA := flat-timing slvt channels utilization scan-sim reset-sim idle-power
+
+.PHONY: signoff-extra $(SIGNOFF_EXTRA) sim-cases
+
+signoff-extra: $(SIGNOFF_EXTRA)
+
+# Shift a pattern through every scan chain, at each level and flat
+scan-sim:
+	python3 scripts/scan_sim.py --stage $(STAGE) --jobs $(SIM_THREADS)
+
+# Reset the RTL and the flat netlist from an unknown state
+reset-sim:
+	python3 scripts/reset_sim.py --stage $(STAGE)
+
+# Compare idle and workload standard-cell power from the bench's runs on the flat netlist
+idle-power:
+	python3 scripts/idle_power.py --stage $(STAGE) --threads $(SIM_THREADS)
+
+# Run a check on a bad input and require that it fails for the expected reason
+define expect_sim_failure
+	@mkdir -p build/sim/cases
+	@echo "$(1): expecting a failure on a bad input"
+	@$(3) > build/sim/cases/$(1).log 2>&1; status=$$?; tail -n 4 build/sim/cases/$(1).log; \
+	if [ $$status -ne 1 ] || ! grep -q "$(2)" build/sim/cases/$(1).log; then \
+	  echo "$(1): the bad input was not caught (exit $$status)"; exit 1; fi
+	@echo "$(1): failed as expected"
+endef
+
+# See each simulation check fail on its bad input
+sim-cases:
+	$(call expect_sim_failure,scan-sim,chain 1: output never known,\
+		python3 scripts/scan_sim.py --netlist tests/cases/scan_broken_chain.v --top scan_case)
+	$(call expect_sim_failure,reset-sim,rsp0_valid unknown after rising edge,\
+		python3 scripts/reset_sim.py --sources rtl \
+		--replace rtl/tru_merge_queue.sv=tests/cases/reset_merge_queue_unreset.sv)
+	$(call expect_sim_failure,idle-power,idle power ratio 30.0% exceeds 15%,\
+		python3 scripts/idle_power.py --reports tests/cases/idle_power_high_idle/workload.json \
+		tests/cases/idle_power_high_idle/workload_macros.json tests/cases/idle_power_high_idle/idle.json \
+		tests/cases/idle_power_high_idle/idle_macros.json)
+
+# Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python
-flat_parasitics := $(if $(filter 6_final,$(CHECK_STAGE)),,$(foreach level,$(LEVELS),build/$(level)/$(CHECK_STAGE)_estimate.spef))
+flat_parasitics := $(if $(filter 6_final,$(STAGE)),,$(foreach level,$(LEVELS),build/$(level)/$(STAGE)_estimate.spef))
 .PHONY: flat-timing slvt channels utilization physical-cases
 
 flat-timing: $(flat_parasitics)
-	python3 scripts/flat_timing.py --stage $(CHECK_STAGE) --jobs $(THREADS)
+	python3 scripts/flat_timing.py --stage $(STAGE) --jobs $(THREADS)
 
 slvt:
-	$(OPENROAD_PYTHON) scripts/check_slvt.py --stage $(CHECK_STAGE)
+	$(OPENROAD_PYTHON) scripts/check_slvt.py --stage $(STAGE)
 
 channels:
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only channels --odb build/tru/$(CHECK_STAGE).odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only channels --odb build/tru/$(STAGE).odb
 
 utilization:
 	@for level in $(PARTITIONS); do $(OPENROAD_PYTHON) scripts/check_floorplan.py $$level --only utilization || exit 1; done
