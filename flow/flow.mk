@@ -27,7 +27,7 @@ rtl_tru := rtl/tru_pkg.sv $(filter-out rtl/tru_pkg.sv,$(sort $(wildcard rtl/*.sv
 flow: place images
 place: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
 views: $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_SS.lib) $(foreach level,$(LEVELS),build/$(level)/6_final.gds)
-images: $(foreach level,$(LEVELS),build/$(level)/3_place.png)
+images: $(foreach level,$(LEVELS),build/$(level)/3_place.png build/$(level)/6_final.png)
 
 # Rewrite a stage's input record only when the content of its inputs changes, so that make reruns a stage
 # on new content and never on a new date alone.
@@ -161,6 +161,11 @@ build/$(1)/6_final.inputs: build/$(1)/5_3_fill.odb flow/final.tcl flow/route_set
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_final.inputs
 	$$(call run_stage,$(1),6_final,$(OPENROAD_RUN) flow/final.tcl)
+
+build/$(1)/6_final.png: build/$(1)/6_final.def flow/image.py
+	$$(call run_stage,$(1),6_image,$(KLAYOUT) -zz -r flow/image.py \
+		-rd def_file=build/$(1)/6_final.def -rd png_file=build/$(1)/6_final.png \
+		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd lefs="$(IMAGE_LEFS) $(image_lefs_$(1))")
 
 build/$(1)/klayout.lyt: flow/flow.mk $(lef_extra_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

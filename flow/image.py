@@ -2,7 +2,7 @@
 
 import pya
 
-# Read the DEF with its LEF views, cell outlines and pins, leaving out the power grid
+# Read the DEF with its LEF views, cell outlines, pins and wires, leaving out the power grid
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()

@@ -38,3 +38,15 @@ model = ["tb/fakeregfile_128x64.sv"]
 module = "tru_slice_pipe"
 text = ["else if (scan_gap != 4'd15)"]
 reason = "a pending scan at scan_gap 15 always sets scan_force, and scans pend only after initialization, so take_scan clears the gap in that cycle and the hold arm is never reached."
+
+# bit 3 of a result's status is always 0, since a slice reports only ACCEPT, CEILING and PARITY
+[[allow]]
+what = "constant_output"
+names = ["res0_data[18]", "res1_data[18]"]
+reason = "a slice answers a grant with ACCEPT, CEILING or PARITY only, so status bit 3 is tied to 0; the top holds it by case analysis"
+
+# the page limit of the broadcast configuration is the filter's
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]"]
+reason = "cfg_data carries the whole configuration to every partition; a slice uses only the count ceiling (bits 14:0), and the page limit (bits 29:15) is checked in the filter"
