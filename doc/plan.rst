@@ -278,6 +278,44 @@ which gives 2w² - 9w - (3 A_s + 1.5 A_f) = 0. With today's estimates *w* = 132.
 height is *A_s / w* and the band height *A_f / w*. Check that the top logic stays under 40% in the
 band's east half, and widen the band if it does not.
 
+Outline as built
+----------------
+
+The floorplan script derives every outline from the synthesized areas, with scan flops counted at
+their scan size, and rounds widths to four sites (0.216 um) and heights to two rows (0.54 um). The
+margin between core and die is 1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Area (um²)
+     - Rule
+     - Core (um)
+     - Die (um)
+   * - ``tru_slice``
+     - 2,359.3 cells, 2,247.2 macros
+     - 4,606.5 / 0.54 = 8,530.6 um² at an aspect of 2.4
+     - 143.64 x 59.40
+     - 145.80 x 61.56
+   * - ``tru_filter``
+     - 4,852.8 cells
+     - 4,852.8 / 0.58 = 8,367.0 um² at the slice's width
+     - 143.64 x 58.32
+     - 145.80 x 60.48
+   * - ``tru``
+     - five partitions
+     - port strip, two slice columns and the centre channel; height = width / 1.5
+     - 309.528 x 206.280
+     - 311.688 x 208.440
+
+The top's west column starts at 7.128 um (margin and port strip), and the east column at
+164.808 um, which leaves an 11.88 um centre channel. The core is 309.528 um wide, and 309.528 / 1.5
+rounds to 206.28 um. The die is therefore 311.688 x 208.440 um (64,968 um², aspect 1.495). The band
+between the slice rows is 206.28 - 6.0 - 2 x 61.56 - 2 x 6.0 = 65.16 um high and holds the filter's
+60.48 um, with channels of 8.14 and 8.33 um to the slice rows (channel check, placed top of commit
+53840e0). This outline is the one to add to the limits when the RTL is frozen.
+
 Pins
 ----
 

@@ -5,3 +5,8 @@ trial-6,tru_slice,6bfa7a2,place,-5.6,-5.6,not run,not run,not run,17196,4689.8,C
 trial-6,tru_filter,6bfa7a2,place,-157.1,-482.4,not run,not run,not run,28128,4961.8,CONTEXTS 6; sts_run input path
 trial-6,tru,6bfa7a2,place,-243.9,-15794.7,not run,not run,not run,23614,48753.0,CONTEXTS 6; TOTAL read sum path; area is the whole core with the five partitions
 trial-6b,tru,8125fe2,place,-168.9,-18875.4,not run,not run,not run,23275,48757.0,TOTAL read sum split; next path in the top logic
+pass1-cts,tru_slice,88aa2ad,cts,3.0,0.0,5.0,not run,not run,18688,4878.1,tree padded to 373 ps at SS; 834 hold buffers
+pass1-cts,tru_filter,88aa2ad,cts,2.3,0.0,5.0,not run,not run,34134,5611.2,tree 359 ps at SS; 5036 hold buffers
+pass1-grt,tru_slice,88aa2ad,global route,-40.7,-40.7,-7.1,0,not run,18512,4841.5,repair reached +10.1 ps before legalization and reroute
+pass1-grt,tru_filter,88aa2ad,global route,-167.1,-640.9,5.0,0,not run,not counted,not counted,scan_in setup after hold repair; repair reached -13.8 ps
+pass1-final,tru_slice,5be1074,final,-41.9,-41.9,-16.3,0,0,17065,2552.4,whole signoff run: FAIL with 23 checks passed; DRC and LVS pass; cell area without macros

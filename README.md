@@ -8,7 +8,7 @@ It is built in ASAP7 at 1.0 GHz as one filter partition (`tru_filter`, instance 
 slices (`tru_slice`, `u_slice0` to `u_slice3`, eight `fakeregfile_128x64` SRAMs each) and the top logic
 (`tru`).
 
-![top level after placement: four slices, the filter in the west of the middle band, top logic in its centre](runs/images/tru_place.png)
+![routed count slice: eight SRAMs in four bays along the north edge, pipeline logic along the band edge](runs/images/tru_slice_final.png)
 
 The specification is in `doc/plan.rst` (structure, floorplan, budgets, clocking) and `doc/interface.rst`
 (ports, messages, registers and every outcome). `doc/design_review.rst` keeps the faults found in the plan
@@ -16,11 +16,12 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. It is at the trial-netlist stage: full-size RTL at all three levels, a
-self-checking bench that passes, and every level placed (global placement and legalization) at 1.0 GHz.
-Clock trees, routing, GDS and the whole `signoff run` are not done yet. Figures below come from commits
-6bfa7a2 (slice and filter placement), 8125fe2 (top placement) and the bench at the commit that
-carries this README, as the run records in `runs/` give them.
+The design is not signed off. The slice is routed to GDS with its hand-off views and has had a whole
+`signoff run` (SIGNOFF FAIL, 23 checks passed, the misses in `signoff/pending`). The filter was in detailed
+routing when these figures were taken, and the top has not been floorplanned against the partitions' final
+views yet, so neither has a whole sign-off run. The RTL is not frozen, because the idle-power ratio calls for
+an RTL change in the top logic. Figures come from commit 5be1074 (slice, filter clock tree, bench) and
+earlier records named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -30,29 +31,41 @@ carries this README, as the run records in `runs/` give them.
 | sustained rate, grants on two lanes only | at least 4.0 | 3.96 (open) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| placed worst setup slack at SS, `tru_slice` | at least -50 ps (trial) | -5.6 ps (met) | `runs/trial-placement.rst` |
-| placed worst setup slack at SS, `tru_filter` | at least -50 ps (trial) | -157.1 ps (open) | `runs/trial-placement.rst` |
-| placed worst setup slack at SS, `tru` | at least -50 ps (trial) | -168.9 ps (open) | `runs/trial-placement.rst` |
-| placed cells, all levels, taps left out | about 110,000 | about 109,400 (6 contexts) | `runs/trial-placement.rst` |
-| setup and hold at SS and FF, routed | 0 | not run | |
-| static IR drop | 2% top, 1% per partition | not run | |
-| idle standard-cell power | at most 15% of sustained | not run | |
-| SLVT share | at most 28% per level | 0% (synthesis maps LVT and RVT only) | `flow/platform.tcl` |
+| routed setup slack at SS, `tru_slice` | at least 0 | -41.9 ps, one endpoint (open) | `runs/first-signoff.rst` |
+| routed hold slack at FF, `tru_slice` | at least 0 | -16.3 ps, 18 scan inputs (open) | `runs/first-signoff.rst` |
+| clock pin slew at TT, `tru_slice` | at most 60 ps | 124 ps at 6 pins (open) | `runs/first-signoff.rst` |
+| static IR drop, `tru_slice` | at most 1.0% | 0.97% | `runs/first-signoff.rst` |
+| DRC, LVS, equivalence, gate-level bench, `tru_slice` | pass | pass | `runs/first-signoff.rst` |
+| setup slack after the tree, `tru_filter` | at least 0 | 2.3 ps (placement parasitics) | `runs/clock-trees.rst` |
+| partition insertion delay at SS | one target (365 ps) | slice 373.2 ps, filter 358.7 ps | `runs/clock-trees.rst` |
+| SRAM clock lead at FF (R9) | about 40 ps | 33 to 50 ps | `runs/clock-trees.rst` |
+| idle standard-cell power | at most 15% of sustained | 17.0% on the placed netlists (open) | `runs/netlist-sims.rst` |
+| scan shift through every chain | every chain | 24 chains, 26,840 flops, flat and by level (placed netlists) | `runs/netlist-sims.rst` |
+| four-state reset, control outputs | none unknown | none unknown (RTL and placed netlist) | `runs/netlist-sims.rst` |
+| flat timing across the levels | 0 | placed estimate only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
+| SLVT share | at most 28% per level | 0% at placement | `runs/flat-timing.rst` |
+| channels between partitions | at most 12 um | 11.88, 8.14 and 8.33 um | `runs/flat-timing.rst` |
+| line and branch coverage | at least 90% per level | 100/100 slice, 100/100 filter, 99.5/99.5 top | `runs/coverage.rst` |
+| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 26/16, top 28/17 | `runs/mutants.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
-full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants in CI
-(passing at every level), coverage in CI (passing at every level, `runs/coverage.rst`),
-constraints for both modes at every level, the flow through placement at every level, and
-`signoff run --early` passing at every level.
+full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants and coverage in CI
+at every level, constraints for both modes at every level, the flow through clock tree, routing, fill,
+extraction, GDS and hand-off views (proved on the slice), and the project's own checks: flat timing, SLVT
+share, channels and starting utilization, scan shift, four-state reset and the idle-power ratio, each seen to
+fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the sustained rate with grants on two lanes only (3.96 per cycle);
-- eight shootdowns in flight: `CONTEXTS` is 6, the value nearest the planned size;
-- placed timing of `tru_filter` and `tru`, where partition ports that are not registered
-  (`sts_run`, `cfg_data`, `reqN_ready`) and long top paths miss by up to 169 ps;
-- gate-level simulation, clock trees, routing, GDS, hand-off views, flat timing, IR drop,
-  power and the whole `signoff run` at every level, which have not been run.
+- the slice's routed misses: one setup path, hold on the scan inputs, clock slew on one leaf net, and the rtl
+  check, which cannot match renamed flops;
+- the filter's routing, views and sign-off run, and the top's floorplan against the final views, its tree,
+  routing, GDS and sign-off run, and flat timing on the final netlists;
+- the idle-power ratio (17.0%): 1,904 top-logic flops on the ungated clock draw most of the idle power;
+- the scripted ECO on a routed database, whose first attempt left the slice with 556,352 router markers;
+- the sustained rate with grants on two lanes only (3.96 per cycle), and eight shootdowns in flight
+  (`CONTEXTS` is 6, the value nearest the planned size);
+- RTL freeze; the outline that the floorplan derives is stated in `doc/plan.rst` (311.688 x 208.440 um).
 
 ## Using the repository
 
@@ -64,6 +77,9 @@ The Murphi models also need the Debian package `rumur`.
 |---|---|
 | `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice flow through placement, the floorplan check and `signoff run --early` at every level |
 | `make place` | synthesis, floorplan, power grid and placement of every level under `build/` |
+| `make route-LEVEL` | one level through clock tree, routing, fill, extraction and GDS |
+| `make` (`make views`) | every level to GDS, with each partition's LEF and Liberty at SS, TT and FF, and each level's netlist, SPEF and SDC (`build/LEVEL/6_final.*`) |
+| `make signoff` | all of the above, then `signoff run` at every level and the project's own checks (`make signoff-extra`) |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
