@@ -207,8 +207,27 @@ module tru_mgmt
   assign total_read = (address_q[11:8] == ADDR_TOTAL[11:8])
       && (address_q[1:0] == 2'd0)
       && (address_q[7:2] < 6'(CONTEXTS));
-  assign total_sum = SUM_W'(selected_total[0]) + SUM_W'(selected_total[1])
-      + SUM_W'(selected_total[2]) + SUM_W'(selected_total[3]);
+  // Reduce the four totals to two with carry-save adders, then add once
+  // Written out, because synthesis otherwise chains three adders with a ripple carry, which took
+  // 1.19 ns from the registered address at placement.
+  logic [SUM_W-1:0] first_sum;
+  logic [SUM_W-1:0] first_carry;
+  logic [SUM_W-1:0] second_sum;
+  logic [SUM_W-1:0] second_carry;
+  logic [SUM_W-1:0] total_a;
+  logic [SUM_W-1:0] total_b;
+  logic [SUM_W-1:0] total_c;
+  logic [SUM_W-1:0] total_d;
+
+  assign total_a = SUM_W'(selected_total[0]);
+  assign total_b = SUM_W'(selected_total[1]);
+  assign total_c = SUM_W'(selected_total[2]);
+  assign total_d = SUM_W'(selected_total[3]);
+  assign first_sum = total_a ^ total_b ^ total_c;
+  assign first_carry = SUM_W'({(total_a & total_b) | (total_a & total_c) | (total_b & total_c), 1'b0});
+  assign second_sum = first_sum ^ first_carry ^ total_d;
+  assign second_carry = SUM_W'({(first_sum & first_carry) | (first_sum & total_d) | (first_carry & total_d), 1'b0});
+  assign total_sum = second_sum + second_carry;
 
   always_comb begin
     read_value = '0;
