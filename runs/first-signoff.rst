@@ -61,7 +61,9 @@ failed:
     ERROR record       runs/signoff.csv has no row for tru_slice
 
 The structure items are by design and are now allowed with their reasons in
-``signoff/tru_slice.toml``. The others stand in ``signoff/pending``:
+``signoff/tru_slice.toml``. The others stand in ``signoff/pending``. With both, the run at commit
+1beb099 with ``--record`` gave ``SIGNOFF OPEN tru_slice (not signed off): 24 passed; open: rtl,
+slack, clocks``, and wrote the slice's row of ``runs/signoff.csv``:
 
 - The setup miss is one S2 path whose gates (``AO21x1``, ``OAI22x1``) drive 12 to 14 fF with
   180 to 200 ps of slew. Repair had fixed it at global route; the fix is a second setup repair after

@@ -16,8 +16,9 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS with its hand-off views and has had a whole
-`signoff run` (SIGNOFF FAIL, 23 checks passed, the misses in `signoff/pending`). The filter was in detailed
+The design is not signed off. The slice is routed to GDS with its hand-off views, and its whole
+`signoff run` gives SIGNOFF OPEN (24 checks passed; rtl, slack and clocks open in `signoff/pending`,
+figures in `runs/signoff.csv`). The filter was in detailed
 routing when these figures were taken, and the top has not been floorplanned against the partitions' final
 views yet, so neither has a whole sign-off run. The RTL is not frozen, because the idle-power ratio calls for
 an RTL change in the top logic. Figures come from commit 5be1074 (slice, filter clock tree, bench) and
