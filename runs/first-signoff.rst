@@ -83,3 +83,40 @@ The routed ECO (``flow/eco.tcl``, since removed) was tried once on this database
 legalizer had moved. The detailed router ended that pass with 556,352 markers and
 ``checkConnectivity break`` on a thousand nets, and the run crashed (exit 139). It was taken out of
 the flow. It has not been tried again.
+
+``tru_filter``
+--------------
+
+The filter's tree stage ended at ``WNS 2.3 ps`` with 5,036 hold buffers (``runs/clock-trees.rst``).
+Global routing had no overflow, but M2 was 66% full and the core 68% (from 58% at the start: the
+tree, 9,230 buffers and the repair). Repair at global route reached -13.8 ps, and the hold repair
+after it broke the setup of the ``scan_in`` inputs again:
+
+.. code-block:: text
+
+    timing 5_1_routed: WNS -144.2 ps, TNS -5941.9 ps
+    timing 5_1_grt: WNS -167.1 ps, TNS -640.9 ps
+    Startpoint: scan_in[1] (input port clocked by clk)  Endpoint: _49463_  -167.14 slack (VIOLATED)
+    Startpoint: _48914_  Endpoint: _50691_   -90.80 slack (VIOLATED)
+
+Detailed routing on 6 threads took 40 minutes for its first pass (18,896 markers) and was still in its
+third pass (3,943 markers) 100 minutes in, when these records were written.
+
+``tru``, a trial against the partitions' views
+----------------------------------------------
+
+The top was taken once through synthesis, floorplan, placement and its tree in a scratch build, with
+the slice's final views and filter views written from the filter's clock-tree database, to try the
+top's clock steps before the filter is routed. It is not a result of the flow, and nothing of it is in
+``build/``.
+
+- Placement missed by 241 ps on the TOTAL read: with the totals selected by the registered address,
+  synthesis chained three adders with a ripple carry. The read now reduces the four totals with
+  carry-save adders and adds once (commit 7049137), and the bench passes unchanged.
+- The tree builder balanced the top's registers to the partitions' latencies from their views by
+  itself: 541.6 ps mean at SS as built, against 569 to 588 ps at the partitions' registers (clock
+  pins at 138 to 200 ps behind the root gates). The padding step then added two buffers and
+  overshot to 591.9 ps, because one pad adds about 25 ps.
+- The arrival at the partitions' clock pins could not be read at FF (``no clock arrives at
+  u_slice0/clk at FF``), and hold repair at FF ran out of buffers: 4,899 inserted, 3,644 endpoints
+  still missing, worst -59.9 ps (-109.2 ps before repair). The cause has not been found.
