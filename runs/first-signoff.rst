@@ -117,6 +117,22 @@ top's clock steps before the filter is routed. It is not a result of the flow, a
   itself: 541.6 ps mean at SS as built, against 569 to 588 ps at the partitions' registers (clock
   pins at 138 to 200 ps behind the root gates). The padding step then added two buffers and
   overshot to 591.9 ps, because one pad adds about 25 ps.
-- The arrival at the partitions' clock pins could not be read at FF (``no clock arrives at
-  u_slice0/clk at FF``), and hold repair at FF ran out of buffers: 4,899 inserted, 3,644 endpoints
-  still missing, worst -59.9 ps (-109.2 ps before repair). The cause has not been found.
+- Hold repair at FF ran out of buffers: 4,899 inserted, 3,644 endpoints still missing, worst
+  -59.9 ps (-109.2 ps before repair). A report of one of them shows the cause: at FF the slice's
+  ``tot_`` output leaves 261 ps after its clock pin (75 ps), while the top's capturing register is
+  clocked at 384 ps, behind 12 delay buffers that the tree builder put in to match the partitions'
+  ``max_clock_tree_path`` (431 ps at SS, the latest register, not the mean). Balanced at SS to the
+  latest partition register, the top's registers come out about 90 ps late at FF.
+
+  .. code-block:: text
+
+      75.07 ^ u_slice0/clk (tru_slice)
+     336.55 v u_slice0/tot_data[4] (tru_slice)
+     382.65 ^ clkbuf_leaf_4_clk_top_regs/Y (BUFx8_ASAP7_75t_L)
+     -56.61   slack (VIOLATED)
+
+  The top's registers must be balanced to the partitions' mean register arrival at both corners,
+  and the tree builder kept from balancing to the views' insertion delay (``-no_insertion_delay``).
+  Reading the clock arrival at a partition's clock pin at FF also failed in the tree stage
+  (``no clock arrives at u_slice0/clk at FF``); the report above reads it, so the fault is in the
+  stage's own procedure.
