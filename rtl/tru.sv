@@ -50,9 +50,11 @@ module tru
   logic [CFG_W-1:0] cfg_q;
   logic [CFG_W-1:0] cfg_last_q;
   logic config_changed_q;
+  logic config_loaded_q;
 
   logic [3:0] slice_clk;
   logic filter_clk;
+  logic [4:0] gate_opened;
 
   logic [3:0] filter_ready;
   logic [3:0] lane_valid;
@@ -118,9 +120,16 @@ module tru
 
   // register the configuration and notice changes
   // A change opens the slice clocks for a few cycles, so that an idle slice captures the new levels.
+  // cfg_data changes only after a filter clock edge, and cfg_q only one cycle after it loads, so both
+  // registers hold otherwise.
   always_ff @(posedge clk) begin
-    cfg_q <= cfg_data;
-    cfg_last_q <= cfg_q;
+    config_loaded_q <= gate_opened[4];
+    if (gate_opened[4]) begin
+      cfg_q <= cfg_data;
+    end
+    if (config_loaded_q) begin
+      cfg_last_q <= cfg_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -321,6 +330,8 @@ module tru
   tru_merge u_merge (
     .clk(clk),
     .rst_n(rst_n_q),
+    .slice_opened(gate_opened[3:0]),
+    .filter_opened(gate_opened[4]),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_credit(result_credit),
@@ -348,6 +359,7 @@ module tru
   // combine slice reports
   tru_tree u_tree (
     .clk(clk),
+    .report_load(gate_opened[3:0]),
     .report(report),
     .pair_done(pair_done),
     .pair_gen(pair_gen),
@@ -434,7 +446,8 @@ module tru
     .context_pulse(ctx_free != '0),
     .config_changed(config_changed_q),
     .slice_clk(slice_clk),
-    .filter_clk(filter_clk)
+    .filter_clk(filter_clk),
+    .opened(gate_opened)
   );
 
   // tie off the top chains, which are stitched after synthesis

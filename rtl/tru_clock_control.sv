@@ -18,7 +18,8 @@ module tru_clock_control
   input  logic            context_pulse,
   input  logic            config_changed,
   output logic [3:0]      slice_clk,
-  output logic            filter_clk
+  output logic            filter_clk,
+  output logic [4:0]      opened
 );
 
   // Keep a gate open this many cycles after its last reason, to cover the two-register delay from a
@@ -108,6 +109,13 @@ module tru_clock_control
     for (int partition = 0; partition < 5; partition++) begin
       enable[partition] = reason[partition] || (linger[partition] != '0);
     end
+  end
+
+  // remember the gates that were open at the last edge
+  // A partition's outputs are flops on its own gated clock, so they can change only in the cycle after its
+  // gate was open. The top enables its capture registers from this register, never from the port itself.
+  always_ff @(posedge clk) begin
+    opened <= enable;
   end
 
   // gate the partition clocks

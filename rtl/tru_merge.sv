@@ -5,6 +5,8 @@ module tru_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic [3:0]            slice_opened,
+  input  logic                  filter_opened,
   input  logic [7:0]            result_valid,
   input  logic [7:0][RES_W-1:0] result_data,
   output logic [7:0][3:0]       result_credit,
@@ -37,9 +39,17 @@ module tru_merge
     end
   end
 
+  // Data is loaded only in the cycle after its partition's gate was open, the only cycles in which it
+  // can change. The valid ports would gate more often but are too late for a clock gate's enable.
   always_ff @(posedge clk) begin
-    result_data_q <= result_data;
-    response_data_q <= response_data;
+    for (int pipe = 0; pipe < 8; pipe++) begin
+      if (slice_opened[pipe/2]) begin
+        result_data_q[pipe] <= result_data[pipe];
+      end
+    end
+    if (filter_opened) begin
+      response_data_q <= response_data;
+    end
   end
 
   // steer each result to its lane

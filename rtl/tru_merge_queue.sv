@@ -20,23 +20,16 @@ module tru_merge_queue #(
   logic [COUNT_W-1:0] count;
 
   // rotate one-hot pointers and count entries
+  // The reset is part of each enable, so that the pointers are clock-gated while the queue is quiet.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
-      count <= '0;
-    end else begin
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+    if (!rst_n || push) begin
+      write_select <= rst_n ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : DEPTH'(1);
+    end
+    if (!rst_n || pop) begin
+      read_select <= rst_n ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : DEPTH'(1);
+    end
+    if (!rst_n || push != pop) begin
+      count <= !rst_n ? '0 : push ? count + 1'b1 : count - 1'b1;
     end
   end
 

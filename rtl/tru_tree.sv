@@ -4,6 +4,7 @@ module tru_tree
   import tru_pkg::*;
 (
   input  logic                                clk,
+  input  logic [3:0]                          report_load,
   input  logic [3:0][CONTEXTS*TOT_W-1:0]      report,
   output logic [1:0][CONTEXTS-1:0]            pair_done,
   output logic [1:0][CONTEXTS-1:0]            pair_gen,
@@ -13,14 +14,22 @@ module tru_tree
 );
 
   logic [3:0][CONTEXTS*TOT_W-1:0] report_q;
+  logic [3:0] report_loaded_q;
   logic [3:0][CONTEXTS-1:0] slice_done;
   logic [3:0][CONTEXTS-1:0] slice_gen;
   logic [3:0][CONTEXTS-1:0] slice_zero;
   logic [3:0][CONTEXTS-1:0] slice_failed;
 
   // capture slice reports
+  // A report changes only after its slice's clock edge, so it is loaded only in the cycle after that gate
+  // was open.
   always_ff @(posedge clk) begin
-    report_q <= report;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (report_load[slice]) begin
+        report_q[slice] <= report[slice];
+      end
+    end
+    report_loaded_q <= report_load;
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
@@ -38,12 +47,16 @@ module tru_tree
 
   // combine slice pairs
   // A sum of totals is zero exactly when every total is, so completion never waits for an adder.
+  // A pair changes only in the cycle after one of its reports was loaded.
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      pair_done[pair] <= slice_done[2*pair] & slice_done[2*pair+1] & ~(slice_gen[2*pair] ^ slice_gen[2*pair+1]);
-      pair_gen[pair] <= slice_gen[2*pair];
-      pair_zero[pair] <= slice_zero[2*pair] & slice_zero[2*pair+1];
-      pair_failed[pair] <= slice_failed[2*pair] | slice_failed[2*pair+1];
+      if (report_loaded_q[2*pair] || report_loaded_q[2*pair+1]) begin
+        pair_done[pair] <= slice_done[2*pair] & slice_done[2*pair+1]
+            & ~(slice_gen[2*pair] ^ slice_gen[2*pair+1]);
+        pair_gen[pair] <= slice_gen[2*pair];
+        pair_zero[pair] <= slice_zero[2*pair] & slice_zero[2*pair+1];
+        pair_failed[pair] <= slice_failed[2*pair] | slice_failed[2*pair+1];
+      end
     end
   end
 
