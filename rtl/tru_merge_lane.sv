@@ -98,6 +98,7 @@ module tru_merge_lane
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .arrival(result_valid[pipe]),
       .push(queue_push[pipe]),
       .push_data(arriving[pipe]),
       .pop(queue_pop[pipe]),
@@ -129,6 +130,7 @@ module tru_merge_lane
   ) u_response_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .arrival(response_valid),
     .push(response_push),
     .push_data(response_arriving),
     .pop(response_pop),

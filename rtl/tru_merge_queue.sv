@@ -6,6 +6,7 @@ module tru_merge_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             arrival,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -18,18 +19,36 @@ module tru_merge_queue #(
 
   logic [DEPTH-1:0] write_select;
   logic [COUNT_W-1:0] count;
+  logic active;
+  logic [DEPTH-1:0] write_next;
+  logic [DEPTH-1:0] read_next;
 
-  // rotate one-hot pointers and count entries
-  // The reset is part of each enable, so that the pointers are clock-gated while the queue is quiet.
+  // rotate one-hot pointers
+  // push and pop reach back to the lane's rspN_ready port, too late for a clock gate's enable. The
+  // pointers are therefore enabled by the registered conditions behind them (an arrival or a queued
+  // entry), and each step is written as gates rather than a multiplexer, so that synthesis keeps that
+  // enable.
+  assign active = !rst_n || arrival || available;
+  assign write_next = ({write_select[DEPTH-2:0], write_select[DEPTH-1]} & {DEPTH{push}})
+      | (write_select & {DEPTH{!push}});
+  assign read_next = ({read_select[DEPTH-2:0], read_select[DEPTH-1]} & {DEPTH{pop}})
+      | (read_select & {DEPTH{!pop}});
+
   always_ff @(posedge clk) begin
-    if (!rst_n || push) begin
-      write_select <= rst_n ? {write_select[DEPTH-2:0], write_select[DEPTH-1]} : DEPTH'(1);
+    if (active) begin
+      write_select <= rst_n ? write_next : DEPTH'(1);
+      read_select <= rst_n ? read_next : DEPTH'(1);
     end
-    if (!rst_n || pop) begin
-      read_select <= rst_n ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : DEPTH'(1);
-    end
-    if (!rst_n || push != pop) begin
-      count <= !rst_n ? '0 : push ? count + 1'b1 : count - 1'b1;
+  end
+
+  // count entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (push && !pop) begin
+      count <= count + 1'b1;
+    end else if (pop && !push) begin
+      count <= count - 1'b1;
     end
   end
 

@@ -181,3 +181,129 @@ What was not run
 Each script fails on its bad input in ``tests/cases`` (``make sim-cases``): a chain whose middle
 flop has its scan enable tied low, a merge queue whose count misses the reset, and power reports
 with idle at 30% of the workload.
+
+Idle power after gating the top's capture registers
+---------------------------------------------------
+
+The top now clock-gates the registers that capture partition outputs. ``tru_clock_control``
+registers each root gate's enable (``opened``), so the top knows in which cycles a partition's
+clock ran at the previous edge. A partition's outputs are flops on its own gated clock, so they
+can change only in those cycles, and every capture register below loads only then. The valid
+ports (``resN_valid``, ``frsN_valid``) would gate the data more often, but they arrive late in the cycle,
+and a clock gate's enable must arrive about 150 ps earlier than a register's data. The merge queues
+hold their pointers while nothing arrives and the queue is empty. Every register holds the value
+that it would have loaded, so no cycle count changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - loaded in a cycle when
+   * - slice reports (``u_tree``)
+     - 720
+     - the slice's gate was open at the last edge
+   * - slice result data (``u_merge``)
+     - 296
+     - the slice's gate was open at the last edge
+   * - filter response data (``u_merge``)
+     - 108
+     - the filter's gate was open at the last edge
+   * - configuration (``cfg_q``)
+     - 30
+     - the filter's gate was open at the last edge
+   * - previous configuration, tree pairs
+     - 78
+     - the register that feeds them was loaded at the last edge
+   * - merge queue pointers
+     - 288
+     - reset, an arrival, or an entry in the queue
+
+Both runs below were made with ``make place-tru THREADS=3`` and ``make idle-power STAGE=3_place
+SIM_THREADS=3``, with the same placed netlists and databases of ``tru_slice`` and ``tru_filter``.
+The filter had no routed views yet, so its LEF and Liberty views were written from its placement
+(``flow/abstract.tcl`` with ``STAGE=3_place``). "Before" is the RTL of commit 1beb099 and "after"
+is the RTL of this change. The first measurement above (17.0%) used an older top RTL and filter
+netlist, so its figures differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top logic after synthesis
+     - before
+     - after
+   * - flip-flops
+     - 7,002
+     - 7,012
+   * - flip-flops on the ungated ``clk``
+     - 1,904
+     - 394
+   * - inferred clock gates
+     - 154
+     - 198
+
+.. list-table::
+   :header-rows: 1
+
+   * - standard-cell power (mW, TT)
+     - workload before
+     - workload after
+     - idle before
+     - idle after
+   * - top logic
+     - 3.814
+     - 2.881
+     - 2.801
+     - 0.889
+   * - ``u_filter``
+     - 5.842
+     - 5.844
+     - 0.271
+     - 0.271
+   * - four slices
+     - 5.323
+     - 5.323
+     - 0.048
+     - 0.048
+   * - all standard cells
+     - 14.979
+     - 14.049
+     - 3.120
+     - 1.208
+   * - idle over workload
+     -
+     -
+     - 20.8%
+     - 8.6%
+
+::
+
+    idle-power: idle: standard cells by level: top logic 0.889 mW, u_filter 0.271 mW, four slices 0.048 mW
+    idle-power: idle 1.208 mW over workload 14.049 mW = 8.6% (limit 15%)
+    FIGURE idle_power_ratio 0.0860
+    idle-power: PASS
+
+The 394 flip-flops left on ``clk`` are control state that runs in every cycle (valid, credit and
+handshake registers, the context and management state, the gate control itself) and the 3-bit
+queue counts, which are below the size at which synthesis inserts a gate. The filter's idle power
+(0.271 mW) is eight times that of the first measurement, with the same top in both windows, and
+comes from the newer filter netlist.
+
+What was checked and what is open:
+
+- ``signoff run signoff/tru.toml --only lock,design,bench,mutants,coverage`` passes with the bench
+  figures unchanged (grant latency 10 cycles, completion 12, 4.00 updates per cycle, 3.96 with
+  grants on two lanes) and mutants at 28 of 30 and 16 of 20. Two survivors are in the new logic.
+  The inverted hold of one ``pair_zero`` bit is not reached, because a slice stays busy, and its
+  gate open, while it holds an allocated context. The inverted reset term of one queue's pointer
+  enable (lane 1, slice pipe 7) survives because the bench never queues an entry there. Both
+  call for a bench check.
+- The four-state reset passes on the RTL with the same ready cycles (134 and 132).
+- Clock-gate enables were timed on the placed top at SS with ideal clocks. None of the new gates
+  fails. The gates of the merge queue entries fail as before (54 of 198 gates, worst -105.1 ps,
+  against 43 of 154 and -68.2 ps before), because their enable takes ``push``, which depends on
+  ``rspN_ready`` within the cycle. The clock-gate lead is not in these figures yet.
+- The placed top's worst setup path is the management TOTAL read sum in both runs (-236.9 ps
+  before, -329.7 ps after, TNS -23,330 ps before and -15,748 ps after).
+- No clock tree and no extracted parasitics, as in the first measurement. The 234 clock gates
+  add tree load that the routed figures will show.
