@@ -20,9 +20,9 @@ The design is not signed off. The slice is routed to GDS with its hand-off views
 `signoff run` gives SIGNOFF OPEN (24 checks passed; rtl, slack and clocks open in `signoff/pending`,
 figures in `runs/signoff.csv`). The filter was in detailed
 routing when these figures were taken, and the top has not been floorplanned against the partitions' final
-views yet, so neither has a whole sign-off run. The RTL is not frozen, because the idle-power ratio calls for
-an RTL change in the top logic. Figures come from commit 5be1074 (slice, filter clock tree, bench) and
-earlier records named in the table.
+views yet, so neither has a whole sign-off run. The RTL is not frozen, because the top's placed timing still calls
+for RTL changes (merge-queue clock-gate enables). Figures come from commits 5be1074 (slice, filter clock tree, bench), d1e4cf3 (idle power,
+top mutants) and the records named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,14 +40,14 @@ earlier records named in the table.
 | setup slack after the tree, `tru_filter` | at least 0 | 2.3 ps (placement parasitics) | `runs/clock-trees.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.2 ps, filter 358.7 ps | `runs/clock-trees.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 33 to 50 ps | `runs/clock-trees.rst` |
-| idle standard-cell power | at most 15% of sustained | 17.0% on the placed netlists (open) | `runs/netlist-sims.rst` |
+| idle standard-cell power | at most 15% of sustained | 8.6% on placed netlists, no clock tree (20.8% before gating the top's capture registers) | `runs/netlist-sims.rst` |
 | scan shift through every chain | every chain | 24 chains, 26,840 flops, flat and by level (placed netlists) | `runs/netlist-sims.rst` |
 | four-state reset, control outputs | none unknown | none unknown (RTL and placed netlist) | `runs/netlist-sims.rst` |
 | flat timing across the levels | 0 | placed estimate only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
 | SLVT share | at most 28% per level | 0% at placement | `runs/flat-timing.rst` |
 | channels between partitions | at most 12 um | 11.88, 8.14 and 8.33 um | `runs/flat-timing.rst` |
 | line and branch coverage | at least 90% per level | 100/100 slice, 100/100 filter, 99.5/99.5 top | `runs/coverage.rst` |
-| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 26/16, top 28/17 | `runs/mutants.rst` |
+| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 26/16, top 28/16 | `runs/mutants.rst`, `runs/netlist-sims.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants and coverage in CI
@@ -62,7 +62,10 @@ Open, each with its reason in `signoff/pending` or the run records:
   check, which cannot match renamed flops;
 - the filter's routing, views and sign-off run, and the top's floorplan against the final views, its tree,
   routing, GDS and sign-off run, and flat timing on the final netlists;
-- the idle-power ratio (17.0%): 1,904 top-logic flops on the ungated clock draw most of the idle power;
+- the idle-power ratio on the final netlists, with clock trees and extracted parasitics: on placed netlists
+  it fell from 20.8% to 8.6% once the top's capture registers were clock-gated;
+- clock-gate enable timing in the top's merge queues, whose enables take `rspN_ready` within the cycle
+  (54 of 198 gates miss by up to 105 ps at placement with ideal clocks);
 - the scripted ECO on a routed database, whose first attempt left the slice with 556,352 router markers;
 - the sustained rate with grants on two lanes only (3.96 per cycle), and eight shootdowns in flight
   (`CONTEXTS` is 6, the value nearest the planned size);
