@@ -54,9 +54,13 @@ module tru_merge_queue #(
 
   // store entries
   // The head is read by the lane's own AND-OR with read_select, to avoid a multiplexer per queue.
+  // An arrival is written at the write pointer whether or not it is queued, so that the entries' clock
+  // gates are enabled from registers and not from rspN_ready. Credits keep that slot free: at most
+  // DEPTH - 1 entries wait when one arrives. A bypassed arrival leaves the pointer where it is, and
+  // the slot is written again by the next one.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (push && write_select[entry]) begin
+      if (arrival && write_select[entry]) begin
         entries[entry] <= push_data;
       end
     end
