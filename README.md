@@ -20,9 +20,9 @@ The design is not signed off. The slice is routed to GDS with its hand-off views
 `signoff run` gives SIGNOFF OPEN (24 checks passed; rtl, slack and clocks open in `signoff/pending`,
 figures in `runs/signoff.csv`). The filter was in detailed
 routing when these figures were taken, and the top has not been floorplanned against the partitions' final
-views yet, so neither has a whole sign-off run. The RTL is not frozen, because the top's placed timing still calls
-for RTL changes (merge-queue clock-gate enables). Figures come from commits 5be1074 (slice, filter clock tree, bench), d1e4cf3 (idle power,
-top mutants) and the records named in the table.
+views yet, so neither has a whole sign-off run. The RTL is not frozen, because the top's placed timing with its last
+RTL changes has not been measured yet. Figures come from commits 5be1074 (slice, filter clock tree, bench), d1e4cf3 (idle power),
+f3524a2 (top mutants, 28 of 30 and 16 of 20) and the records named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,8 +64,9 @@ Open, each with its reason in `signoff/pending` or the run records:
   routing, GDS and sign-off run, and flat timing on the final netlists;
 - the idle-power ratio on the final netlists, with clock trees and extracted parasitics: on placed netlists
   it fell from 20.8% to 8.6% once the top's capture registers were clock-gated;
-- clock-gate enable timing in the top's merge queues, whose enables take `rspN_ready` within the cycle
-  (54 of 198 gates miss by up to 105 ps at placement with ideal clocks);
+- the top's placed timing with its last RTL changes: the merge-queue entries now load on every arrival, so
+  that their clock gates no longer take `rspN_ready` within the cycle (54 of 198 gates missed by up to 105 ps
+  before), and the TOTAL read adds with carry-save adders; neither is measured at placement in the flow yet;
 - the scripted ECO on a routed database, whose first attempt left the slice with 556,352 router markers;
 - the sustained rate with grants on two lanes only (3.96 per cycle), and eight shootdowns in flight
   (`CONTEXTS` is 6, the value nearest the planned size);
