@@ -117,3 +117,6 @@ physical-cases: build/tru/3_place_estimate.spef build/tru_slice/3_place_estimate
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_padded_slice.tcl
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru_slice --only utilization \
 		--start-odb build/cases/tru_slice_padded.odb,utilization/start,build/cases/padded_slice.log)
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_scan_fork.tcl
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru_slice --only scan \
+		--odb build/cases/tru_slice_scan_fork.odb,scan/inputs,build/cases/scan_fork.log)

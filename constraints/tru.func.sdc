@@ -47,3 +47,9 @@ set_input_delay {*}$outside -max 550 $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max 550 $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# Time the scan inputs for hold only in this mode. Each scan input reaches only the SI pin of a chain's first
+# flop, in the top logic or inside a partition (the placement check's scan/inputs item holds each level to
+# this), and scan_en, held at 0 here, deselects SI, so no capture in this mode depends on a scan input. Shift
+# mode times their setup at its own period.
+set_false_path -setup -from [get_ports scan_in*]

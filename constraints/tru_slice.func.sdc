@@ -52,3 +52,8 @@ set_input_delay {*}$outside -min 20 $registered_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 775 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Time the scan inputs for hold only in this mode. Each scan input reaches only the SI pin of its chain's first
+# flop (the placement check's scan/inputs item holds the layout to this), and scan_en, held at 0 here, deselects
+# SI, so no capture in this mode depends on a scan input. Shift mode times their setup at its own period.
+set_false_path -setup -from $scan_inputs

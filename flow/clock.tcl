@@ -65,6 +65,24 @@ proc report_tree {title} {
   }
 }
 
+# Give every clock gate a stronger drive of the tree's threshold, so that each gate drives its branch's first
+# buffer with a sharp edge: a one-times gate drove up to 19 fF with a 298 ps slew at SS and added 137 ps to its
+# branch
+proc size_clock_gates {master_name} {
+  global clock_gate_master
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+      if {![$inst swapMaster $master]} {
+        error "cannot size clock gate [$inst getName] to $master_name"
+      }
+      incr count
+    }
+  }
+  puts "clock: $count clock gates sized to $master_name"
+}
+
 # Drive the tree from one strong buffer at the clock pin, so that the port's own net stays short
 proc buffer_clock_input {master_name} {
   set block [ord::get_db_block]

@@ -18,6 +18,9 @@ foreach pattern $dont_use {
 # Take the SRAM clock pins off the net, so that the tree builder balances registers only
 set sram_pins [detach_sram_clocks]
 
+# Strengthen the clock gates ahead of the branches that the tree builder hangs on them
+size_clock_gates $cts_clock_gate
+
 # Buffer the clock pin, then build the register tree from low-threshold buffers on M4 and M5
 buffer_clock_input $cts_root_buffer
 if {[llength $partitions]} {
@@ -25,7 +28,7 @@ if {[llength $partitions]} {
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -balance_levels -dont_use_dummy_load
+  -balance_levels -dont_use_dummy_load {*}$cts_level_args
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -47,10 +50,7 @@ if {[info exists cts_insertion_target]} {
 
 # Delay the top's registers to the partitions' registers
 if {[llength $partitions]} {
-  pad_clock_branch top_register_root [partition_arrival SS]
-  estimate_parasitics -placement
-  partition_arrival FF
-  report_tree "tree balanced to the partitions"
+  source $project_dir/flow/top_clock.tcl
 }
 
 # Legalize the new buffers and repair the clock nets

@@ -2,14 +2,15 @@
 
 # Repair at the slow and the fast corner
 set repair_corners {SS FF}
-set setup_margin 10
+set setup_margin 25
 set hold_margin 5
 
 # Build the tree from LVT buffers, since the flops are LVT
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
-set cts_cluster_diameter 40
+set cts_cluster_diameter 25
+set cts_clock_gate ICGx4_ASAP7_75t_L
 set cts_pad_buffer BUFx4_ASAP7_75t_L
 
 # Clock the slice's SRAMs about 40 ps ahead of the registers at FF, so that their 50 ps input hold is met by
@@ -22,4 +23,9 @@ set sram_clock_lead 40
 # The filter's gated branches set it, since its tree is the deepest.
 if {![llength $partitions]} {
   set cts_insertion_target 365
+}
+
+# Extra tree-builder options of a level, which its settings may give
+if {![info exists cts_level_args]} {
+  set cts_level_args {}
 }

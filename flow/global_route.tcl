@@ -37,6 +37,18 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percen
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_stage_timing 5_1_repaired
+
+# Repair setup once more on the rerouted wires, since legalizing the hold buffers moves cells and lengthens
+# routes (the slice lost 52 ps between this stage and its final timing in the first pass), then hold again
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_final.rpt
+set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 estimate_parasitics -global_routing
 

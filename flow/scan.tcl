@@ -33,8 +33,13 @@ proc stitch_scan_chains {chains} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
 
-    # Order the strip in bands of ten rows, alternating direction, from the far side to the pin edge
+    # Order the strip in bands of ten rows, alternating direction, from the far side to the pin edge. Inside a
+    # band, the flops of one clock net (one clock gate's branch, or the ungated tree) follow each other, in the
+    # order of the branch's mean position, so that few links join branches whose clock arrivals differ, and
+    # hold repair has few scan links to delay.
     set ordered {}
+    set branch_sum {}
+    set branch_count {}
     foreach flop [lrange $flops $first $last] {
       lassign $flop inst across depth
       set band [expr {$depth / $strip_depth}]
@@ -42,9 +47,18 @@ proc stitch_scan_chains {chains} {
         set band [expr {-$band}]
       }
       set key [expr {$band % 2 ? -$across : $across}]
-      lappend ordered [list $inst $band $key]
+      set branch [[[$inst findITerm CLK] getNet] getName]
+      dict incr branch_sum "$band $branch" $key
+      dict incr branch_count "$band $branch"
+      lappend ordered [list $inst $band $key "$band $branch"]
     }
-    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
+    set keyed {}
+    foreach entry $ordered {
+      lassign $entry inst band key group
+      set group_key [expr {[dict get $branch_sum $group] / [dict get $branch_count $group]}]
+      lappend keyed [list $inst $band $group_key $key [lindex $group 1]]
+    }
+    set ordered [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 4 [lsort -integer -index 3 $keyed]]]]
 
     # Link scan_in, each flop's QN to the next SI, and the last QN to scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -57,6 +57,10 @@ foreach path [split [string trim $gates] "\n"] {
 yosys cd
 log "connected SE of $gate_count inferred clock gates to scan_en"
 
+# Name each flop after the register bit that it holds, so that the layout's registers keep the RTL's names
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
 # Map flops to cells that have scan twins
 dfflegalize -cell {$_DFF_P_} 01
 set dff_lib [lindex [corner_libs SS LVT] end]

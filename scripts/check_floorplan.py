@@ -461,6 +461,21 @@ def check_scan(check, level, settings, block):
             faults.append(f"chain {chain} ends after {length} flops without reaching scan_out[{chain}]")
         lengths.append(length)
     missing = len(flops) - len(covered)
+
+    # Each scan input reaches one SI pin and nothing else. The functional mode's setup exception on scan_in
+    # rests on this: with scan_en at 0 the SI pin is deselected, so no capture depends on a scan input.
+    stray = []
+    for chain in range(chains):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        if port is None or port.getNet() is None:
+            stray.append(f"scan_in[{chain}] is missing")
+            continue
+        loads = sinks(port.getNet())
+        others = [f"{t.getInst().getName()}/{t.getMTerm().getName()}" for t in loads if t.getMTerm().getName() != "SI"]
+        if others or len(loads) != 1:
+            stray.append(f"scan_in[{chain}] reaches {len(loads)} pins, {others[:3]} not SI")
+    check.expect("scan/inputs", not stray, f"{chains} scan inputs each reach one SI pin and nothing else"
+                 + (f"; {stray}" if stray else ""))
     balanced = lengths and max(lengths) - min(lengths) <= 1
     check.expect("scan/chains", not faults and missing == 0 and balanced,
                  f"{len(lengths)} chains of {lengths} flops, {missing} flops off every chain" + (f"; {faults}" if faults else ""))

@@ -1,0 +1,93 @@
+# Top level: delay the top's registers to the partitions' registers
+#
+# The top's registers are padded until their mean arrival at FF reaches the partitions' mean register arrival
+# at FF (clock pin plus the mean latency that each partition's views record), since hold between the levels
+# is judged there and every picosecond of it costs a hold buffer on each crossing path. Setup between the
+# levels, at SS, is left to repair.
+
+# Bring the timing up to date, so that arrivals read from a pin's paths are current
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+# The mean register latency inside a partition at one corner, from its views
+proc partition_mean_latency {module corner} {
+  global project_dir
+  set handle [open $project_dir/build/$module/views/${module}_$corner.latency]
+  set text [read $handle]
+  close $handle
+  if {![regexp {mean ([0-9.]+)} $text -> value]} {
+    error "no mean latency in the $corner views of $module"
+  }
+  return $value
+}
+
+# The mean arrival at the partitions' registers at one corner: each clock pin's arrival plus the latency inside
+proc partition_register_arrival {corner} {
+  global partitions
+  update_arrivals
+  set times {}
+  foreach {instance module} $partitions {
+    set pin_time [clock_pin_arrival $instance/clk $corner]
+    set time [expr {$pin_time + [partition_mean_latency $module $corner]}]
+    puts [format "clock %s: %s clock pin %.1f ps, registers %.1f ps" $corner $instance $pin_time $time]
+    lappend times $time
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Insert buffers ahead of one clock buffer until the top's registers' mean arrival at one corner reaches the
+# target, less half a pad buffer's delay
+proc pad_branch_at {driver_name target corner} {
+  global cts_pad_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cts_pad_buffer]
+  set driver [$block findInst $driver_name]
+  set location [$driver getLocation]
+  set count 0
+  set step 0.0
+  while {1} {
+    update_arrivals
+    lassign [register_arrivals $corner] mean
+    if {$count > 0 && $step == 0.0} {
+      set step [expr {$mean - $start}]
+    }
+    if {$count == 0} {
+      set start $mean
+    }
+    if {$mean > $target - max($step / 2.0, 3.0)} {
+      break
+    }
+    if {$count >= 30} {
+      error "padding before $driver_name stopped at 30 buffers with the mean at $mean ps at $corner"
+    }
+    set input [$driver findITerm A]
+    set source_net [$input getNet]
+    set name ${driver_name}_pad_$count
+    set pad [odb::dbInst_create $block $master $name]
+    set pad_net [odb::dbNet_create $block ${name}_clk]
+    $pad_net setSigType CLOCK
+    $input disconnect
+    $input connect $pad_net
+    [$pad findITerm A] connect $source_net
+    [$pad findITerm Y] connect $pad_net
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %d pad buffers before %s, the top's registers at %.1f ps at %s against the partitions' %.1f ps" \
+    $count $driver_name $mean $corner $target]
+}
+
+set balance_corner FF
+pad_branch_at top_register_root [partition_register_arrival $balance_corner] $balance_corner
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  set partition_mean [partition_register_arrival $corner]
+  lassign [register_arrivals $corner] top_mean
+  puts [format "clock %s: top registers %.1f ps, partition registers %.1f ps, top less partitions %.1f ps" \
+    $corner $top_mean $partition_mean [expr {$top_mean - $partition_mean}]]
+}
+report_tree "tree balanced to the partitions"
