@@ -28,4 +28,14 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# Record the registers' clock arrivals behind the clock pin, which the top balances its own registers to
+# The view's max_clock_tree_path gives only the latest register.
+if {$stage eq "6_final"} {
+  source $project_dir/flow/clock.tcl
+  lassign [register_arrivals $corner] mean earliest latest count
+  set handle [open $views/${design}_$corner.latency w]
+  puts $handle [format "mean %.2f\nearliest %.2f\nlatest %.2f\nregisters %d" $mean $earliest $latest $count]
+  close $handle
+}
 puts "views: wrote ${design}_$corner.lib from $stage"

@@ -61,7 +61,8 @@ floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(leve
 # The top's tree balances to the partitions' latencies at both corners
 route_extra_tru_slice :=
 route_extra_tru_filter :=
-route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib)
+route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib build/$(level)/views/$(level)_SS.latency \
+	build/$(level)/views/$(level)_FF.latency) flow/top_clock.tcl
 
 define level_rules
 synth-$(1): build/$(1)/1_synth.v
@@ -112,11 +113,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Write each partition's hand-off views from its final database, one corner a session
 define abstract_rules
-build/$(1)/views.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl $(COMMON_TCL) \
+build/$(1)/views.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl flow/clock.tcl $(COMMON_TCL) \
 		constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib &: \
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib \
+		build/$(1)/views/$(1)_SS.latency build/$(1)/views/$(1)_FF.latency &: \
 		build/$(1)/views.inputs
 	@mkdir -p build/$(1)/views
 	$$(call run_stage,$(1),7_views_SS,CORNER=SS STAGE=6_final VIEWS_DIR=build/$(1)/views $(OPENROAD_RUN) flow/abstract.tcl)
