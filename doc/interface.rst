@@ -574,11 +574,14 @@ a time in that order.
 The common ready
 ----------------
 
-All four ``reqN_ready`` outputs come from one register and are equal in every cycle. The unit
+All four ``reqN_ready`` outputs are equal in every cycle. The unit
 raises ready only when it has room for everything already accepted and four more messages,
 whatever their pages. An accepted message therefore never waits before its range is compared
 and queued. You should expect ready to fall while a CONFIG is pending, in reset and initialization,
-when a response lane is blocked long enough, and rarely under heavy traffic to one pipe. A kill
+when a response lane is blocked long enough, and rarely under heavy traffic to one pipe. Ready is
+also low while the filter's clock is stopped, which happens once the lanes have been idle and the
+filter has held no work for four cycles. A valid on any lane then raises ready in the next cycle,
+so the first message after an idle period is accepted one cycle after it is offered. A kill
 is accepted together with the messages on the other lanes, and traffic to one pipe cannot hold it
 off.
 

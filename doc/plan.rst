@@ -539,8 +539,9 @@ registers further down, through clock gates inserted in synthesis.
      - reset or memory initialization is in progress, ``wake_slice[s]`` or the slice's
        ``sts_busy`` is high, or the top drives a credit or a ``ctx_free`` pulse into it
    * - filter
-     - reset or memory initialization is in progress, any ``reqN_valid`` or the filter's
-       ``sts_busy`` is high, or the top drives a credit or a ``ctx_free`` pulse into it
+     - reset or memory initialization is in progress, any ``reqN_valid`` was high in the cycle
+       before, the filter's ``sts_busy`` is high, or the top drives a credit or a ``ctx_free`` pulse
+       into it
    * - every gate
      - ``scan_en`` is high
 
@@ -551,6 +552,13 @@ registered in cycle 1, and the slice's clock therefore runs at the edge that loa
 register. The
 top holds each gate open for a few cycles after its last reason, because a partition's
 ``sts_busy`` reaches the enable two registers after its work starts.
+
+The filter's gate opens one cycle after a lane valid, not in the same cycle. A root gate is clocked
+about 450 ps ahead of the partitions' registers at SS, and a valid that arrives 400 ps after the mean
+clock reached the filter's gate 249 ps after its clock edge in the first trial of the top's tree. The
+lanes' ``reqN_ready`` is therefore low while the filter's gate is closed, so that no message is
+accepted at an edge that the filter does not see. After four idle cycles the first message waits one
+cycle for its acceptance.
 
 Every partition clock pin sits at its corner nearest the root gates. The top routes to all five
 are short and near equal (29 um to each slice, 6 um to the filter). Every partition tree is built

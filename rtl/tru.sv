@@ -57,6 +57,8 @@ module tru
   logic [4:0] gate_opened;
 
   logic [3:0] filter_ready;
+  logic filter_awake;
+  logic [3:0] lane_ready;
   logic [3:0] lane_valid;
   logic [3:0][127:0] lane_msg;
   logic [3:0][3:0] lane_opcode;
@@ -91,7 +93,7 @@ module tru
   logic [1:0][CONTEXTS-1:0] pair_gen;
   logic [1:0][CONTEXTS-1:0] pair_zero;
   logic [1:0][CONTEXTS-1:0] pair_failed;
-  logic [CONTEXTS-1:0][3:0][TOTAL_W-1:0] slice_total;
+  logic [CONTEXTS-1:0][SUM_W-1:0] context_total;
   logic [CONTEXTS-1:0][1:0] context_state;
   logic [CONTEXTS-1:0] context_failed;
   logic free_write;
@@ -143,10 +145,11 @@ module tru
   // gather the lanes
   assign lane_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
   assign lane_msg = {req3_msg, req2_msg, req1_msg, req0_msg};
-  assign req0_ready = filter_ready[0] && rst_n_q;
-  assign req1_ready = filter_ready[1] && rst_n_q;
-  assign req2_ready = filter_ready[2] && rst_n_q;
-  assign req3_ready = filter_ready[3] && rst_n_q;
+  assign req0_ready = filter_ready[0] && filter_awake && rst_n_q;
+  assign req1_ready = filter_ready[1] && filter_awake && rst_n_q;
+  assign req2_ready = filter_ready[2] && filter_awake && rst_n_q;
+  assign req3_ready = filter_ready[3] && filter_awake && rst_n_q;
+  assign lane_ready = {req3_ready, req2_ready, req1_ready, req0_ready};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign lane_opcode[lane] = lane_msg[lane][REQ_OPCODE_LSB +: 4];
@@ -365,7 +368,7 @@ module tru
     .pair_gen(pair_gen),
     .pair_zero(pair_zero),
     .pair_failed(pair_failed),
-    .slice_total(slice_total)
+    .context_total(context_total)
   );
 
   // track contexts and completions
@@ -410,13 +413,13 @@ module tru
     .err_underflow(err_underflow),
     .initialized(run_q),
     .config_offered(config_offered),
-    .filter_ready(filter_ready),
+    .filter_ready(lane_ready),
     .arrival_valid(arrival_valid),
     .arrival_data(arrival_data),
     .cfg(cfg_q),
     .state(context_state),
     .failed(context_failed),
-    .slice_total(slice_total),
+    .context_total(context_total),
     .free_write(free_write),
     .free_mask(free_mask)
   );
@@ -447,6 +450,7 @@ module tru
     .config_changed(config_changed_q),
     .slice_clk(slice_clk),
     .filter_clk(filter_clk),
+    .filter_awake(filter_awake),
     .opened(gate_opened)
   );
 

@@ -17,18 +17,17 @@ module tru_arbiter #(
   logic [SOURCES-1:0] granted_below;
 
   // find the requests below each source
-  // Prefix ORs, not the usual x & -x, because mapped adders give a ripple chain on the response path.
+  // Each is an OR reduction of its own, so that synthesis builds trees rather than one chain through the
+  // sources, and not the usual x & -x, because mapped adders give a ripple chain on the response path.
   assign masked = request & priority_mask;
+  assign masked_below[0] = 1'b0;
+  assign request_below[0] = 1'b0;
+  assign granted_below[0] = 1'b0;
 
-  always_comb begin
-    masked_below[0] = 1'b0;
-    request_below[0] = 1'b0;
-    granted_below[0] = 1'b0;
-    for (int source = 1; source < SOURCES; source++) begin
-      masked_below[source] = masked_below[source - 1] || masked[source - 1];
-      request_below[source] = request_below[source - 1] || request[source - 1];
-      granted_below[source] = granted_below[source - 1] || grant[source - 1];
-    end
+  for (genvar source = 1; source < SOURCES; source++) begin : g_below
+    assign masked_below[source] = |masked[source-1:0];
+    assign request_below[source] = |request[source-1:0];
+    assign granted_below[source] = |grant[source-1:0];
   end
 
   // pick the lowest request after the last grant, else the lowest

@@ -19,6 +19,7 @@ module tru_clock_control
   input  logic            config_changed,
   output logic [3:0]      slice_clk,
   output logic            filter_clk,
+  output logic            filter_awake,
   output logic [4:0]      opened
 );
 
@@ -31,6 +32,7 @@ module tru_clock_control
   logic [3:0] wake_q;
   logic [4:0] busy_q;
   logic [3:0] lane_wake_q;
+  logic lane_valid_q;
   logic [3:0] lane_wake;
   logic [4:0] reason;
   logic [4:0] enable;
@@ -69,8 +71,10 @@ module tru_clock_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_wake_q <= '0;
+      lane_valid_q <= 1'b0;
     end else begin
       lane_wake_q <= lane_wake;
+      lane_valid_q <= (lane_valid != '0);
     end
   end
 
@@ -88,7 +92,7 @@ module tru_clock_control
     end
     reason[FILTER] = !rst_n
         || !run
-        || (lane_valid != '0)
+        || lane_valid_q
         || busy_q[FILTER]
         || filter_credit
         || context_pulse;
@@ -127,6 +131,10 @@ module tru_clock_control
       .gated_clk(slice_clk[slice])
     );
   end
+
+  // The filter wakes one cycle after a lane valid, since the root gate is clocked about 450 ps ahead of the
+  // registers and a valid from the pins reaches it too late. The lanes are ready only while its gate is open.
+  assign filter_awake = enable[FILTER];
 
   tru_clock_gate u_filter_gate (
     .clk(clk),

@@ -20,21 +20,34 @@ module tru_merge
   output logic [3:0][FRS_W-1:0] arrival_data
 );
 
-  logic [7:0] result_valid_q;
   logic [7:0][RES_W-1:0] result_data_q;
   logic [3:0] response_valid_q;
   logic [3:0][FRS_W-1:0] response_data_q;
   logic [3:0][7:0] lane_result_valid;
+  logic [7:0][1:0] arriving_lane;
   logic [3:0][7:0] lane_result_credit;
-  logic [7:0][1:0] result_lane;
+
+  // steer each arriving result to its lane
+  for (genvar pipe = 0; pipe < 8; pipe++) begin : g_arriving
+    res_t arriving;
+
+    assign arriving = res_t'(result_data[pipe]);
+    assign arriving_lane[pipe] = arriving.lane;
+  end
 
   // capture partition ports
+  // The lane of each result is decoded on the way in, because the decode ahead of the lane arbiters was
+  // the longest path at the top's placement.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid_q <= '0;
+      lane_result_valid <= '0;
       response_valid_q <= '0;
     end else begin
-      result_valid_q <= result_valid;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int pipe = 0; pipe < 8; pipe++) begin
+          lane_result_valid[lane][pipe] <= result_valid[pipe] && (arriving_lane[pipe] == 2'(lane));
+        end
+      end
       response_valid_q <= response_valid;
     end
   end
@@ -52,17 +65,9 @@ module tru_merge
     end
   end
 
-  // steer each result to its lane
-  for (genvar pipe = 0; pipe < 8; pipe++) begin : g_result
-    res_t result;
-
-    assign result = res_t'(result_data_q[pipe]);
-    assign result_lane[pipe] = result.lane;
-  end
-
+  // return credits by pipe
   for (genvar lane = 0; lane < 4; lane++) begin : g_steer
     for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
-      assign lane_result_valid[lane][pipe] = result_valid_q[pipe] && (result_lane[pipe] == 2'(lane));
       assign result_credit[pipe][lane] = lane_result_credit[lane][pipe];
     end
   end

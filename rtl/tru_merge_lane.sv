@@ -88,9 +88,10 @@ module tru_merge_lane
       end
     end
 
+    // take the granted head, with no count for a refused grant
     assign term_status[pipe] = grant[pipe] ? head[pipe].status : '0;
     assign term_tag[pipe] = grant[pipe] ? head[pipe].tag : '0;
-    assign term_count[pipe] = grant[pipe] ? head[pipe].count : '0;
+    assign term_count[pipe] = (grant[pipe] && head[pipe].status == ST_ACCEPT) ? head[pipe].count : '0;
 
     tru_merge_queue #(
       .WIDTH(ENTRY_W),
@@ -171,11 +172,6 @@ module tru_merge_lane
     end
     if (grant[FILTER] && response_head.opcode == OP_KILL && response_head.status == ST_ACCEPT) begin
       select_context = response_head.ctx;
-    end
-
-    // clear the count of a refused grant
-    if (select_status != ST_ACCEPT) begin
-      select_count = '0;
     end
   end
 

@@ -42,13 +42,17 @@ module tru_merge_queue #(
   end
 
   // count entries
+  // available is a register of its own, because it starts the lane's arbitration.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
+      available <= 1'b0;
     end else if (push && !pop) begin
       count <= count + 1'b1;
+      available <= 1'b1;
     end else if (pop && !push) begin
       count <= count - 1'b1;
+      available <= (count != COUNT_W'(1));
     end
   end
 
@@ -65,7 +69,5 @@ module tru_merge_queue #(
       end
     end
   end
-
-  assign available = (count != '0);
 
 endmodule

@@ -21,7 +21,7 @@ module tru_mgmt
   input  logic [CFG_W-1:0]              cfg,
   input  logic [CONTEXTS-1:0][1:0]      state,
   input  logic [CONTEXTS-1:0]           failed,
-  input  logic [CONTEXTS-1:0][3:0][TOTAL_W-1:0] slice_total,
+  input  logic [CONTEXTS-1:0][SUM_W-1:0]  context_total,
   output logic                          free_write,
   output logic [CONTEXTS-1:0]           free_mask
 );
@@ -66,7 +66,6 @@ module tru_mgmt
   logic [31:0] read_value;
   logic [CONTEXTS-1:0] failed_visible;
   logic [5:0] total_index;
-  logic [3:0][TOTAL_W-1:0] selected_total;
   logic total_read;
   logic [SUM_W-1:0] total_sum;
   cfg_t config_value;
@@ -183,51 +182,19 @@ module tru_mgmt
     assign failed_visible[context_index] = failed[context_index] && state[context_index][1];
   end
 
-  // sum the four slice totals of the addressed context
-  for (genvar slice = 0; slice < 4; slice++) begin : g_total
-    logic [CONTEXTS-1:0][TOTAL_W-1:0] candidate;
-    logic [TOTAL_W-1:0] selected;
-
-    for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_context
-      assign candidate[context_index] = slice_total[context_index][slice];
-    end
-
-    always_comb begin
-      selected = '0;
-      for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-        if (total_index == 6'(context_index)) begin
-          selected = candidate[context_index];
-        end
+  // select the addressed context's total
+  always_comb begin
+    total_sum = '0;
+    for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
+      if (total_index == 6'(context_index)) begin
+        total_sum = context_total[context_index];
       end
     end
-
-    assign selected_total[slice] = selected;
   end
 
   assign total_read = (address_q[11:8] == ADDR_TOTAL[11:8])
       && (address_q[1:0] == 2'd0)
       && (address_q[7:2] < 6'(CONTEXTS));
-  // Reduce the four totals to two with carry-save adders, then add once
-  // Written out, because synthesis otherwise chains three adders with a ripple carry, which took
-  // 1.19 ns from the registered address at placement.
-  logic [SUM_W-1:0] first_sum;
-  logic [SUM_W-1:0] first_carry;
-  logic [SUM_W-1:0] second_sum;
-  logic [SUM_W-1:0] second_carry;
-  logic [SUM_W-1:0] total_a;
-  logic [SUM_W-1:0] total_b;
-  logic [SUM_W-1:0] total_c;
-  logic [SUM_W-1:0] total_d;
-
-  assign total_a = SUM_W'(selected_total[0]);
-  assign total_b = SUM_W'(selected_total[1]);
-  assign total_c = SUM_W'(selected_total[2]);
-  assign total_d = SUM_W'(selected_total[3]);
-  assign first_sum = total_a ^ total_b ^ total_c;
-  assign first_carry = SUM_W'({(total_a & total_b) | (total_a & total_c) | (total_b & total_c), 1'b0});
-  assign second_sum = first_sum ^ first_carry ^ total_d;
-  assign second_carry = SUM_W'({(first_sum & first_carry) | (first_sum & total_d) | (first_carry & total_d), 1'b0});
-  assign total_sum = second_sum + second_carry;
 
   always_comb begin
     read_value = '0;
