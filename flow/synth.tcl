@@ -87,7 +87,10 @@ splitnets
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+if {![info exists tie_per_bit]} {
+  set tie_per_bit 0
+}
+hilomap {*}[expr {$tie_per_bit ? {} : {-singleton}}] -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $port_buffer A Y
 opt_clean -purge
 

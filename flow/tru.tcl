@@ -42,9 +42,45 @@ set pin_layers_horizontal_edge {M3 M5 M7}
 set pin_layers_vertical_edge {M2 M4 M6}
 set clock_pin_place {bottom middle}
 
+# Tie each constant bit on its own, since one shared tie cell drove the 143 constant outputs' buffers
+# across the die with a 610 ps slew
+set tie_per_bit 1
+
 # Stitch four chains through the top logic
 set scan_chains 4
 
 # Time the placement stages at the slow corner
 set place_corners {SS}
 set place_density 0.55
+
+# Keep the root gates and the partitions out of the tree builder
+# Seen as sinks, the partitions' clock pins carry their views' latest register latency, and the tree builder
+# delays the top's registers to it, which left them about 90 ps late at FF in a trial. The root gates are
+# taken off the root net for the build and put back after it, so that each drives its partition's pin
+# directly, and flow/top_clock.tcl pads the top's registers to the partitions' mean register arrival.
+proc detach_root_gates {args} {
+  global partitions detached_root_gates
+  set block [ord::get_db_block]
+  set detached_root_gates {}
+  foreach {instance module} $partitions {
+    set pin [[$block findInst $instance] findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend detached_root_gates $gate_clock [$gate_clock getNet]
+    $gate_clock disconnect
+  }
+  puts "clock: [expr {[llength $detached_root_gates] / 2}] root gates taken off the root net for the tree builder"
+}
+
+proc attach_root_gates {args} {
+  global detached_root_gates
+  foreach {gate_clock net} $detached_root_gates {
+    $gate_clock connect $net
+  }
+  puts "clock: [expr {[llength $detached_root_gates] / 2}] root gates put back on the root net"
+}
+
+if {[info commands clock_tree_synthesis] ne ""} {
+  trace add execution clock_tree_synthesis enter detach_root_gates
+  trace add execution clock_tree_synthesis leave attach_root_gates
+}
