@@ -6,19 +6,19 @@ tru_slice,bench_grants_updates_per_cycle,4
 tru_slice,bench_idle_end_ns,1982.5
 tru_slice,bench_idle_start_ns,482.5
 tru_slice,bench_kill_wait_cycles,4
-tru_slice,bench_split_updates_per_cycle,3.96
+tru_slice,bench_split_updates_per_cycle,4
 tru_slice,bench_updates_per_cycle,4
 tru_slice,bench_workload_end_ns,1766.5
 tru_slice,bench_workload_start_ns,516.5
-tru_slice,cell_area_um2,2552.39
-tru_slice,core_area_um2,8532.22
-tru_slice,die_area_um2,8975.45
-tru_slice,excepted_endpoints,0
-tru_slice,exceptions,2
-tru_slice,hold_slack_ns,-0.016308
+tru_slice,cell_area_um2,2521.65
+tru_slice,core_area_um2,8545.05
+tru_slice,die_area_um2,8987.11
+tru_slice,excepted_endpoints,4
+tru_slice,exceptions,3
+tru_slice,hold_slack_ns,0.003961
 tru_slice,period_ns,1
-tru_slice,power_mw,73.2213
-tru_slice,setup_slack_ns,-0.041943
-tru_slice,synth_cells,15624
-tru_slice,timed_endpoints,15132
-tru_slice,wire_length_um,109090
+tru_slice,power_mw,73.1248
+tru_slice,setup_slack_ns,0.003864
+tru_slice,synth_cells,15678
+tru_slice,timed_endpoints,15128
+tru_slice,wire_length_um,108139
