@@ -1,34 +1,46 @@
 // Count arithmetic and ceiling sequences of the unit testbench
 
-  // write a count into its macro row with good parity
-  // The model takes the new count at once; the macro takes it before the next read of its row.
-  task set_count(int page, int value);
-    int word;
-    int slot;
+  // write the four counts of one macro word with good parity
+  // The model takes the new counts at once; the macro takes them before the next read of its row.
+  task set_word(int slice, int pipe, int word, int values [4]);
+    int page;
     int waited;
     logic [15:0] flip;
+    logic [63:0] mask;
     waited = 0;
     while (tru_inject_pkg::inject_armed) begin
       tick();
       waited++;
       if (waited > 200) begin
-        fail($sformatf("count write to page %0d still pending after 200 cycles", page));
+        fail($sformatf("count write to slice %0d pipe %0d word %0d still pending after 200 cycles", slice, pipe, word));
         return;
       end
     end
-    word = page >> 5;
-    slot = (page >> 3) & 3;
-    flip = 16'((count_model[page] ^ value) & 32'h7fff);
-    flip[15] = ^flip[14:0];
-    tru_inject_pkg::inject_site[0] = $sformatf("u_slice%0d", page & 3);
-    tru_inject_pkg::inject_site[1] = $sformatf("u_pipe%0d", (page >> 2) & 1);
+    mask = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      page = page_at(slice, pipe, word, slot);
+      flip = 16'((count_model[page] ^ values[slot]) & 32'h7fff);
+      flip[15] = ^flip[14:0];
+      mask[16 * slot +: 16] = flip;
+      count_model[page] = values[slot];
+    end
+    tru_inject_pkg::inject_site[0] = $sformatf("u_slice%0d", slice);
+    tru_inject_pkg::inject_site[1] = $sformatf("u_pipe%0d", pipe);
     tru_inject_pkg::inject_site[2] = $sformatf("u_bank%0d", word >> 7);
     tru_inject_pkg::inject_site[3] = "";
     tru_inject_pkg::inject_row = word & 127;
-    tru_inject_pkg::inject_mask = 64'(flip) << (16 * slot);
+    tru_inject_pkg::inject_mask = mask;
     tru_inject_pkg::inject_armed = 1;
     injections_requested++;
-    count_model[page] = value;
+  endtask
+
+  // write one count and keep the other three of its word
+  task set_count(int page, int value);
+    int values [4];
+    for (int slot = 0; slot < 4; slot++)
+      values[slot] = count_model[page_at(page & 3, (page >> 2) & 1, page >> 5, slot)];
+    values[(page >> 3) & 3] = value;
+    set_word(page & 3, (page >> 2) & 1, page >> 5, values);
   endtask
 
   // return a page to zero through one release
@@ -301,4 +313,138 @@
       release_word(130 + k);
     free_closed();
     $display("collisions: %s", progress());
+  endtask
+
+  // spread a sum over the pages of whole words
+  // Neighbouring pages lie on different slices, so an amount moved from one to the next keeps the sum
+  // and gives each slice a total of its own.
+  function void spread_sum(ref int values [$], input int first_word, input int words, input longint sum);
+    int first;
+    int pages;
+    int extra;
+    int base;
+    int limit;
+    int moved;
+    first = 32 * first_word;
+    pages = 32 * words;
+    base = int'(sum / longint'(pages));
+    extra = int'(sum % longint'(pages));
+    for (int i = 0; i < pages; i++)
+      values[first + i] = base + (i < extra ? 1 : 0);
+    for (int i = 0; i + 1 < pages; i += 2) begin
+      limit = values[first + i + 1];
+      if (32767 - values[first + i] < limit)
+        limit = 32767 - values[first + i];
+      moved = random_range(0, limit);
+      values[first + i] += moved;
+      values[first + i + 1] -= moved;
+    end
+  endfunction
+
+  // hold one total per context in nested ranges that share their last page
+  // Each range adds whole words below the next smaller one, so every context spans all four slices.
+  task hold_wide_totals(logic [28:0] pattern);
+    localparam int END_WORD = 486;
+    localparam int WORD_MAX = 32 * 32767;
+    longint target [CONTEXTS];
+    int order [CONTEXTS];
+    int first_word [CONTEXTS];
+    int values [$];
+    int word_values [4];
+    longint below;
+    int word;
+    int words;
+    int scan_words;
+    int swap;
+    int c;
+
+    // choose the totals and sort the contexts by them
+    // Each context XORs its own mask into the low 20 bits, so no two totals are equal and the two
+    // rounds' patterns still complement each other in every context.
+    for (int k = 0; k < CONTEXTS; k++) begin
+      target[k] = longint'(pattern ^ 29'((k * 32'h2f5a3) & 32'hfffff));
+      order[k] = k;
+    end
+    for (int i = 1; i < CONTEXTS; i++)
+      for (int j = i; j > 0 && target[order[j]] < target[order[j - 1]]; j--) begin
+        swap = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = swap;
+      end
+
+    // lay out the words from the smallest range outwards
+    for (int p = 0; p < 32 * END_WORD; p++)
+      values.push_back(0);
+    word = END_WORD;
+    below = 0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      c = order[i];
+      words = int'((target[c] - below + WORD_MAX - 1) / WORD_MAX);
+      if (words < 1)
+        words = 1;
+      word -= words;
+      if (word < 0) begin
+        fail($sformatf("totals of pattern %08h do not fit below word %0d", pattern, END_WORD));
+        return;
+      end
+      spread_sum(values, word, words, target[c] - below);
+      first_word[c] = word;
+      below = target[c];
+    end
+
+    // write each pipe's words while grants to a spare page of that pipe run its clock
+    // Grants to one page are taken more slowly than a word is written, so at most two are kept waiting,
+    // and the first grant to the next pipe does not queue behind the last pipe's backlog.
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 2; p++)
+        for (int w = word; w < END_WORD; w++) begin
+          for (int slot = 0; slot < 4; slot++)
+            word_values[slot] = values[page_at(s, p, w, slot)];
+          set_word(s, p, w, word_values);
+          if (w == word || bundle_queue.size() < 2)
+            raise_count(page_at(s, p, END_WORD, 0), 1);
+        end
+    wait_injection();
+    wait_quiet();
+
+    // kill the ranges and wait for every scan, a word a cycle on each pipe
+    scan_words = 0;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      kill_range(k % LANES, 32 * first_word[k], 32 * END_WORD - 1, c);
+      if (c != k)
+        fail($sformatf("kill %0d took context %0d", k, c));
+      scan_words += END_WORD - first_word[k];
+    end
+    tick(scan_words + 100);
+    for (int k = 0; k < CONTEXTS; k++) begin
+      expect_state(k, CX_ACTIVE);
+      $display("reset: context %0d holds %0d references (%07h) on pages %0d..%0d", k, ctx_sum[k], ctx_sum[k], ctx_first[k], ctx_last[k]);
+      if (ctx_sum[k] != target[k])
+        fail($sformatf("context %0d holds %0d references in the scoreboard, %0d were written", k, ctx_sum[k], target[k]));
+    end
+    check_totals();
+
+    // reset and check that the ranges start from zero
+    reset_unit();
+    wait_init();
+    check_registers();
+    for (int s = 0; s < 4; s++)
+      send_four(grant_msg(page_at(s, 0, word, s)), grant_msg(page_at(s, 1, word, s)),
+                grant_msg(page_at(s, 0, END_WORD - 1, 3 - s)), grant_msg(page_at(s, 1, END_WORD - 1, 3 - s)));
+    wait_quiet();
+    for (int s = 0; s < 4; s++)
+      for (int p = 0; p < 2; p++) begin
+        lower_count(page_at(s, p, word, s), count_model[page_at(s, p, word, s)]);
+        lower_count(page_at(s, p, END_WORD - 1, 3 - s), count_model[page_at(s, p, END_WORD - 1, 3 - s)]);
+      end
+    wait_quiet();
+  endtask
+
+  // read every bit of every context's TOTAL as 1 in one round and as 0 in the other
+  task test_wide_totals();
+    $display("reset: wide totals in every context");
+    hold_wide_totals(29'h0aaa_aaaa);
+    hold_wide_totals(29'h1555_5555);
+    check_registers();
+    $display("reset: %s", progress());
   endtask

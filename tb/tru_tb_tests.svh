@@ -640,6 +640,7 @@
     drain_all();
     check_registers();
     test_reset_large_totals();
+    test_wide_totals();
   endtask
 
   // errors and limits
