@@ -26,6 +26,31 @@ if {$stage eq "6_final"} {
 # Write the physical view once, with the slow corner
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Free the grid pin layer above the signal layers, which holds only the grid's straps, so that the top can
+  # route over the partition there
+  # The abstract blocks every occupied layer whole, which left the top no horizontal layer over the slices
+  # and 106,571 global-route overflows. The routed DEF is checked to have no signal wire on that layer first.
+  set layers [lmap layer [[[ord::get_db] getTech] getLayers] {$layer getName}]
+  if {[lsearch $layers $grid_pin_layer] > [lsearch $layers $max_layer]} {
+    set handle [open $build/6_final.def]
+    set def [read $handle]
+    close $handle
+    regexp {\nNETS [0-9]+ ;(.*)\nEND NETS} $def -> nets
+    if {[regexp -- " $grid_pin_layer " $nets]} {
+      error "a signal wire lies on $grid_pin_layer, above the signal layers"
+    }
+    set handle [open $views/$design.lef]
+    set lef [read $handle]
+    close $handle
+    if {![regsub "\n    LAYER $grid_pin_layer ;\n( +RECT \[^\n\]*\n)+" $lef "\n" lef]} {
+      error "no obstruction on $grid_pin_layer in the abstract"
+    }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle $lef
+    close $handle
+    puts "views: $grid_pin_layer left free of obstructions over $design"
+  }
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
