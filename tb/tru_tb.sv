@@ -91,18 +91,18 @@ module tru_tb;
     bus.mgmt_wdata = '0;
     bus.cpl_ready = 0;
     apply_inputs();
+    drive_req_valid = bus.req_valid;
     bench = new(bus);
     bench.run();
   end
 
-  // copy the bench's inputs to the ports
+  // copy the bench's inputs to the ports, all but the lane valids
   // The ports are driven from these module variables and not from the interface, because Verilator
   // does not re-evaluate some of the netlist's logic after a write through a virtual interface.
   function automatic void apply_inputs();
     drive_rst_n = bus.rst_n;
     drive_scan_en = bus.scan_en;
     drive_scan_in = bus.scan_in;
-    drive_req_valid = bus.req_valid;
     drive_req_msg = bus.req_msg;
     drive_rsp_ready = bus.rsp_ready;
     drive_mgmt_valid = bus.mgmt_valid;
@@ -113,10 +113,19 @@ module tru_tb;
   endfunction
 
   // drive and check at every falling edge
+  // The lane valids are applied an eighth of a period after the other inputs, and reqN_ready is
+  // checked after each step, to see that it depends on neither in the same cycle.
   always @(negedge clk)
     if (bench != null) begin
+      logic [3:0] valid_before;
       bench.step();
       apply_inputs();
+      #(period_ns / 8.0);
+      bench.check_ready_inputs();
+      valid_before = drive_req_valid;
+      drive_req_valid = bus.req_valid;
+      #(period_ns / 8.0);
+      bench.check_ready_valid(valid_before);
     end
 
 endmodule

@@ -74,6 +74,8 @@
   longint bundle_wait_last;
   longint bundle_wait_max;
   longint accepted_cycle_last;
+  longint ready_high_last;
+  logic [LANES-1:0] ready_observed;
   int accepted_requests;
   int accepted_updates;
 
@@ -341,6 +343,9 @@
       ready_all &= vif.req_ready[l];
       ready_any |= vif.req_ready[l];
     end
+    ready_observed = vif.req_ready;
+    if (ready_any)
+      ready_high_last = cycle;
 
     // check outputs low in reset and initialization
     if (!in_reset && vif.mgmt_ready && mgmt_ready_first < 0)
@@ -493,6 +498,20 @@
       for (int l = 0; l < LANES; l++)
         rsp_valid_previous[l] = 0;
     end
+  endfunction
+
+  // check reqN_ready against the value that observe() used
+  // The bench decides each transfer from the ready that it sees before it applies the cycle's
+  // inputs, so that ready must hold while they are applied, reqN_valid last.
+  function void check_ready_inputs();
+    if (reset_acted && vif.req_ready !== ready_observed)
+      fail($sformatf("reqN_ready changed from %b to %b when the inputs other than reqN_valid were applied", ready_observed, vif.req_ready));
+    ready_observed = vif.req_ready;
+  endfunction
+
+  function void check_ready_valid(logic [LANES-1:0] valid_before);
+    if (reset_acted && vif.req_ready !== ready_observed)
+      fail($sformatf("reqN_ready changed from %b to %b when reqN_valid went from %b to %b in the same cycle", ready_observed, vif.req_ready, valid_before, vif.req_valid));
   endfunction
 
   // Set state that step() reads only through these methods. Verilator drops or

@@ -8,6 +8,9 @@ package tru_tb_pkg;
   class tru_bench;
     localparam int LANES = 4;
     localparam int SETTLE = 24;
+    // The filter's last work after a response or a register write is not seen at the ports, so an
+    // idle period is taken to begin this many cycles after them, about twice what the filter needs.
+    localparam int IDLE_SETTLE = 20;
     localparam int INIT_CYCLES = 128;
     localparam int RESET_CYCLES = 8;
     localparam string CASE_FILE = "tests/cases/tru_directed.hex";

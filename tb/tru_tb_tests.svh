@@ -1079,18 +1079,71 @@
     $display("workload: %s", progress());
   endtask
 
+  // wait for the unit to settle, then check that every reqN_ready stays low
+  task expect_asleep(string when, int settle, int cycles);
+    tick(settle);
+    open_window();
+    tick(cycles);
+    close_window();
+    if (window_ready_low != window_cycles)
+      fail($sformatf("reqN_ready high in %0d of %0d cycles %s, with the lanes idle and nothing in flight", window_cycles - window_ready_low, window_cycles, when));
+  endtask
+
+  // offer a bundle to an idle unit, which takes it one cycle after the offer
+  task wake_with(string what, bundle_t bundle);
+    send(bundle);
+    wait_sent();
+    if (bundle_wait_last != 1)
+      fail($sformatf("%s after an idle period accepted %0d cycles after it was offered, expected 1", what, bundle_wait_last));
+    wait_quiet();
+    free_closed();
+  endtask
+
   // idle unit: no lane traffic and no context allocated
   task test_idle();
-    logic [31:0] data;
+    bundle_t bundle;
+    int page;
+    int c;
     check_registers();
     tick(300);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
-    tick(1500);
+    expect_asleep("of the idle window", 0, 1500);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
-    $display("idle: %s", progress());
-    send_one(0, grant_msg(5));
-    lower_count(5, 1);
+    $display("idle: reqN_ready low in %0d of %0d cycles, %s", window_ready_low, window_cycles, progress());
+
+    // wake the unit with each kind of message, on each lane
+    $display("idle: first message after an idle period");
+    page = 5;
+    bundle.valid = '0;
+    bundle.msg = '0;
+    bundle.valid[0] = 1;
+    bundle.msg[0] = grant_msg(page);
+    wake_with("grant on lane 0", bundle);
+    expect_asleep("before a release", IDLE_SETTLE, 16);
+    bundle.valid = 4'b0010;
+    bundle.msg[1] = release_msg(page);
+    wake_with("release on lane 1", bundle);
+    expect_asleep("before a kill", IDLE_SETTLE, 16);
+    c = lowest_free();
+    bundle.valid = 4'b0100;
+    bundle.msg[2] = kill_msg(page, page + 40);
+    wake_with("kill on lane 2", bundle);
+    expect_state(c, CX_FREE);
+    expect_asleep("before a configuration", IDLE_SETTLE, 16);
+    bundle.valid = 4'b1000;
+    bundle.msg[3] = config_msg(int'(CFG_CEILING), 32767);
+    wake_with("configuration on lane 3", bundle);
+    expect_asleep("before four grants", IDLE_SETTLE, 16);
+    bundle.valid = 4'b1111;
+    for (int l = 0; l < LANES; l++)
+      bundle.msg[l] = grant_msg(page_at(l, l % 2, 90 + l, 0));
+    wake_with("four grants", bundle);
+    expect_asleep("after four grants", IDLE_SETTLE, 16);
+    $display("idle: reqN_ready fell %0d cycles after the last accepted message", ready_high_last + 1 - accepted_cycle_last);
+    for (int l = 0; l < LANES; l++)
+      lower_count(page_at(l, l % 2, 90 + l, 0), 1);
     wait_quiet();
+    $display("idle: %s", progress());
   endtask
 
   // random traffic with random readies
