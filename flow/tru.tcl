@@ -84,3 +84,26 @@ if {[info commands clock_tree_synthesis] ne ""} {
   trace add execution clock_tree_synthesis enter detach_root_gates
   trace add execution clock_tree_synthesis leave attach_root_gates
 }
+
+# Keep the top's logic out of the west strip beside the filter
+# Over the filter the top has only M7, which runs north and south, so a cell in that strip reaches the logic
+# east of the filter only along the strip. Global placement put the response lanes' output registers there,
+# 170 um from their logic, and global routing was left with 121,496 overflows. A soft blockage keeps global
+# placement out and still lets the port and repair buffers be legalized there.
+proc block_west_strip {args} {
+  global blocked_west_strip
+  if {[info exists blocked_west_strip]} {
+    return
+  }
+  set blocked_west_strip 1
+  set block [ord::get_db_block]
+  set filter [[$block findInst u_filter] getBBox]
+  set die [$block getDieArea]
+  set blockage [odb::dbBlockage_create $block [$die xMin] [$filter yMin] [$filter xMin] [$filter yMax]]
+  $blockage setSoft
+  puts "place: soft blockage west of u_filter"
+}
+
+if {[info commands global_placement] ne ""} {
+  trace add execution global_placement enter block_west_strip
+}
