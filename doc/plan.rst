@@ -294,27 +294,32 @@ margin between core and die is 1.08 um on every side.
      - Core (um)
      - Die (um)
    * - ``tru_slice``
-     - 2,359.3 cells, 2,247.2 macros
-     - 4,606.5 / 0.54 = 8,530.6 um² at an aspect of 2.4
-     - 143.64 x 59.40
-     - 145.80 x 61.56
+     - 2,369.2 cells, 2,247.2 macros
+     - 4,616.4 / 0.54 = 8,548.9 um² at an aspect of 2.4
+     - 142.56 x 59.94
+     - 144.72 x 62.10
    * - ``tru_filter``
-     - 4,852.8 cells
-     - 4,852.8 / 0.58 = 8,367.0 um² at the slice's width
-     - 143.64 x 58.32
-     - 145.80 x 60.48
+     - 4,850.7 cells
+     - 4,850.7 / 0.58 = 8,363.3 um² at the slice's width
+     - 142.56 x 58.86
+     - 144.72 x 61.02
    * - ``tru``
      - five partitions
-     - port strip, two slice columns and the centre channel; height = width / 1.5
-     - 309.528 x 206.280
-     - 311.688 x 208.440
+     - port strip, two slice columns and the centre channel; height = width / 1.435
+     - 307.368 x 214.38
+     - 309.528 x 216.54
 
-The top's west column starts at 7.128 um (margin and port strip), and the east column at
-164.808 um, which leaves an 11.88 um centre channel. The core is 309.528 um wide, and 309.528 / 1.5
-rounds to 206.28 um. The die is therefore 311.688 x 208.440 um (64,968 um², aspect 1.495). The band
-between the slice rows is 206.28 - 6.0 - 2 x 61.56 - 2 x 6.0 = 65.16 um high and holds the filter's
-60.48 um, with channels of 8.14 and 8.33 um to the slice rows (channel check, placed top of commit
-53840e0). This outline is the one to add to the limits when the RTL is frozen.
+The top's west column starts at 7.152 um (margin and port strip), and the east column at
+163.752 um, which leaves an 11.88 um centre channel. The die is 309.528 x 216.54 um (67,025 um²,
+aspect 1.429). The band between the slice rows holds the filter's 61.02 um with channels of 11.32
+and 11.63 um to the slice rows (channel check on the top's floorplan of this outline).
+
+The plan's 1.5:1 die left 6 um band channels. Over a slice the top can route only on M6 and M7,
+and over the filter only on M7, so every top net between the band, the south edge and the logic
+east of the filter runs along those channels or on M6 over a slice. The top's global route with 6
+um channels ended with 102,856 overflows, and a trial with 11.9 um channels and the south pins
+east of the centre had 29,607. The channels are therefore as wide as the 12 um limit allows, and
+the die is 1.435:1. This outline is the one to add to the limits when the RTL is frozen.
 
 Pins
 ----

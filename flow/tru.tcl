@@ -11,7 +11,9 @@ set partitions {
 set top_blackboxes {tru_slice tru_filter}
 
 # Arrange the partitions around the middle band
-set aspect 1.5
+# The die is 1.435:1, not 1.5:1, because the band channels are 11.3 and 11.6 um: the top has only M6 and M7 over a
+# slice and M7 over the filter, and with 6 um channels its global route ended with 102,856 overflows.
+set aspect 1.435
 set orientation {
   u_slice0 R0
   u_slice1 MY
@@ -22,7 +24,7 @@ set orientation {
 set port_strip 6.0
 # Leave 0.1 um for the shift that puts the mirrored copies' pins on tracks
 set column_channel 11.9
-set band_channel 6.0
+set band_channel 10.8
 set block_halo 1.0
 set core_margin 1.08
 
@@ -31,12 +33,12 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 
-# Put lanes west, beside the filter, and management south
+# Put lanes west, beside the filter, and management south, under the top logic east of the centre
 set pin_edges {
   {req*} left band
   {rsp0_* rsp1_*} left above_band
   {rsp2_* rsp3_*} left below_band
-  {*} bottom any
+  {*} bottom east
 }
 set pin_layers_horizontal_edge {M3 M5 M7}
 set pin_layers_vertical_edge {M2 M4 M6}

@@ -18,14 +18,15 @@ and totals held while the unit idles.
      - 26 of 30 (86.7%, bar 85%)
      - 15 of 20 (75%, bar 70%)
    * - ``tru_filter``
-     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
      - 16 of 20 (80%)
    * - ``tru``
-     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
      - 17 of 20 (85%)
 
-The ``tru`` figures come from ``signoff run signoff/tru.toml --only mutants`` at commit 761ef36.
-The partition figures were repeated there with ``--only bench,mutants`` and did not change.
+The partition figures come from their whole sign-off runs at fe83e12 (slice) and 30f89fc (filter),
+recorded in ``runs/second-pass.rst``. The ``tru`` figures come from ``signoff run signoff/tru.toml
+--only mutants`` at 657bb1e. The history of the top-level draw follows.
 
 Top level
 ---------
@@ -85,18 +86,30 @@ survivors:
      - 28 of 30
      - 17 of 20
 
+Two more bench additions came with the RTL changes of the second pass (c090dc1):
+
+- The reset run holds six nested ranges of large totals and reads TOTAL of every context, so that
+  every bit of every context's sum is read once as 1 and once as 0. It catches bit 15 of context
+  5's sum stuck at 0, which survived before.
+- The idle run checks that the lanes' ready is low while the filter's clock is stopped, that the
+  first message after idle is accepted exactly one cycle after it is offered, and that ready never
+  changes with a lane valid in the same cycle. It catches the filter gate's context pulse stuck at
+  1, which kept ready high through idle.
+
 Survivors left at ``tru``
 -------------------------
 
 These readings come from the RTL. The check's proof did not finish on them at the top's size.
 
-- A merge head term with bit 31 of its accumulated value stuck at 0. The read select of a merge
-  queue is one-hot, so the value that an entry is ORed into is always zero when that entry is
-  selected, and the mutant changes nothing.
-- Four clock enables held open: the slice wake on a KILL opcode without its lane valid, the enable
-  of slice 2 stuck at 1, a slice's credit term stuck at 1, and the context pulse term stuck at 1.
-  They only keep root clock gates open for longer, which costs clock power but changes no port.
-  The idle power figure is the measurement that shows them.
+- Three clock enables held open: the slice wake without its lane valid, the enable of slice 2
+  stuck at 1, and a slice's credit term stuck at 1. They keep slice clocks running longer, which
+  costs clock power but changes no port. Port traces of hand-made copies were equal to the design's
+  in 10 of the 12 runs, and in the other two differed only in when count writes landed.
+- A merge queue whose pointers are enabled during reset only while it holds an entry (``!rst_n``
+  inverted in its enable). From an all-zero power-up state its first reset leaves the pointers at
+  0, and 7 of the 12 runs then fail with stray responses. The check starts every mutant from all
+  ones, where the pointers are reset anyway, so no bench sequence shows it. This is a weakness of
+  the draw's start state, not of the test.
 
 Survivors left at ``tru_slice``
 -------------------------------

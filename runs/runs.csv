@@ -10,3 +10,12 @@ pass1-cts,tru_filter,88aa2ad,cts,2.3,0.0,5.0,not run,not run,34134,5611.2,tree 3
 pass1-grt,tru_slice,88aa2ad,global route,-40.7,-40.7,-7.1,0,not run,18512,4841.5,repair reached +10.1 ps before legalization and reroute
 pass1-grt,tru_filter,88aa2ad,global route,-167.1,-640.9,5.0,0,not run,not counted,not counted,scan_in setup after hold repair; repair reached -13.8 ps
 pass1-final,tru_slice,5be1074,final,-41.9,-41.9,-16.3,0,0,17065,2552.4,whole signoff run: FAIL with 23 checks passed; DRC and LVS pass; cell area without macros
+pass2-place,tru_slice,028f988,place,-2.7,-3.2,not run,not run,not run,17187,4694.4,scan chains by clock branch; register names kept
+pass2-place,tru_filter,028f988,place,-52.1,-434.7,not run,not run,not run,27983,4967.3,
+pass2-grt,tru_slice,028f988,global route,-2.2,-2.2,5.0,0,not run,18020,4811.0,464 hold buffers (834 in pass 1); second repair after the reroute
+pass2-grt,tru_filter,028f988,global route,18.2,0.0,5.0,0,not run,30529,5352.7,1492 hold buffers (5036 in pass 1); 64% of the core
+pass2-final,tru_slice,fe83e12,final,3.9,0.0,4.0,0,0,16564,2521.7,whole signoff: OPEN with 25 passed (rtl names and clock slew open); cell area without macros
+pass2-final,tru_filter,30f89fc,final,3.5,0.0,1.8,0,0,29543,5323.9,whole signoff: OPEN with 25 passed (signal slew open); detailed route 134 min on 8 threads
+pass2-place,tru,30f89fc,place,-195.3,-14686.6,not run,not run,not run,25623,not counted,soft blockage west of the filter; partitions' final views
+pass2-cts,tru,30f89fc,cts,25.2,0.0,2.8,not run,not run,27993,not counted,top registers +6.0 ps on the partitions at FF; 1167 hold buffers
+pass2-grt,tru,30f89fc,global route,not run,not run,not run,102856,not run,27993,not counted,global route does not converge; M6 over the slices

@@ -16,61 +16,67 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS with its hand-off views, and its whole
-`signoff run` gives SIGNOFF OPEN (24 checks passed; rtl, slack and clocks open in `signoff/pending`,
-figures in `runs/signoff.csv`). The filter was in detailed
-routing when these figures were taken, and the top has not been floorplanned against the partitions' final
-views yet, so neither has a whole sign-off run. The RTL is not frozen, because the top's placed timing with its last
-RTL changes has not been measured yet. Figures come from commits 5be1074 (slice, filter clock tree, bench), d1e4cf3 (idle power),
-f3524a2 (top mutants, 28 of 30 and 16 of 20) and the records named in the table.
+The design is not signed off. Both partitions are routed to GDS with their hand-off views, and
+each has a whole `signoff run` recorded in `runs/signoff.csv`: `tru_slice` SIGNOFF OPEN (25 checks
+passed; clock slew and the rtl check's register names open) and `tru_filter` SIGNOFF OPEN (25 passed;
+signal slew open). The reasons stand in `signoff/pending` and `runs/second-pass.rst`. The top is
+placed against the partitions' final views and has its clock tree (setup met after repair), but its
+global route does not converge (about 100,000 overflows, mostly on M6 over the slices and across
+the filter), so the top has no detailed route, GDS or sign-off run, and flat timing on final
+netlists has not been run. The RTL is not frozen, because the top has not been routed. Figures come
+from commits 028f988 (partition flow), fe83e12 and later (sign-off runs, recorded with the
+commits they name in `runs/second-pass.rst`) and the records named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | grant response latency (cycles) | at most 11 | 10 | bench `latency` |
 | completion latency (cycles) | at most 14 | 12 | bench `latency` |
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 | 4.00 with 6 shootdowns in flight | bench `workload` |
-| sustained rate, grants on two lanes only | at least 4.0 | 3.96 (open) | bench `workload` |
+| sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| routed setup slack at SS, `tru_slice` | at least 0 | -41.9 ps, one endpoint (open) | `runs/first-signoff.rst` |
-| routed hold slack at FF, `tru_slice` | at least 0 | -16.3 ps, 18 scan inputs (open) | `runs/first-signoff.rst` |
-| clock pin slew at TT, `tru_slice` | at most 60 ps | 124 ps at 6 pins (open) | `runs/first-signoff.rst` |
-| static IR drop, `tru_slice` | at most 1.0% | 0.97% | `runs/first-signoff.rst` |
-| DRC, LVS, equivalence, gate-level bench, `tru_slice` | pass | pass | `runs/first-signoff.rst` |
-| setup slack after the tree, `tru_filter` | at least 0 | 2.3 ps (placement parasitics) | `runs/clock-trees.rst` |
-| partition insertion delay at SS | one target (365 ps) | slice 373.2 ps, filter 358.7 ps | `runs/clock-trees.rst` |
-| SRAM clock lead at FF (R9) | about 40 ps | 33 to 50 ps | `runs/clock-trees.rst` |
-| idle standard-cell power | at most 15% of sustained | 8.6% on placed netlists, no clock tree (20.8% before gating the top's capture registers) | `runs/netlist-sims.rst` |
-| scan shift through every chain | every chain | 24 chains, 26,840 flops, flat and by level (placed netlists) | `runs/netlist-sims.rst` |
-| four-state reset, control outputs | none unknown | none unknown (RTL and placed netlist) | `runs/netlist-sims.rst` |
-| flat timing across the levels | 0 | placed estimate only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
-| SLVT share | at most 28% per level | 0% at placement | `runs/flat-timing.rst` |
-| channels between partitions | at most 12 um | 11.88, 8.14 and 8.33 um | `runs/flat-timing.rst` |
-| line and branch coverage | at least 90% per level | 100/100 slice, 100/100 filter, 99.5/99.5 top | `runs/coverage.rst` |
-| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 26/16, top 28/16 | `runs/mutants.rst`, `runs/netlist-sims.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 3.9 ps and 4.0 ps | `runs/second-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 3.5 ps and 1.8 ps | `runs/second-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 82.4 ps at 16 pins (open), filter 41.7 ps | `runs/second-pass.rst` |
+| signal slew at SS, `tru_filter` | at most 320 ps | 487 ps at 40 pins (open) | `runs/second-pass.rst` |
+| port register skew | within 50 ps of the mean | slice 35.1 ps, filter 32.9 ps (SS) | `runs/second-pass.rst` |
+| static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/second-pass.rst` |
+| DRC, LVS, equivalence, gate-level bench | pass | pass at both partitions; the slice's rtl check matches all but 212 register names (open) | `runs/second-pass.rst` |
+| partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
+| SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
+| top registers against partition registers (tree stage) | balanced | +6.0 ps at FF, +42.7 ps at SS | `runs/second-pass.rst` |
+| top global route | no overflow | about 100,000 overflows (open) | `runs/second-pass.rst` |
+| idle standard-cell power | at most 15% of sustained | 8.6% on placed netlists of d1e4cf3, no clock tree | `runs/netlist-sims.rst` |
+| scan shift through every chain | every chain | 24 chains, 26,840 flops, flat and by level (placed netlists of an earlier pass) | `runs/netlist-sims.rst` |
+| four-state reset, control outputs | none unknown | none unknown (RTL and placed netlist of an earlier pass) | `runs/netlist-sims.rst` |
+| flat timing across the levels | 0 | placed estimate of an earlier pass only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
+| SLVT share | at most 28% per level | slice 0.8%, filter 0.8% (final), top 1.6% (tree stage) | `runs/second-pass.rst` |
+| channels between partitions | at most 12 um | 11.88, 11.88, 6.40 and 6.83 um | `runs/second-pass.rst` |
+| line and branch coverage | at least 90% per level | 100/100 at every level | `runs/second-pass.rst` |
+| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 27/16, top 29/17 | `runs/second-pass.rst`, `runs/mutants.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants and coverage in CI
 at every level, constraints for both modes at every level, the flow through clock tree, routing, fill,
-extraction, GDS and hand-off views (proved on the slice), and the project's own checks: flat timing, SLVT
-share, channels and starting utilization, scan shift, four-state reset and the idle-power ratio, each seen to
-fail on a bad input (`make physical-cases`, `make sim-cases`).
+extraction, GDS and hand-off views at both partitions (setup and hold met in sign-off at both), and the
+project's own checks: flat timing, SLVT share, channels and starting utilization, scan shift, four-state
+reset and the idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the slice's routed misses: one setup path, hold on the scan inputs, clock slew on one leaf net, and the rtl
-  check, which cannot match renamed flops;
-- the filter's routing, views and sign-off run, and the top's floorplan against the final views, its tree,
-  routing, GDS and sign-off run, and flat timing on the final netlists;
-- the idle-power ratio on the final netlists, with clock trees and extracted parasitics: on placed netlists
-  it fell from 20.8% to 8.6% once the top's capture registers were clock-gated;
-- the top's placed timing with its last RTL changes: the merge-queue entries now load on every arrival, so
-  that their clock gates no longer take `rspN_ready` within the cycle (54 of 198 gates missed by up to 105 ps
-  before), and the TOTAL read adds with carry-save adders; neither is measured at placement in the flow yet;
-- the scripted ECO on a routed database, whose first attempt left the slice with 556,352 router markers;
-- the sustained rate with grants on two lanes only (3.96 per cycle), and eight shootdowns in flight
-  (`CONTEXTS` is 6, the value nearest the planned size);
-- RTL freeze; the outline that the floorplan derives is stated in `doc/plan.rst` (311.688 x 208.440 um).
+- the top's global route, which does not converge (about 100,000 overflows, most on M6 over the
+  slices), and so its detailed route, GDS and sign-off run, flat timing on the final netlists and the
+  project's scan, reset and idle-power checks on final netlists; `runs/second-pass.rst` gives the
+  analysis and the next changes;
+- the slice's clock slew (82.4 ps at 16 pins on three leaves) and the rtl check's 212 unmatched
+  register names, and the filter's signal slew (487 ps at 40 pins at SS);
+- the common partition insertion target of 365 ps, which now costs both partitions about 100 ps of
+  pad buffers, since the filter's tree with four-times clock gates is 266 ps as built;
+- a scripted ECO stage on a routed database: the first attempt's incremental reroute left the slice with
+  556,352 router markers, and the stage was taken out of the flow;
+- eight shootdowns in flight (`CONTEXTS` is 6, the value nearest the planned size);
+- RTL freeze, which waits for the top's route; the outline that the floorplan derives is stated in
+  `doc/plan.rst` (311.688 x 208.440 um).
 
 ## Using the repository
 
