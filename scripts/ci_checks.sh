@@ -44,9 +44,11 @@ for level in tru_slice tru_filter tru; do
     "signoff/${level}.toml" --only lock,design,bench,mutants,coverage --out "build/signoff-ci/${level}.function"
 done
 
-# Build the slice through global placement, and synthesize the other levels
+# Build both partitions through placement, and synthesize the top
+# The filter is placed so that its early check sees the scan chains, which the functional mode's scan-input
+# exception needs to match a path.
 run_check "flow-tru_slice" make -s place-tru_slice THREADS="${threads}"
-run_check "synth-tru_filter" make -s synth-tru_filter THREADS="${threads}"
+run_check "flow-tru_filter" make -s place-tru_filter THREADS="${threads}"
 run_check "synth-tru" make -s synth-tru THREADS="${threads}"
 
 # Hold the placed slice to the floorplan and scan targets
@@ -67,7 +69,7 @@ run_check "floorplan-bad-settings" expect_failure openroad -no_init -no_splash -
 run_check "early-tru_slice" signoff_check early-tru_slice \
   signoff/tru_slice.toml --early build/tru_slice/3_place.odb
 run_check "early-tru_filter" signoff_check early-tru_filter \
-  signoff/tru_filter.toml --early build/tru_filter/1_synth.v
+  signoff/tru_filter.toml --early build/tru_filter/3_place.odb
 run_check "early-tru" signoff_check early-tru \
   signoff/tru.toml --early build/tru/1_synth.v
 

@@ -86,7 +86,7 @@ The Murphi models also need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice flow through placement, the floorplan check and `signoff run --early` at every level |
+| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice and filter flows through placement, the floorplan check and `signoff run --early` at every level |
 | `make place` | synthesis, floorplan, power grid and placement of every level under `build/` |
 | `make route-LEVEL` | one level through clock tree, routing, fill, extraction and GDS |
 | `make` (`make views`) | every level to GDS, with each partition's LEF and Liberty at SS, TT and FF, and each level's netlist, SPEF and SDC (`build/LEVEL/6_final.*`) |
