@@ -38,16 +38,22 @@ module tru_merge
   // capture partition ports
   // The lane of each result is decoded on the way in, because the decode ahead of the lane arbiters was
   // the longest path at the top's placement.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_result_valid <= '0;
-      response_valid_q <= '0;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int pipe = 0; pipe < 8; pipe++) begin
+  for (genvar lane = 0; lane < 4; lane++) begin : g_capture
+    for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_result_valid[lane][pipe] <= 1'b0;
+        end else begin
           lane_result_valid[lane][pipe] <= result_valid[pipe] && (arriving_lane[pipe] == 2'(lane));
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid_q <= '0;
+    end else begin
       response_valid_q <= response_valid;
     end
   end

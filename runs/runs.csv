@@ -19,3 +19,6 @@ pass2-final,tru_filter,30f89fc,final,3.5,0.0,1.8,0,0,29543,5323.9,whole signoff:
 pass2-place,tru,30f89fc,place,-195.3,-14686.6,not run,not run,not run,25623,not counted,soft blockage west of the filter; partitions' final views
 pass2-cts,tru,30f89fc,cts,25.2,0.0,2.8,not run,not run,27993,not counted,top registers +6.0 ps on the partitions at FF; 1167 hold buffers
 pass2-grt,tru,30f89fc,global route,not run,not run,not run,102856,not run,27993,not counted,global route does not converge; M6 over the slices
+pass2b-place,tru,79e4273,place,-163.4,-11141.3,not run,not run,not run,25943,not counted,band channels 11.3 and 11.6 um; die 1.435:1; south pins east
+pass2b-cts,tru,79e4273,cts,10.2,0.0,3.6,not run,not run,29019,not counted,top registers +6.6 ps on the partitions at FF; 1926 hold buffers
+pass2b-grt,tru,79e4273,global route,not run,not run,not run,40986,not run,29019,not counted,overflow after two rounds; not converged

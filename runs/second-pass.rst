@@ -127,28 +127,41 @@ Both partitions' bench, coverage, mutants and gate-level runs here use the bench
 -------
 
 The top was floorplanned against the partitions' final views and taken through placement and
-its tree (``make route-tru``, 8 threads, with the flow of 30f89fc).
+its tree twice (``make route-tru``, 8 threads): first with the plan's 1.5:1 die and 6 um band
+channels (30f89fc), then with 11.3 and 11.6 um channels, a 1.435:1 die and the south pins east of
+the centre (79e4273).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Figure
-   * - ``3_place``
-     - WNS -195.3 ps at SS with an ideal clock (-263.1 ps before the RTL changes of c090dc1)
-   * - ``4_cts``
-     - WNS +25.2 ps at SS and worst hold +2.8 ps at FF after repair (1,167 hold buffers), top
-       registers 6.0 ps after the partitions' mean at FF and 42.7 ps after it at SS, partition clock
-       pins 87 to 105 ps at FF, spread of the top's own registers 140 ps at SS
-   * - ``5_1_grt``
-     - does not converge: 102,856 overflows after two rounds, most on M6 (63,885)
+     - 6 um channels (30f89fc)
+     - 11.3 and 11.6 um channels (79e4273)
+   * - ``3_place``, WNS at SS, ideal clock
+     - -195.3 ps (-263.1 ps before the RTL changes of c090dc1)
+     - -163.4 ps
+   * - ``4_cts``, WNS at SS and worst hold at FF after repair
+     - +25.2 ps, +2.8 ps (1,167 hold buffers)
+     - +10.2 ps, +3.6 ps (1,926 hold buffers)
+   * - top registers less the partitions' mean register arrival, FF and SS
+     - +6.0 ps, +42.7 ps
+     - +6.6 ps, +48.8 ps
+   * - partition clock pins at FF, spread of the top's own registers at SS
+     - 87 to 105 ps, 140 ps
+     - 87 to 107 ps, 115 ps
+   * - ``5_1_grt``, overflow after two rounds
+     - 102,856 (M6 63,885)
+     - 40,986 (M6 20,422)
+
+Neither global route converged: the stage repeats its rounds and then drops the tree's
+non-default rules net by net, and the second one was still doing so when this record was written.
+So the top has no detailed route, GDS or sign-off run.
 
 The first global route of the top, with the slice abstract blocking M6, ended at 106,571
-overflows. With M6 free over the slices the total fell only to about 103,000. The report's worst
-gcells lie in one row over ``u_slice2`` (y = 54.7 um, x = 124 to 149 um) with a capacity of 3 and
-a demand of up to 59, and the nets there are the top's own: buffered nets, cfg_data, the top tree's
-leaf nets. A count of the top's nets by the regions that their cells sit in gives the load that
-must cross the slices or run along the band gaps:
+overflows. With M6 free over the slices the total fell only to about 103,000. Its worst gcells lay in
+one row over ``u_slice2`` (y = 54.7 um, x = 124 to 149 um) with a capacity of 3 and a demand of up
+to 59, on the top's own nets. A count of the top's nets by the regions that their cells sit in
+gives the load that must cross the slices or run along the band channels:
 
 .. code-block:: text
 
@@ -161,8 +174,42 @@ must cross the slices or run along the band gaps:
      89 ('north_gap', 'west_strip')
 
 Over a slice the top has M6 (horizontal) and M7 (vertical) only, and over the filter M7 only, so
-every top net from the band gaps, the west strip and the south strip to the logic east of the
-filter competes for M6 over ``u_slice0`` and ``u_slice2`` and the 6.4 um gaps. Global placement
-first put the response lanes' output registers in the west strip beside the filter, 170 um from
-their logic, which no horizontal layer can reach; a soft blockage there (``flow/tru.tcl``) moved
-them out, and left the overflow about where it was.
+every top net from the band channels, the west strip and the south strip to the logic east of the
+filter competes for M6 over ``u_slice0`` and ``u_slice2`` and the channels themselves. Global
+placement had also put the response lanes' output registers in the west strip beside the filter,
+170 um from their logic, where no horizontal layer reaches them. A soft blockage there
+(``flow/tru.tcl``) moved them out. Wider band channels, the south pins moved east of the centre
+and the blockage took the overflow after two rounds from 102,856 to 40,986.
+
+The overflow left lies over the filter (x = 40 to 140 um, y = 85 to 140 um) and in the same row
+over ``u_slice2``. The nets with the most overflowed gcells are of two kinds:
+
+- repair buffers that global placement's repair put in the south band channel under the filter,
+  driving buffers in the centre channel at the height of the band (``place5086/Y`` at (159, 117)
+  to ``place5085/A`` at (77, 77)); the only legal route runs east along the channel and then north,
+  and the router took the diagonal over the filter instead;
+- AND3 gates of the lane inputs, legalized into the west strip beside the filter (at x = 5 um)
+  although global placement was kept out of it.
+
+The next changes are to keep repair buffers on such nets out of the band channels (or to buffer
+them along the channels by route, not by a straight line), to keep the lane input logic out of the
+west strip with a hard blockage that leaves room for the port buffers, and to let the global
+router search outside each net's box (its maze search stays near the straight path).
+
+Netlist checks on this pass's placed netlists
+---------------------------------------------
+
+On the placed netlists of this pass (``STAGE=3_place``, no clock tree), with the top of 79e4273:
+the idle standard-cell power is 8.8% of the sustained workload's (1.271 mW over 14.369 mW, limit
+15%; by level in the workload, top 3.156 mW, filter 5.904 mW, four slices 5.309 mW), and the scan
+shift passes through every chain at each level (the top's four chains hold 7,231 flops, each
+slice's 3,056, the filter's 7,507). The four-state reset simulation passes on the RTL and on the
+placed netlist (99 control ports, none unknown after an 8-cycle reset). On the RTL it first failed
+in elaboration: Icarus does not take a size cast of a loop variable in ``tru_merge``'s new lane
+decode (``2'(lane)`` inside an ``always_ff`` loop), so the decode is now written with generate
+loops, and the bench, coverage and mutants pass unchanged. None of these has run on final
+netlists, because the top has none.
+
+Not run in this pass: flat timing (it needs every level's final netlist and SPEF), the ECO stage,
+and a test that the grid-pin-layer check in ``flow/abstract.tcl`` stops on a partition with a signal
+wire on that layer (it is a guard in the views stage, and no bad input for it is kept).

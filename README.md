@@ -20,12 +20,12 @@ The design is not signed off. Both partitions are routed to GDS with their hand-
 each has a whole `signoff run` recorded in `runs/signoff.csv`: `tru_slice` SIGNOFF OPEN (25 checks
 passed; clock slew and the rtl check's register names open) and `tru_filter` SIGNOFF OPEN (25 passed;
 signal slew open). The reasons stand in `signoff/pending` and `runs/second-pass.rst`. The top is
-placed against the partitions' final views and has its clock tree (setup met after repair), but its
-global route does not converge (about 100,000 overflows, mostly on M6 over the slices and across
-the filter), so the top has no detailed route, GDS or sign-off run, and flat timing on final
-netlists has not been run. The RTL is not frozen, because the top has not been routed. Figures come
-from commits 028f988 (partition flow), fe83e12 and later (sign-off runs, recorded with the
-commits they name in `runs/second-pass.rst`) and the records named in the table.
+placed against the partitions' final views and has its clock tree (setup and hold met after repair),
+but its global route does not converge (40,986 overflows after two rounds, mostly on M6 over the slices
+and across the filter, with the band channels widened from 6 to 11.3 and 11.6 um), so the top has no
+detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is not frozen, because the top has not been routed. Figures come from commits 028f988 (partition
+flow), fe83e12 and 30f89fc (partition sign-off runs), 79e4273 (top placement and tree) and 657bb1e (top
+mutants), as `runs/second-pass.rst` gives them, and from the records named in the table.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,11 +44,11 @@ commits they name in `runs/second-pass.rst`) and the records named in the table.
 | DRC, LVS, equivalence, gate-level bench | pass | pass at both partitions; the slice's rtl check matches all but 212 register names (open) | `runs/second-pass.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
-| top registers against partition registers (tree stage) | balanced | +6.0 ps at FF, +42.7 ps at SS | `runs/second-pass.rst` |
-| top global route | no overflow | about 100,000 overflows (open) | `runs/second-pass.rst` |
-| idle standard-cell power | at most 15% of sustained | 8.6% on placed netlists of d1e4cf3, no clock tree | `runs/netlist-sims.rst` |
-| scan shift through every chain | every chain | 24 chains, 26,840 flops, flat and by level (placed netlists of an earlier pass) | `runs/netlist-sims.rst` |
-| four-state reset, control outputs | none unknown | none unknown (RTL and placed netlist of an earlier pass) | `runs/netlist-sims.rst` |
+| top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
+| top global route | no overflow | 40,986 overflows after two rounds with 11.3 and 11.6 um band channels (102,856 with 6 um), not converged (open) | `runs/second-pass.rst` |
+| idle standard-cell power | at most 15% of sustained | 8.8% on this pass's placed netlists, no clock tree | `runs/second-pass.rst` |
+| scan shift through every chain | every chain | 24 chains, 26,962 flops, by level and flat (this pass's placed netlists) | `runs/second-pass.rst` |
+| four-state reset, control outputs | none unknown | none unknown (RTL and this pass's placed netlist) | `runs/second-pass.rst` |
 | flat timing across the levels | 0 | placed estimate of an earlier pass only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
 | SLVT share | at most 28% per level | slice 0.8%, filter 0.8% (final), top 1.6% (tree stage) | `runs/second-pass.rst` |
 | channels between partitions | at most 12 um | 11.88, 11.88, 6.40 and 6.83 um | `runs/second-pass.rst` |
@@ -64,8 +64,8 @@ reset and the idle-power ratio, each seen to fail on a bad input (`make physical
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's global route, which does not converge (about 100,000 overflows, most on M6 over the
-  slices), and so its detailed route, GDS and sign-off run, flat timing on the final netlists and the
+- the top's global route, which does not converge (40,986 overflows after two rounds, most on M6
+  over the slices and over the filter), and so its detailed route, GDS and sign-off run, flat timing on the final netlists and the
   project's scan, reset and idle-power checks on final netlists; `runs/second-pass.rst` gives the
   analysis and the next changes;
 - the slice's clock slew (82.4 ps at 16 pins on three leaves) and the rtl check's 212 unmatched
