@@ -23,8 +23,8 @@ signal slew open). The reasons stand in `signoff/pending` and `runs/second-pass.
 placed against the partitions' final views and has its clock tree (setup and hold met after repair),
 but its global route does not converge (40,986 overflows after two rounds, mostly on M6 over the slices
 and across the filter, with the band channels widened from 6 to 11.3 and 11.6 um), so the top has no
-detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is not frozen, because the top has not been routed. Figures come from commits 028f988 (partition
-flow), fe83e12 and 30f89fc (partition sign-off runs), 79e4273 (top placement and tree) and 657bb1e (top
+detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is
+not frozen, because the top has not been routed. Figures come from commits 028f988 (partition flow), fe83e12 and 30f89fc (partition sign-off runs), 79e4273 (top placement and tree) and 657bb1e (top
 mutants), as `runs/second-pass.rst` gives them, and from the records named in the table.
 
 | target | limit | measured | run |
