@@ -2,7 +2,9 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
-THREADS ?= 8
+
+# Run every stage on four threads, since the placer and the routers repeat a run exactly only at one count
+THREADS ?= 4
 
 .PHONY: all test model signoff clean
 

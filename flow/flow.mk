@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-THREADS ?= 8
+THREADS ?= 4
 export THREADS
 LEVELS := tru_slice tru_filter tru
 PARTITIONS := tru_slice tru_filter

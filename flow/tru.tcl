@@ -52,8 +52,10 @@ set tie_per_bit 1
 set scan_chains 4
 
 # Time the placement stages at the slow corner
+# The top's logic is spread over the band's east half, since at a density of 0.55 it packed against the
+# filter's east edge and global routing ended at 3,834 overflows after 50 rounds.
 set place_corners {SS}
-set place_density 0.55
+set place_density 0.40
 
 # Keep the root gates and the partitions out of the tree builder
 # Seen as sinks, the partitions' clock pins carry their views' latest register latency, and the tree builder
@@ -108,4 +110,137 @@ proc block_west_strip {args} {
 
 if {[info commands global_placement] ne ""} {
   trace add execution global_placement enter block_west_strip
+}
+
+# Route the top with the layer above its top signal layer held at zero capacity, and with less reserve
+# The global router blocks a hard block's area on the top routing layer when the block's obstructions reach the
+# layer below it. The filter's reach M6, so with M7 on top the router saw no M7 over the filter, put the top's
+# north-south nets over it on M3 and M5 inside the block, and ended its first pass with 41,858 overflows. One
+# more layer at zero capacity keeps M7 open there and carries nothing.
+# The router also halves M6 over the slices, the top's only horizontal layer there, so the flow's reserve of a
+# quarter of each layer left the top at 31,484 overflows after three rounds. With the reserves below, its
+# global route converged to none.
+# The clock tree's non-default rules are dropped first, since the router restarts its rounds each time it
+# drops one under congestion, and it dropped 60 of them in each trial.
+set top_route_adjustments {M2 0.35 M3 0.15 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
+
+proc open_top_layer {args} {
+  global min_layer max_layer clock_min_layer opened_top_layer
+  if {[info exists opened_top_layer]} {
+    return
+  }
+  set opened_top_layer 1
+  set tech [ord::get_db_tech]
+  set guard [[$tech findRoutingLayer [expr {[[$tech findLayer $max_layer] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal $min_layer-$guard -clock $clock_min_layer-$guard
+  set_global_routing_layer_adjustment $guard 1.0
+  puts "route: $guard added at zero capacity above $max_layer"
+}
+
+proc relax_top_routing {args} {
+  global top_route_adjustments relaxed_top_routing
+  if {[info exists relaxed_top_routing]} {
+    return
+  }
+  set relaxed_top_routing 1
+  foreach {layer adjustment} $top_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set rules 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rules
+    }
+  }
+  puts "route: reserves lowered to $top_route_adjustments, $rules non-default rules dropped"
+}
+
+if {[info commands global_route] ne ""} {
+  trace add execution global_placement enter open_top_layer
+  trace add execution global_route enter open_top_layer
+  trace add execution global_route enter relax_top_routing
+}
+
+# Cut the top's M6 straps where they cross a partition
+# Each partition carries its own M6 straps, which the top's M7 straps reach through the macro grid. The core
+# grid's M6 straps ran across the slices as well and took a second set of M6 tracks there, the only horizontal
+# layer that the top has over a slice. Their vias to M7 inside a partition go with them.
+proc trim_partition_straps {args} {
+  global partitions
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer M6]
+  set outlines {}
+  foreach {instance module} $partitions {
+    lappend outlines [[$block findInst $instance] getBBox]
+  }
+  set straps 0
+  set vias 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set cut {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getDX] < [$box getDY]} {
+          continue
+        }
+        set spans [list [list [$box xMin] [$box xMax]]]
+        foreach outline $outlines {
+          if {[$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} {
+            continue
+          }
+          set kept {}
+          foreach span $spans {
+            lassign $span low high
+            if {$high <= [$outline xMin] || $low >= [$outline xMax]} {
+              lappend kept $span
+              continue
+            }
+            if {$low < [$outline xMin]} {
+              lappend kept [list $low [$outline xMin]]
+            }
+            if {$high > [$outline xMax]} {
+              lappend kept [list [$outline xMax] $high]
+            }
+            lappend cut [list [expr {max($low, [$outline xMin])}] [$box yMin] \
+              [expr {min($high, [$outline xMax])}] [$box yMax]]
+          }
+          set spans $kept
+        }
+        if {[llength $spans] == 1 && [lindex $spans 0] eq [list [$box xMin] [$box xMax]]} {
+          continue
+        }
+        set y_low [$box yMin]
+        set y_high [$box yMax]
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        foreach span $spans {
+          odb::dbSBox_create $swire $layer [lindex $span 0] $y_low [lindex $span 1] $y_high $shape
+        }
+        incr straps
+      }
+
+      # Remove the vias that stood on the removed pieces
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        foreach piece $cut {
+          lassign $piece x_low y_low x_high y_high
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+            odb::dbSBox_destroy $box
+            incr vias
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: $straps M6 straps cut at the partitions, $vias vias removed"
+}
+
+if {[info commands pdngen] ne ""} {
+  trace add execution pdngen leave trim_partition_straps
 }
