@@ -10,6 +10,13 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 25
+
+# Keep the slice's leaves shorter, since three 20-sink leaves stretched along a row to 26 um broke the clock
+# slew limit (82 ps against 60)
+if {$design eq "tru_slice"} {
+  set cts_cluster_size 12
+  set cts_cluster_diameter 18
+}
 set cts_clock_gate ICGx4_ASAP7_75t_L
 set cts_pad_buffer BUFx4_ASAP7_75t_L
 
