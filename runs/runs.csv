@@ -22,3 +22,9 @@ pass2-grt,tru,30f89fc,global route,not run,not run,not run,102856,not run,27993,
 pass2b-place,tru,79e4273,place,-163.4,-11141.3,not run,not run,not run,25943,not counted,band channels 11.3 and 11.6 um; die 1.435:1; south pins east
 pass2b-cts,tru,79e4273,cts,10.2,0.0,3.6,not run,not run,29019,not counted,top registers +6.6 ps on the partitions at FF; 1926 hold buffers
 pass2b-grt,tru,79e4273,global route,not run,not run,not run,40986,not run,29019,not counted,overflow after two rounds; not converged
+pass3-place,tru,c22b691,place,-347.7,-39590.1,not run,not run,not run,26486,not counted,density 0.40; guard layer; M6 straps cut at the partitions
+pass3-cts,tru,c22b691,cts,-0.7,-0.7,not run,not run,not run,31308,not counted,tree stage before the last repair pass
+pass3-grt,tru,c22b691,global route,-1314.4,-321024.1,-735.3,0,not run,31308,not counted,converged in 12 min 55 s; gated clock branches cross the die
+pass3-grt-055,tru,c22b691,global route,not run,not run,not run,3834,not run,28758,not counted,density 0.55; 50 rounds; GRT-0116
+pass3,tru_slice,b0bde54,final,17.0,0.0,1.8,0,0,17972,4816.2,sign-off OPEN; clock slew 61.09 ps at one pin
+pass3,tru_filter,b0bde54,final,5.3,0.0,not run,0,0,30534,5353.3,no slew violation at global route; sign-off run pending

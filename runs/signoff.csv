@@ -33,15 +33,15 @@ tru_slice,bench_split_updates_per_cycle,4
 tru_slice,bench_updates_per_cycle,4
 tru_slice,bench_workload_end_ns,1766.5
 tru_slice,bench_workload_start_ns,516.5
-tru_slice,cell_area_um2,2521.65
+tru_slice,cell_area_um2,2526.85
 tru_slice,core_area_um2,8545.05
 tru_slice,die_area_um2,8987.11
 tru_slice,excepted_endpoints,4
 tru_slice,exceptions,3
-tru_slice,hold_slack_ns,0.003961
+tru_slice,hold_slack_ns,0.001753
 tru_slice,period_ns,1
-tru_slice,power_mw,73.1248
-tru_slice,setup_slack_ns,0.003864
+tru_slice,power_mw,73.4834
+tru_slice,setup_slack_ns,0.017004
 tru_slice,synth_cells,15678
 tru_slice,timed_endpoints,15128
-tru_slice,wire_length_um,108139
+tru_slice,wire_length_um,107901

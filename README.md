@@ -16,16 +16,17 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. Both partitions are routed to GDS with their hand-off views, and
-each has a whole `signoff run` recorded in `runs/signoff.csv`: `tru_slice` SIGNOFF OPEN (25 checks
-passed; clock slew and the rtl check's register names open) and `tru_filter` SIGNOFF OPEN (25 passed;
-signal slew open). The reasons stand in `signoff/pending` and `runs/second-pass.rst`. The top is
-placed against the partitions' final views and has its clock tree (setup and hold met after repair),
-but its global route does not converge (40,986 overflows after two rounds, mostly on M6 over the slices
-and across the filter, with the band channels widened from 6 to 11.3 and 11.6 um), so the top has no
+The design is not signed off. Both partitions are routed to GDS with their hand-off views. The
+slice was rebuilt from its tree stage at b0bde54 and signed off as SIGNOFF OPEN (25 checks passed;
+clock slew 61.09 ps at one pin and the rtl check's register names open); the filter's rebuild at
+b0bde54 routes clean with no slew violation at global route, and its sign-off run is not recorded
+yet, so its recorded run is still the second pass's (SIGNOFF OPEN, signal slew open). The top's global
+route now converges (0 overflows, `runs/third-pass.rst`), but gated clock branches of its counting
+tree cross the die and the routed estimate reads -1,314 ps setup and -735 ps hold, so the top has no
 detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is
-not frozen, because the top has not been routed. Figures come from commits 028f988 (partition flow), fe83e12 and 30f89fc (partition sign-off runs), 79e4273 (top placement and tree) and 657bb1e (top
-mutants), as `runs/second-pass.rst` gives them, and from the records named in the table.
+not frozen. Figures come from commits b0bde54 (slice sign-off and partition rebuilds), c22b691 (top
+floorplan, placement and global route), 30f89fc (filter sign-off) and 657bb1e (top mutants), as
+`runs/third-pass.rst` and `runs/second-pass.rst` give them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,9 +36,9 @@ mutants), as `runs/second-pass.rst` gives them, and from the records named in th
 | sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 3.9 ps and 4.0 ps | `runs/second-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 17.0 ps and 1.8 ps | `runs/third-pass.rst` |
 | setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 3.5 ps and 1.8 ps | `runs/second-pass.rst` |
-| clock pin slew at TT | at most 60 ps | slice 82.4 ps at 16 pins (open), filter 41.7 ps | `runs/second-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 61.09 ps at 1 pin (open), filter 41.7 ps | `runs/third-pass.rst`, `runs/second-pass.rst` |
 | signal slew at SS, `tru_filter` | at most 320 ps | 487 ps at 40 pins (open) | `runs/second-pass.rst` |
 | port register skew | within 50 ps of the mean | slice 35.1 ps, filter 32.9 ps (SS) | `runs/second-pass.rst` |
 | static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/second-pass.rst` |
@@ -45,7 +46,7 @@ mutants), as `runs/second-pass.rst` gives them, and from the records named in th
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
-| top global route | no overflow | 40,986 overflows after two rounds with 11.3 and 11.6 um band channels (102,856 with 6 um), not converged (open) | `runs/second-pass.rst` |
+| top global route | no overflow | 0 overflows (12 min 55 s); 3,834 at a density of 0.55 | `runs/third-pass.rst` |
 | idle standard-cell power | at most 15% of sustained | 8.8% on this pass's placed netlists, no clock tree | `runs/second-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 26,962 flops, by level and flat (this pass's placed netlists) | `runs/second-pass.rst` |
 | four-state reset, control outputs | none unknown | none unknown (RTL and this pass's placed netlist) | `runs/second-pass.rst` |
@@ -64,12 +65,15 @@ reset and the idle-power ratio, each seen to fail on a bad input (`make physical
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's global route, which does not converge (40,986 overflows after two rounds, most on M6
-  over the slices and over the filter), and so its detailed route, GDS and sign-off run, flat timing on the final netlists and the
-  project's scan, reset and idle-power checks on final netlists; `runs/second-pass.rst` gives the
-  analysis and the next changes;
-- the slice's clock slew (82.4 ps at 16 pins on three leaves) and the rtl check's 212 unmatched
-  register names, and the filter's signal slew (487 ps at 40 pins at SS);
+- the top's clock: gated branches of the counting tree cross the die once its global route converges
+  (-735 ps hold on the routed estimate), and so its detailed route, GDS and sign-off run, flat timing
+  on the final netlists and the project's scan, reset and idle-power checks on final netlists;
+  `runs/third-pass.rst` gives the analysis and the next change;
+- the top's placed slack at SS with an ideal clock (-347.7 ps at a density of 0.40, on the merge lane's
+  arbitration into the response registers);
+- the slice's clock slew (61.09 ps at one pin) and the rtl check's 212 unmatched register names, and
+  the filter's signal slew (487 ps at 40 pins at SS in its recorded run; the rebuild has none at
+  global route, and its sign-off run is not recorded yet);
 - the common partition insertion target of 365 ps, which now costs both partitions about 100 ps of
   pad buffers, since the filter's tree with four-times clock gates is 266 ps as built;
 - a scripted ECO stage on a routed database: the first attempt's incremental reroute left the slice with
