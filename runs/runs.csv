@@ -27,4 +27,4 @@ pass3-cts,tru,c22b691,cts,-0.7,-0.7,not run,not run,not run,31308,not counted,tr
 pass3-grt,tru,c22b691,global route,-1314.4,-321024.1,-735.3,0,not run,31308,not counted,converged in 12 min 55 s; gated clock branches cross the die
 pass3-grt-055,tru,c22b691,global route,not run,not run,not run,3834,not run,28758,not counted,density 0.55; 50 rounds; GRT-0116
 pass3,tru_slice,b0bde54,final,17.0,0.0,1.8,0,0,17972,4816.2,sign-off OPEN; clock slew 61.09 ps at one pin
-pass3,tru_filter,b0bde54,final,5.3,0.0,not run,0,0,30534,5353.3,no slew violation at global route; sign-off run pending
+pass3,tru_filter,b0bde54,final,5.3,0.0,1.0,0,0,30534,5353.3,sign-off OPEN; signal slew 348.9 ps at 19 pins at SS

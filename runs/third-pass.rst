@@ -104,9 +104,12 @@ after each timing repair at global route.
    * - filter signal slew at global route (limit 320 ps)
      - 496.3 ps at ``place3137/A``
      - no violation
-   * - filter final setup (flow, SS)
-     - see ``runs/second-pass.rst``
-     - 5.3 ps, detailed route 0 markers
+   * - filter signal slew in sign-off at SS (limit 320 ps)
+     - 487 ps at 40 pins
+     - 348.9 ps at 19 pins
+   * - filter setup and hold (sign-off)
+     - 3.5 ps, 1.8 ps
+     - 5.3 ps, 1.0 ps
 
 The slice's whole sign-off run is SIGNOFF OPEN with 25 checks passed (IR 0.89%, port skew 24.2 ps,
 power 73.5 mW); clocks (the one pin above) and rtl (unchanged, 212 register names) stay open. The

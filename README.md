@@ -19,13 +19,12 @@ and the test that covers each one.
 The design is not signed off. Both partitions are routed to GDS with their hand-off views. The
 slice was rebuilt from its tree stage at b0bde54 and signed off as SIGNOFF OPEN (25 checks passed;
 clock slew 61.09 ps at one pin and the rtl check's register names open); the filter's rebuild at
-b0bde54 routes clean with no slew violation at global route, and its sign-off run is not recorded
-yet, so its recorded run is still the second pass's (SIGNOFF OPEN, signal slew open). The top's global
+b0bde54 is SIGNOFF OPEN too (25 passed; signal slew 348.9 ps at 19 pins at SS open). The top's global
 route now converges (0 overflows, `runs/third-pass.rst`), but gated clock branches of its counting
 tree cross the die and the routed estimate reads -1,314 ps setup and -735 ps hold, so the top has no
 detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is
-not frozen. Figures come from commits b0bde54 (slice sign-off and partition rebuilds), c22b691 (top
-floorplan, placement and global route), 30f89fc (filter sign-off) and 657bb1e (top mutants), as
+not frozen. Figures come from commits b0bde54 (partition rebuilds and sign-off runs), c22b691 (top
+floorplan, placement and global route) and 657bb1e (top mutants), as
 `runs/third-pass.rst` and `runs/second-pass.rst` give them.
 
 | target | limit | measured | run |
@@ -37,9 +36,9 @@ floorplan, placement and global route), 30f89fc (filter sign-off) and 657bb1e (t
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
 | setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 17.0 ps and 1.8 ps | `runs/third-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 3.5 ps and 1.8 ps | `runs/second-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 5.3 ps and 1.0 ps | `runs/third-pass.rst` |
 | clock pin slew at TT | at most 60 ps | slice 61.09 ps at 1 pin (open), filter 41.7 ps | `runs/third-pass.rst`, `runs/second-pass.rst` |
-| signal slew at SS, `tru_filter` | at most 320 ps | 487 ps at 40 pins (open) | `runs/second-pass.rst` |
+| signal slew at SS, `tru_filter` | at most 320 ps | 348.9 ps at 19 pins (open; 487 ps at 40 before) | `runs/third-pass.rst` |
 | port register skew | within 50 ps of the mean | slice 35.1 ps, filter 32.9 ps (SS) | `runs/second-pass.rst` |
 | static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/second-pass.rst` |
 | DRC, LVS, equivalence, gate-level bench | pass | pass at both partitions; the slice's rtl check matches all but 212 register names (open) | `runs/second-pass.rst` |
@@ -72,8 +71,8 @@ Open, each with its reason in `signoff/pending` or the run records:
 - the top's placed slack at SS with an ideal clock (-347.7 ps at a density of 0.40, on the merge lane's
   arbitration into the response registers);
 - the slice's clock slew (61.09 ps at one pin) and the rtl check's 212 unmatched register names, and
-  the filter's signal slew (487 ps at 40 pins at SS in its recorded run; the rebuild has none at
-  global route, and its sign-off run is not recorded yet);
+  the filter's signal slew (348.9 ps at 19 pins at SS), which wants a slew margin in the
+  global-route repair or a routed ECO;
 - the common partition insertion target of 365 ps, which now costs both partitions about 100 ps of
   pad buffers, since the filter's tree with four-times clock gates is 266 ps as built;
 - a scripted ECO stage on a routed database: the first attempt's incremental reroute left the slice with
