@@ -89,27 +89,42 @@ if {[info commands clock_tree_synthesis] ne ""} {
   trace add execution clock_tree_synthesis leave attach_root_gates
 }
 
-# Keep the top's logic out of the west strip beside the filter
-# Over the filter the top has only M7, which runs north and south, so a cell in that strip reaches the logic
-# east of the filter only along the strip. Global placement put the response lanes' output registers there,
-# 170 um from their logic, and global routing was left with 121,496 overflows. A soft blockage keeps global
-# placement out and still lets the port and repair buffers be legalized there.
-proc block_west_strip {args} {
-  global blocked_west_strip
-  if {[info exists blocked_west_strip]} {
+# Keep the top's logic out of the filter's column
+# Over the filter the top has only M7, which runs north and south, so a cell in the strip west of it reaches
+# the logic east of the filter only along that strip. Global placement put the response lanes' output registers
+# there, 170 um from their logic, and global routing was left with 121,496 overflows. It also put the counting
+# tree's report registers and the response registers in the channels above and below the filter, where their
+# clock and data nets share 11 um with the filter's and slices' pins: a gated clock branch there was routed
+# 654 um long in a 276 um box and arrived 726 ps late. A soft blockage over the strip and both channels keeps
+# global placement out and still lets the port and repair buffers be legalized there.
+proc block_filter_column {args} {
+  global partitions blocked_filter_column
+  if {[info exists blocked_filter_column]} {
     return
   }
-  set blocked_west_strip 1
+  set blocked_filter_column 1
   set block [ord::get_db_block]
   set filter [[$block findInst u_filter] getBBox]
   set die [$block getDieArea]
-  set blockage [odb::dbBlockage_create $block [$die xMin] [$filter yMin] [$filter xMin] [$filter yMax]]
+  set low [$die yMin]
+  set high [$die yMax]
+  foreach {instance module} $partitions {
+    set outline [[$block findInst $instance] getBBox]
+    if {[$outline yMax] <= [$filter yMin]} {
+      set low [expr {max($low, [$outline yMax])}]
+    }
+    if {[$outline yMin] >= [$filter yMax]} {
+      set high [expr {min($high, [$outline yMin])}]
+    }
+  }
+  set blockage [odb::dbBlockage_create $block [$die xMin] $low [$filter xMax] $high]
   $blockage setSoft
-  puts "place: soft blockage west of u_filter"
+  puts [format "place: soft blockage over u_filter's column, x %.1f to %.1f um, y %.1f to %.1f um" \
+    [expr {[$die xMin] / 1000.0}] [expr {[$filter xMax] / 1000.0}] [expr {$low / 1000.0}] [expr {$high / 1000.0}]]
 }
 
 if {[info commands global_placement] ne ""} {
-  trace add execution global_placement enter block_west_strip
+  trace add execution global_placement enter block_filter_column
 }
 
 # Route the top with the layer above its top signal layer held at zero capacity, and with less reserve
