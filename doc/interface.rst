@@ -635,7 +635,7 @@ Latency and rate
      - Limit
      - Conditions
    * - grant response, from cycle 0 to ``rspN_valid``
-     - 11 cycles at most (10 planned)
+     - 11 cycles at most
      - no other request in flight, no scan pending, ``rspN_ready`` high, from stopped clocks
        too
    * - completion, from the cycle 0 of the release that drains the range to ``cpl_valid`` with

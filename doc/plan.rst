@@ -120,16 +120,16 @@ register stage of the planned pipeline.
      - SRAM write, result register on ``resP_`` (S3)
      - partial total lowered (S3)
    * - 8
-     - response merge queue (top)
+     - result capture register, lane decode (top)
      - sum of both pipes, ``tot_`` register (slice)
    * - 9
-     - lane arbiter, ``rspN_`` output register (top)
+     - response merge queue (top)
      - top tree, first level
    * - 10
-     - ``rspN_valid`` high
+     - lane arbiter, ``rspN_`` output register (top)
      - top tree, second level, zero and done
    * - 11
-     -
+     - ``rspN_valid`` high
      - completion mask register
    * - 12
      -
@@ -139,10 +139,13 @@ register stage of the planned pipeline.
      - ``cpl_valid`` high
 
 Against limits of 11 cycles for a grant's response and 14 for a completion, the plan leaves one
-cycle of margin on each path. The RTL may spend it on one extra stage where timing needs it. A
-slice whose clock is stopped is woken in cycle 1, and an idle unit meets the same numbers. The
-limits hold without contention. A scan pending in the grant's pipe counts as contention, because
-a forced scan slot can take the grant's issue cycle.
+cycle of margin on the completion path and none on the grant path. The grant's margin went to the
+register that captures slice results at the top (cycle 8), because decoding the lane ahead of the
+arbiters was the longest path of the top's first placement. Every result is then written into its
+merge queue, even when the queue is empty, so that the lane arbiter and the response select start
+from registers only. A slice whose clock is stopped is woken in cycle 1, and an idle unit meets the
+same numbers. The limits hold without contention. A scan pending in the grant's pipe counts as
+contention, because a forced scan slot can take the grant's issue cycle.
 
 Queues and credits
 ==================
@@ -173,8 +176,10 @@ from the round trip of its credit in the planned pipeline.
    * - Result queue, one per pipe per lane (32)
      - top
      - 4 (``RES_CREDITS``)
-     - a result credit comes back about eight cycles after the grant issued. Four credits let one
-       pipe answer one lane at one grant every two cycles, four times the uniform share of 1/8.
+     - a result credit taken when a grant issues (cycle 4) can be used again nine cycles later
+       (S0 to S3, capture register, merge queue, credit register, slice credit register, credit
+       count). Four credits let one pipe answer one lane at four grants every nine cycles, 3.6
+       times the uniform share of 1/8.
    * - Filter response queue, one per lane
      - filter
      - 8
@@ -183,14 +188,15 @@ from the round trip of its credit in the planned pipeline.
    * - Filter response queue in the merge, one per lane
      - top
      - 4 (``FRS_CREDITS``)
-     - a credit comes back about six cycles after its response was sent, so four credits carry
-       about two responses every three cycles on a lane, above the 0.5 a cycle that a lane offers
-       in the sustained workload (estimate).
+     - a credit can be used again six cycles after its response was sent (boundary register,
+       capture register, merge queue, credit register, filter credit register, credit count), so
+       four credits carry two responses every three cycles on a lane, above the 0.5 a cycle that a
+       lane offers in the sustained workload (estimate).
 
 The slice keeps one result credit counter per lane for each pipe, and a grant issues only when its
 pipe holds a credit for the grant's lane. A grant that waits for a credit holds the pipe's issue,
 so a response lane that stays blocked eventually fills the pipe's input FIFO and then the dispatch
-queue.
+queue. Each merge queue is as deep as its source's credits, so it always has room for an arrival.
 
 The filter accepts on all four lanes together. Every ``reqN_ready`` comes from one filter
 register, and it is high only when every dispatch queue and every filter response queue has room

@@ -27,19 +27,16 @@ module tru_merge_lane
 
   logic [7:0][ENTRY_W-1:0] arriving;
   logic [7:0] queue_available;
-  logic [7:0] queue_push;
   logic [7:0] queue_pop;
   logic [7:0][3:0] term_status;
   logic [7:0][15:0] term_tag;
   logic [7:0][COUNT_W-1:0] term_count;
   entry_t [7:0] head;
 
-  frs_t response_arriving;
   frs_t response_head;
   logic [FRS_CREDITS-1:0] response_read_select;
   logic [FRS_CREDITS-1:0][FRS_W-1:0] response_entries;
   logic response_available;
-  logic response_push;
   logic response_pop;
 
   logic [FILTER:0] request;
@@ -63,26 +60,23 @@ module tru_merge_lane
   assign load = !valid || taken;
 
   // queue slice pipe results
+  // Every arrival is queued, so that only registers feed the arbiter and the select.
   for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
-    entry_t arriving_entry;
     logic [RES_CREDITS-1:0] read_select;
     logic [RES_CREDITS-1:0][ENTRY_W-1:0] entries;
 
     // drop the lane field, which the queue implies
     assign arriving[pipe] = result_data[pipe][ENTRY_W-1:0];
-    assign arriving_entry = entry_t'(arriving[pipe]);
 
-    // bypass an empty queue
-    assign request[pipe] = queue_available[pipe] || result_valid[pipe];
-    assign queue_pop[pipe] = fire[pipe] && queue_available[pipe];
-    assign queue_push[pipe] = result_valid[pipe] && !(fire[pipe] && !queue_available[pipe]);
+    assign request[pipe] = queue_available[pipe];
+    assign queue_pop[pipe] = fire[pipe];
 
-    // select the queue head, or the arrival when the queue is empty
+    // read the queue head ahead of the grant
     // The head does not wait for the grant, so that the grant drives one AND-OR term per source.
     always_comb begin
-      head[pipe] = queue_available[pipe] ? '0 : arriving_entry;
+      head[pipe] = '0;
       for (int entry = 0; entry < RES_CREDITS; entry++) begin
-        if (queue_available[pipe] && read_select[entry]) begin
+        if (read_select[entry]) begin
           head[pipe] = head[pipe] | entry_t'(entries[entry]);
         end
       end
@@ -99,8 +93,7 @@ module tru_merge_lane
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .arrival(result_valid[pipe]),
-      .push(queue_push[pipe]),
+      .push(result_valid[pipe]),
       .push_data(arriving[pipe]),
       .pop(queue_pop[pipe]),
       .available(queue_available[pipe]),
@@ -110,20 +103,17 @@ module tru_merge_lane
   end
 
   // queue filter responses
-  assign response_arriving = frs_t'(response_data);
-
   always_comb begin
-    response_head = response_available ? '0 : response_arriving;
+    response_head = '0;
     for (int entry = 0; entry < FRS_CREDITS; entry++) begin
-      if (response_available && response_read_select[entry]) begin
+      if (response_read_select[entry]) begin
         response_head = response_head | response_entries[entry];
       end
     end
   end
 
-  assign request[FILTER] = response_available || response_valid;
-  assign response_pop = fire[FILTER] && response_available;
-  assign response_push = response_valid && !(fire[FILTER] && !response_available);
+  assign request[FILTER] = response_available;
+  assign response_pop = fire[FILTER];
 
   tru_merge_queue #(
     .WIDTH(FRS_W),
@@ -131,9 +121,8 @@ module tru_merge_lane
   ) u_response_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .arrival(response_valid),
-    .push(response_push),
-    .push_data(response_arriving),
+    .push(response_valid),
+    .push_data(response_data),
     .pop(response_pop),
     .available(response_available),
     .read_select(response_read_select),

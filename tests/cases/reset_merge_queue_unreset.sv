@@ -6,7 +6,6 @@ module tru_merge_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             arrival,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,

@@ -29,7 +29,7 @@ floorplan, placement and global route) and 657bb1e (top mutants), as
 
 | target | limit | measured | run |
 |---|---|---|---|
-| grant response latency (cycles) | at most 11 | 10 | bench `latency` |
+| grant response latency (cycles) | at most 11 | 11 | bench `latency` |
 | completion latency (cycles) | at most 14 | 12 | bench `latency` |
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 | 4.00 with 6 shootdowns in flight | bench `workload` |
 | sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
