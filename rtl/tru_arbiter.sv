@@ -12,26 +12,37 @@ module tru_arbiter #(
 
   logic [SOURCES-1:0] priority_mask;
   logic [SOURCES-1:0] masked;
-  logic [SOURCES-1:0] masked_below;
-  logic [SOURCES-1:0] request_below;
   logic [SOURCES-1:0] granted_below;
 
-  // find the requests below each source
-  // Each is an OR reduction of its own, so that synthesis builds trees rather than one chain through the
-  // sources, and not the usual x & -x, because mapped adders give a ripple chain on the response path.
+  // grant the lowest request after the last grant, else the lowest
+  // Each grant is one AND-OR of the requests with a mask of the sources ahead of it, rather than a
+  // priority chain through the lower sources, because the chain was the longest part of the response
+  // path. An unmasked source yields to every request below it and every masked request above it, and a
+  // masked source only to the masked requests below it.
+  for (genvar source = 0; source < SOURCES; source++) begin : g_grant
+    logic [SOURCES-1:0] ahead;
+
+    for (genvar other = 0; other < SOURCES; other++) begin : g_other
+      if (other < source) begin : g_below
+        assign ahead[other] = priority_mask[other] || !priority_mask[source];
+      end else if (other > source) begin : g_above
+        assign ahead[other] = priority_mask[other] && !priority_mask[source];
+      end else begin : g_self
+        assign ahead[other] = 1'b0;
+      end
+    end
+
+    assign grant[source] = request[source] && ((request & ahead) == '0);
+  end
+
+  // find the sources below the next grant
+  // These follow from the requests alone, in parallel with the grant.
   assign masked = request & priority_mask;
-  assign masked_below[0] = 1'b0;
-  assign request_below[0] = 1'b0;
   assign granted_below[0] = 1'b0;
 
   for (genvar source = 1; source < SOURCES; source++) begin : g_below
-    assign masked_below[source] = |masked[source-1:0];
-    assign request_below[source] = |request[source-1:0];
-    assign granted_below[source] = |grant[source-1:0];
+    assign granted_below[source] = (masked != '0) ? (masked[source-1:0] != '0) : (request[source-1:0] != '0);
   end
-
-  // pick the lowest request after the last grant, else the lowest
-  assign grant = (masked != '0) ? (masked & ~masked_below) : (request & ~request_below);
 
   // rotate priority past the grant
   always_ff @(posedge clk) begin
