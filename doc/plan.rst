@@ -140,10 +140,10 @@ register stage of the planned pipeline.
 
 Against limits of 11 cycles for a grant's response and 14 for a completion, the plan leaves one
 cycle of margin on the completion path and none on the grant path. The grant's margin went to the
-register that captures slice results at the top (cycle 8), because decoding the lane ahead of the
-arbiters was the longest path of the top's first placement. Every result is then written into its
-merge queue, even when the queue is empty, so that the lane arbiter and the response select start
-from registers only. A slice whose clock is stopped is woken in cycle 1, and an idle unit meets the
+register that captures slice results at the top (cycle 8), so that the route from the slice ports
+and the lane decode have a cycle of their own. Every result is then written into its merge queue,
+even when the queue is empty, so that the lane arbiter and the response select start from
+registers only. A slice whose clock is stopped is woken in cycle 1, and an idle unit meets the
 same numbers. The limits hold without contention. A scan pending in the grant's pipe counts as
 contention, because a forced scan slot can take the grant's issue cycle.
 
