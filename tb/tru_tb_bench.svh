@@ -546,6 +546,10 @@
     bundle_wait_max = 0;
   endfunction
 
+  function void clear_grant_latency();
+    grant_latency_max = 0;
+  endfunction
+
   function void clear_completion_latency();
     completion_latency_max = 0;
   endfunction

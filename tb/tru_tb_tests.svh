@@ -935,7 +935,7 @@
 
     // grants through every lane and pipe from an idle unit
     $display("latency: grants");
-    grant_latency_max = 0;
+    clear_grant_latency();
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 2; p++) begin
         for (int l = 0; l < LANES; l++) begin
