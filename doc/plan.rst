@@ -210,6 +210,25 @@ Scans yield to a backlog. While a scan is pending a pipe takes a scan slot in at
 every four cycles while its input FIFO holds at most two entries, and in at least one of every
 sixteen otherwise. The workload run measures the resulting rate.
 
+Response merge
+==============
+
+Each response lane has nine sources. Sources 0 to 7 are the result queues of the slice pipes,
+numbered by pipe index (``slice * 2 + pipe``), and source 8 is the lane's filter response queue. In
+every cycle in which the lane's output register is empty or its response is taken, the lane
+arbiter moves one response into the register from a source that holds one.
+
+The arbiter serves the sources in round-robin order of their numbers. After a response from
+source i, the next response comes from the first source that holds one in the order i + 1,
+i + 2, ..., 8, 0, 1, ..., i. After reset the order starts at source 0. An empty source is skipped
+and keeps no claim on its turn. While k sources hold responses, each of them sends one response
+in every k, and a source that holds a response waits for at most one response from each of the
+other eight.
+
+You can see this order at ``rspN_`` only while responses wait in the merge, for example after
+``rspN_ready`` has been held low. Results otherwise reach the merge at different times, which is
+why the interface leaves the order of responses on one lane free.
+
 Floorplan
 =========
 
@@ -678,7 +697,8 @@ together.
    * - ``same_page``
      - one page on several lanes in one cycle, back-to-back updates through the forwarding paths
    * - ``collisions``
-     - kills against grants and releases in one cycle, context reuse, completion held back
+     - kills against grants and releases in one cycle, context reuse, completion held back, the
+       merge order on backed-up lanes
    * - ``reset``
      - reset from idle, in mid-traffic and at the minimum length, and an access in the first
        cycle after initialization
