@@ -67,10 +67,90 @@
     wait_quiet();
   endtask
 
+  // the source that follows another in round-robin order among some sources
+  function int next_source(logic [8:0] members, int source);
+    for (int step = 1; step <= 9; step++)
+      if (members[(source + step) % 9])
+        return (source + step) % 9;
+    return -1;
+  endfunction
+
+  function string source_order(int sources [$]);
+    string text;
+    text = "";
+    foreach (sources[i])
+      text = $sformatf("%s %0d", text, sources[i]);
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  // back up one lane from some of its sources, then check four rounds of the round robin
+  // Each source queues five responses, so every member still holds one for the four rounds that
+  // follow the response waiting in the output register.
+  task backed_up_sources(int lane, logic [8:0] members);
+    int source_of [int];
+    int pages [$];
+    int sources [$];
+    int count;
+    int page;
+    logic [127:0] msg;
+    count = $countones(members);
+    set_rsp_ready(lane, 0);
+
+    // queue grants to the member pipes and unknown opcodes for the filter
+    // One request call serves both kinds, because Verilator makes both calls of an if and else
+    // that assign one variable, which would spend a tag.
+    for (int round = 0; round < 5; round++) begin
+      for (int source = 0; source < 9; source++) begin
+        if (!members[source])
+          continue;
+        page = page_at(source / 2, source % 2, 490 + round, lane);
+        if (source < 8)
+          pages.push_back(page);
+        msg = request(source < 8 ? OP_GRANT : 4'd9, page, 0, 0, 0);
+        source_of[int'(msg[23:8])] = source;
+        send_one(lane, msg);
+      end
+    end
+    wait_sent();
+    tick(40);
+
+    // release the lane and map each departure to its source
+    record_departures(lane);
+    set_rsp_ready(lane, 100);
+    wait_quiet();
+    stop_departures();
+    foreach (departures[i])
+      sources.push_back(source_of.exists(int'(departures[i])) ? source_of[int'(departures[i])] : -1);
+    if (sources.size() != 5 * count) begin
+      fail($sformatf("lane %0d: %0d responses left from sources %b, expected %0d", lane, sources.size(), members, 5 * count));
+    end else begin
+      for (int i = 1; i <= 4 * count; i++) begin
+        if (sources[i] != next_source(members, sources[i - 1])) begin
+          fail($sformatf("lane %0d: response %0d came from source %0d, but source %0d follows source %0d among sources %b (order %s)", lane, i, sources[i], next_source(members, sources[i - 1]), sources[i - 1], members, source_order(sources)));
+          break;
+        end
+      end
+    end
+    $display("collisions: lane %0d, sources %b left in the order %s", lane, members, source_order(sources));
+
+    // return the pages to zero
+    foreach (pages[i])
+      lower_count(pages[i], count_model[pages[i]]);
+    wait_quiet();
+  endtask
+
   task test_backed_up_lanes();
     $display("collisions: round robin on backed-up lanes");
     for (int lane = 0; lane < LANES; lane++)
       backed_up_lane(lane);
+
+    // wrap round without pipe 0, without the filter, or without both
+    for (int lane = 0; lane < LANES; lane++) begin
+      backed_up_sources(lane, 9'b1_1001_0110);
+      backed_up_sources(lane, 9'b0_0110_1000);
+      backed_up_sources(lane, 9'b1_0100_0000);
+      backed_up_sources(lane, 9'b0_0010_0101);
+    end
     $display("collisions: %s", progress());
   endtask
 
