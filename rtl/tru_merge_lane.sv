@@ -42,6 +42,7 @@ module tru_merge_lane
   logic [FILTER:0] request;
   logic [FILTER:0] grant;
   logic [FILTER:0] fire;
+  logic send;
   logic load;
 
   logic [3:0] select_opcode;
@@ -55,6 +56,18 @@ module tru_merge_lane
   logic [15:0] tag_q;
   logic [COUNT_W-1:0] count_q;
   logic [CTX_W-1:0] context_q;
+
+  logic skid_valid;
+  logic [3:0] skid_opcode;
+  logic [3:0] skid_status;
+  logic [15:0] skid_tag;
+  logic [COUNT_W-1:0] skid_count;
+  logic [CTX_W-1:0] skid_context;
+
+  // send a granted entry only while the skid register is empty
+  // The lane fires one entry ahead of the output register, so that the arbiter, the queue pops and
+  // the credits depend on registers only and rspN_ready reaches just the two output registers.
+  assign send = !skid_valid && (request != '0);
 
   // load the output register when it is empty or leaving
   assign load = !valid || taken;
@@ -136,11 +149,11 @@ module tru_merge_lane
     .clk(clk),
     .rst_n(rst_n),
     .request(request),
-    .advance(load && (request != '0)),
+    .advance(send),
     .grant(grant)
   );
 
-  assign fire = load ? grant : '0;
+  assign fire = skid_valid ? '0 : grant;
 
   // select the granted entry
   always_comb begin
@@ -164,17 +177,44 @@ module tru_merge_lane
     end
   end
 
-  // register the lane output
+  // hold a sent entry that meets a full output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 1'b0;
-    end else if (load) begin
-      valid <= (request != '0);
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      skid_valid <= !load;
+    end else begin
+      skid_valid <= send && !load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && request != '0) begin
+    if (send) begin
+      skid_opcode <= select_opcode;
+      skid_status <= select_status;
+      skid_tag <= select_tag;
+      skid_count <= select_count;
+      skid_context <= select_context;
+    end
+  end
+
+  // register the lane output, from the skid register first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else if (load) begin
+      valid <= skid_valid || send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && skid_valid) begin
+      opcode_q <= skid_opcode;
+      status_q <= skid_status;
+      tag_q <= skid_tag;
+      count_q <= skid_count;
+      context_q <= skid_context;
+    end else if (load && send) begin
       opcode_q <= select_opcode;
       status_q <= select_status;
       tag_q <= select_tag;

@@ -30,8 +30,8 @@ module tru_merge_queue #(
   end
 
   // rotate the read pointer
-  // pop reaches back to the lane's rspN_ready port, too late for a clock gate's enable. The pointer is
-  // therefore enabled while the queue holds an entry, and its step is written as gates rather than a
+  // pop comes from the lane's arbiter late in the cycle, too late for a clock gate's enable. The pointer
+  // is therefore enabled while the queue holds an entry, and its step is written as gates rather than a
   // multiplexer, so that synthesis keeps that enable.
   assign read_next = ({read_select[DEPTH-2:0], read_select[DEPTH-1]} & {DEPTH{pop}})
       | (read_select & {DEPTH{!pop}});
