@@ -46,6 +46,8 @@ module tru_context
   logic [3:0][CTX_W-1:0] arrival_context;
   logic [3:0] leaving_accept;
   logic [3:0][CTX_W-1:0] leaving_context;
+  logic [3:0] left_accept;
+  logic [3:0][CTX_W-1:0] left_context;
   logic [CONTEXTS-1:0] low_done;
   logic [CONTEXTS-1:0] high_done;
   logic [CONTEXTS-1:0] low_gen;
@@ -63,6 +65,21 @@ module tru_context
         && lane_msg[lane][RSP_OPCODE_LSB +: 4] == OP_KILL
         && lane_msg[lane][RSP_STATUS_LSB +: 4] == ST_ACCEPT;
     assign leaving_context[lane] = lane_msg[lane][RSP_CONTEXT_LSB +: CTX_W];
+  end
+
+  // register kill accepts as they leave
+  // lane_taken follows rspN_ready, which arrives late from the west edge, so a delivered accept is
+  // decoded to its context one cycle after the transfer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_accept <= '0;
+    end else begin
+      left_accept <= leaving_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_context <= leaving_context;
   end
 
   assign low_done = pair_done[0];
@@ -83,7 +100,7 @@ module tru_context
         if (arrival_accept[lane] && arrival_context[lane] == CTX_W'(context_index)) begin
           allocate[context_index] = 1'b1;
         end
-        if (leaving_accept[lane] && leaving_context[lane] == CTX_W'(context_index)) begin
+        if (left_accept[lane] && left_context[lane] == CTX_W'(context_index)) begin
           delivered[context_index] = 1'b1;
         end
       end
