@@ -198,6 +198,41 @@ pipe holds a credit for the grant's lane. A grant that waits for a credit holds 
 so a response lane that stays blocked eventually fills the pipe's input FIFO and then the dispatch
 queue. Each merge queue is as deep as its source's credits, so it always has room for an arrival.
 
+Each response lane holds two registers after its arbiter, the ``rspN_`` output register and a skid
+register of the same fields. The lane sends a granted entry, pops its queue and returns the credit
+only while the skid register is empty. A sent entry goes to the output register when that register
+is empty or being taken, and to the skid register otherwise. When the output register is taken while
+the skid register is full, it is loaded from the skid register and nothing is sent in that cycle.
+The arbiter, the pops and the credits therefore start from registers only, and ``rspN_ready``
+reaches only the load of the output register and the valid bit of the skid register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Register, per lane
+     - Bits
+     - Loaded
+   * - ``rspN_`` output register
+     - 1 + 42
+     - when it is empty or taken, from the skid register if that is full, else from the arbiter
+   * - skid register
+     - 1 + 42
+     - valid when an entry is sent and the output register is full and not taken. The fields
+       are written on every send.
+   * - delivered kill accept
+     - 1 + 3
+     - every cycle, from the lane's transfer and the message's opcode, status and context
+
+While ``rspN_ready`` stays high the skid register stays empty, so the lane sends one entry a cycle
+and an uncontended grant takes 11 cycles. A credit comes back when its entry leaves the queue, and
+a queue never holds more entries than its source has credits. The output and skid registers lie
+outside the credit loop, and the lane stops popping while both are full.
+
+Because ``rspN_ready`` arrives late from the west edge, the context states learn that a kill's
+accept response was delivered from a register of the transfer, one cycle after it. That cycle is
+part of the 24 cycles within which a freed context becomes free everywhere.
+
 The filter accepts on all four lanes together. Every ``reqN_ready`` comes from one filter
 register, and it is high only when every dispatch queue and every filter response queue has room
 for everything already in flight (the lane registers, the decode stage and the cycle now being
