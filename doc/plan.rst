@@ -250,8 +250,9 @@ Response merge
 
 Each response lane has nine sources. Sources 0 to 7 are the result queues of the slice pipes,
 numbered by pipe index (``slice * 2 + pipe``), and source 8 is the lane's filter response queue. In
-every cycle in which the lane's output register is empty or its response is taken, the lane
-arbiter moves one response into the register from a source that holds one.
+every cycle in which the lane's skid register is empty, the lane arbiter moves one response from a
+source that holds one into the output register, when that is empty or its response is taken, or
+else into the skid register.
 
 The arbiter serves the sources in round-robin order of their numbers. After a response from
 source i, the next response comes from the first source that holds one in the order i + 1,
@@ -261,7 +262,8 @@ in every k, and a source that holds a response waits for at most one response fr
 other eight.
 
 You can see this order at ``rspN_`` only while responses wait in the merge, for example after
-``rspN_ready`` has been held low. Results otherwise reach the merge at different times, which is
+``rspN_ready`` has been held low. The two responses that then wait in the output and skid registers
+were chosen as they arrived, so the order shows from the third response on. Results otherwise reach the merge at different times, which is
 why the interface leaves the order of responses on one lane free.
 
 Floorplan

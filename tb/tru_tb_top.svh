@@ -83,9 +83,9 @@
     return text.substr(1, text.len() - 1);
   endfunction
 
-  // back up one lane from some of its sources, then check four rounds of the round robin
-  // Each source queues five responses, so every member still holds one for the four rounds that
-  // follow the response waiting in the output register.
+  // back up one lane from some of its sources, then check three rounds of the round robin
+  // The responses held in the output and skid registers were chosen as they arrived. Each source
+  // queues five responses, so every member still holds one for the three rounds after those two.
   task backed_up_sources(int lane, logic [8:0] members);
     int source_of [int];
     int pages [$];
@@ -124,7 +124,7 @@
     if (sources.size() != 5 * count) begin
       fail($sformatf("lane %0d: %0d responses left from sources %b, expected %0d", lane, sources.size(), members, 5 * count));
     end else begin
-      for (int i = 1; i <= 4 * count; i++) begin
+      for (int i = 2; i < 2 + 3 * count; i++) begin
         if (sources[i] != next_source(members, sources[i - 1])) begin
           fail($sformatf("lane %0d: response %0d came from source %0d, but source %0d follows source %0d among sources %b (order %s)", lane, i, sources[i], next_source(members, sources[i - 1]), sources[i - 1], members, source_order(sources)));
           break;
