@@ -45,6 +45,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Time the legal placement on its own wires, since the repair's estimate is left from before legalizing
+estimate_parasitics -placement
 report_stage_timing 3_place
 report_cells 3_place
 report_design_area
