@@ -89,6 +89,89 @@ if {[info commands clock_tree_synthesis] ne ""} {
   trace add execution clock_tree_synthesis leave attach_root_gates
 }
 
+# Gather each root gate's enable logic beside the gate before timing-driven placement
+# The root gates are clocked from the root, about 640 ps at SS ahead of the top's registers, which are
+# balanced to the partitions, so a gate's enable has about 270 ps from its registers. Global placement put the
+# lane wake registers at the west edge beside the request pins that feed them, 150 um from the gates, and the
+# global-route stage read -144.5 ps on that path. The registers and gates that reach only one gate's enable are
+# moved onto that gate and held there while the placer runs again, and legalizing spreads them round it.
+# Registers shared by several gates stay where they are.
+proc gather_gate_enables {command args} {
+  global partitions gathered_cells
+  if {[lsearch -exact $command -timing_driven] < 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set owners [dict create]
+  set gates {}
+  foreach {instance module} $partitions {
+    set gate [[[[[$block findInst $instance] findITerm clk] getNet] getFirstOutput] getInst]
+    lappend gates $gate
+    set visited [dict create]
+    set frontier [list [[$gate findITerm ENA] getNet]]
+    for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+      set next {}
+      foreach net $frontier {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[dict exists $visited $name] || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          continue
+        }
+        dict set visited $name 1
+        dict lappend owners $name [$gate getName]
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  set gathered_cells {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set moved 0
+    set registers 0
+    dict for {name gate_names} $owners {
+      if {[llength [lsort -unique $gate_names]] != 1 || [lindex $gate_names 0] ne [$gate getName]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend gathered_cells $inst
+      incr moved
+      if {[[$inst getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    puts "place: $moved cells of [$gate getName]'s enable moved onto it, $registers of them registers"
+  }
+}
+
+proc release_gate_enables {command args} {
+  global gathered_cells
+  if {[lsearch -exact $command -timing_driven] < 0} {
+    return
+  }
+  foreach inst $gathered_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {[info commands global_placement] ne ""} {
+  trace add execution global_placement enter gather_gate_enables
+  trace add execution global_placement leave release_gate_enables
+}
+
 # Keep the top's logic out of the filter's column
 # Over the filter the top has only M7, which runs north and south, so a cell in the strip west of it reaches
 # the logic east of the filter only along that strip. Global placement put the response lanes' output registers
@@ -258,4 +341,38 @@ proc trim_partition_straps {args} {
 
 if {[info commands pdngen] ne ""} {
   trace add execution pdngen leave trim_partition_straps
+}
+
+# Route again the nets of any marker that detailed routing leaves
+# In a trial the router ended 57 passes with one short, a wire on M6 of the net to a filter pin on M4 at the
+# block's edge, inside the block's M6 obstruction. Those nets' wires are removed and routed once more from their
+# guides.
+proc reroute_marker_nets {command args} {
+  global build reroute_active
+  if {[info exists reroute_active] || [detailed_route_num_drvs] == 0} {
+    return
+  }
+  set reroute_active 1
+  set report [lindex $command [expr {[lsearch -exact $command -output_drc] + 1}]]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+    set handle [open $report]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $handle]]]
+    close $handle
+    set count 0
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "route: [detailed_route_num_drvs] markers left, wires of $count nets removed, round $round"
+    detailed_route {*}[lrange $command 1 end]
+  }
+  unset reroute_active
+}
+
+if {[info commands detailed_route] ne ""} {
+  trace add execution detailed_route leave reroute_marker_nets
 }
