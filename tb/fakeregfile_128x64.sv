@@ -15,6 +15,7 @@ module fakeregfile_128x64 (
   import tru_inject_pkg::*;
 
   logic [63:0] mem [128];
+  int probe_slice;
 
   // write the masked bits
   always @(posedge wclk) begin
@@ -39,6 +40,20 @@ module fakeregfile_128x64 (
       mem[inject_row[6:0]] <= mem[inject_row[6:0]] ^ inject_mask;
       record($sformatf("%m"));
     end
+  end
+
+  // report the write clock to the slice clock probe
+  // The macro clock pins take the slice clock without a gate of their own, so they show when the
+  // top's root gate of the slice is open.
+  initial begin
+    probe_slice = slice_of($sformatf("%m"));
+    if (probe_slice >= 0)
+      slice_macros[probe_slice] = slice_macros[probe_slice] + 1;
+  end
+
+  always @(posedge wclk) begin
+    if (probe_slice >= 0)
+      note_clock(probe_slice);
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// SRAM fault injection controls
+// SRAM fault injection and clock probes
 
 package tru_inject_pkg;
 
@@ -31,6 +31,11 @@ package tru_inject_pkg;
     inject_path = path;
   endfunction
 
+  // clock edges seen by the macros of each slice
+  int unsigned slice_macros [4] = '{0, 0, 0, 0};
+  longint unsigned slice_clock_edges [4] = '{0, 0, 0, 0};
+  realtime slice_clock_last [4] = '{-1.0, -1.0, -1.0, -1.0};
+
   // find a substring
   function automatic bit contains(input string text, input string part);
     if (part.len() == 0)
@@ -49,6 +54,23 @@ package tru_inject_pkg;
         return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  // name the slice that holds a macro path, or -1
+  function automatic int slice_of(input string path);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (contains(path, $sformatf("u_slice%0d", slice)))
+        return slice;
+    end
+    return -1;
+  endfunction
+
+  // count one slice clock edge, whichever of its macros reports it first
+  function automatic void note_clock(input int slice);
+    if (slice_clock_last[slice] != $realtime) begin
+      slice_clock_last[slice] = $realtime;
+      slice_clock_edges[slice] = slice_clock_edges[slice] + 1;
+    end
   endfunction
 
 endpackage

@@ -78,6 +78,18 @@
   logic [LANES-1:0] ready_observed;
   int accepted_requests;
   int accepted_updates;
+  longint transfer_cycle_last;
+
+  // slice clocks as the macros see them
+  localparam int SLICES = 4;
+  longint unsigned slice_edges_seen [SLICES];
+  longint slice_edge_cycle [SLICES] = '{-1, -1, -1, -1};
+  longint slice_wake_cycle [SLICES] = '{-1, -1, -1, -1};
+  longint slice_stop_max = 0;
+
+  // lane pins with valid low carry grants, releases and kills to every slice
+  bit parked_traffic = 0;
+  localparam logic [3:0] PARKED_OPCODES [3] = '{OP_GRANT, OP_RELEASE, OP_KILL};
 
   // generator modes
   localparam int GEN_NONE = 0;
@@ -278,6 +290,7 @@
     drive_readies();
     drive_management();
     observe();
+    watch_slice_clocks();
     reset_sampled = vif.rst_n;
     if (cycle > watchdog_limit) begin
       $display("ERROR cycle %0d: watchdog expired (generator %0d, %0d queued bundles, lanes pending %b, %0d references held, %0d responses due, %0d completions due, freeing %0d, management busy %0d queued %0d reads %0d, in %s, %s)", cycle, generator, bundle_queue.size(), pending, pool.size(), expected.num(), due_count(), any_freeing(), mgmt_busy, mgmt_queue.size(), reads_pending.size(), phase, progress());
@@ -308,7 +321,31 @@
     end
     for (int l = 0; l < LANES; l++) begin
       vif.req_valid[l] = pending[l];
-      vif.req_msg[l] = pending[l] ? current.msg[l] : {random_word(), random_word(), random_word(), random_word()};
+      vif.req_msg[l] = pending[l] ? current.msg[l] : parked_message(l);
+    end
+  endfunction
+
+  // fill a lane that has no valid message
+  // Every 12 cycles each lane shows every opcode of the parked set to every slice.
+  function logic [127:0] parked_message(int lane);
+    logic [127:0] msg;
+    msg = {random_word(), random_word(), random_word(), random_word()};
+    if (parked_traffic) begin
+      msg[REQ_OPCODE_LSB +: 4] = PARKED_OPCODES[(cycle + lane) % 3];
+      msg[REQ_PAGE_LSB +: 2] = 2'((cycle / 3 + lane) % SLICES);
+    end
+    return msg;
+  endfunction
+
+  // note the cycle of each slice's latest clock edge
+  function void watch_slice_clocks();
+    for (int s = 0; s < SLICES; s++) begin
+      if (tru_inject_pkg::slice_clock_edges[s] != slice_edges_seen[s]) begin
+        slice_edges_seen[s] = tru_inject_pkg::slice_clock_edges[s];
+        slice_edge_cycle[s] = cycle;
+        if (slice_wake_cycle[s] < 0)
+          slice_wake_cycle[s] = cycle;
+      end
     end
   endfunction
 
@@ -388,6 +425,13 @@
         if (!vif.cpl_valid || (vif.cpl_msg & cpl_msg_previous) != cpl_msg_previous)
           fail($sformatf("completion %016h withdrawn or shrunk before it was accepted", cpl_msg_previous));
       end
+
+      // note the last transfer at any port
+      for (int l = 0; l < LANES; l++)
+        if ((vif.rsp_valid[l] && vif.rsp_ready[l]) || (pending[l] && vif.req_ready[l]))
+          transfer_cycle_last = cycle;
+      if ((vif.cpl_valid && vif.cpl_ready) || vif.mgmt_rvalid || (mgmt_busy && vif.mgmt_ready))
+        transfer_cycle_last = cycle;
 
       // check responses
       for (int l = 0; l < LANES; l++) begin
@@ -532,6 +576,15 @@
 
   function void set_cpl_ready(int percent);
     cpl_ready_percent = percent;
+  endfunction
+
+  function void set_parked_traffic(bit enable);
+    parked_traffic = enable;
+  endfunction
+
+  function void clear_slice_wake();
+    for (int s = 0; s < SLICES; s++)
+      slice_wake_cycle[s] = -1;
   endfunction
 
   function void set_auto_free(bit enable);

@@ -8,8 +8,8 @@ package tru_tb_pkg;
   class tru_bench;
     localparam int LANES = 4;
     localparam int SETTLE = 24;
-    // The filter's last work after a response or a register write is not seen at the ports, so an
-    // idle period is taken to begin this many cycles after them, about twice what the filter needs.
+    // Every root gate must be closed this many cycles after the last transfer at the ports, so an
+    // idle period is taken to begin there. The filter needs about 10 and a slice 14.
     localparam int IDLE_SETTLE = 20;
     localparam int INIT_CYCLES = 128;
     localparam int RESET_CYCLES = 8;

@@ -1079,23 +1079,56 @@
     $display("workload: %s", progress());
   endtask
 
-  // wait for the unit to settle, then check that every reqN_ready stays low
+  // wait for the unit to settle, then check that every reqN_ready stays low and every slice clock stays stopped
   task expect_asleep(string when, int settle, int cycles);
+    longint start;
     tick(settle);
+    start = cycle;
     open_window();
     tick(cycles);
     close_window();
     if (window_ready_low != window_cycles)
       fail($sformatf("reqN_ready high in %0d of %0d cycles %s, with the lanes idle and nothing in flight", window_cycles - window_ready_low, window_cycles, when));
+    expect_slices_stopped(when, start);
   endtask
 
-  // offer a bundle to an idle unit, which takes it one cycle after the offer
-  task wake_with(string what, bundle_t bundle);
+  // check that each slice clock stopped soon after the last port transfer and not again since start
+  function void expect_slices_stopped(string when, longint start);
+    for (int s = 0; s < SLICES; s++) begin
+      if (tru_inject_pkg::slice_macros[s] != 8) begin
+        fail($sformatf("slice %0d clock has %0d macros reporting it, expected 8, so it cannot be checked %s", s, tru_inject_pkg::slice_macros[s], when));
+        continue;
+      end
+      if (slice_edge_cycle[s] >= start)
+        fail($sformatf("slice %0d clock ran in cycle %0d %s, %0d cycles after the last port transfer, with the lanes idle and nothing in flight", s, slice_edge_cycle[s], when, slice_edge_cycle[s] - transfer_cycle_last));
+      else if (slice_edge_cycle[s] - transfer_cycle_last > slice_stop_max)
+        slice_stop_max = slice_edge_cycle[s] - transfer_cycle_last;
+    end
+    if (slice_stop_max > IDLE_SETTLE)
+      fail($sformatf("a slice clock ran %0d cycles after the last port transfer %s, more than %0d", slice_stop_max, when, IDLE_SETTLE));
+  endfunction
+
+  // offer a bundle to an idle unit, which takes it one cycle after the offer and wakes the named slices
+  task wake_with(string what, bundle_t bundle, logic [SLICES-1:0] woken, bit others_stay = 0);
+    longint unsigned edges [SLICES];
+    longint offered;
+    for (int s = 0; s < SLICES; s++)
+      edges[s] = tru_inject_pkg::slice_clock_edges[s];
+    offered = cycle;
+    clear_slice_wake();
     send(bundle);
     wait_sent();
     if (bundle_wait_last != 1)
       fail($sformatf("%s after an idle period accepted %0d cycles after it was offered, expected 1", what, bundle_wait_last));
     wait_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      if (woken[s] && tru_inject_pkg::slice_clock_edges[s] == edges[s])
+        fail($sformatf("%s after an idle period left the clock of slice %0d stopped", what, s));
+      if (!woken[s] && others_stay && tru_inject_pkg::slice_clock_edges[s] != edges[s])
+        fail($sformatf("%s after an idle period ran the clock of slice %0d, which it does not name", what, s));
+      if (woken[s])
+        $display("idle: %s ran slice %0d clock %0d edges, the first %0d cycles after the offer", what, s, tru_inject_pkg::slice_clock_edges[s] - edges[s], slice_wake_cycle[s] - offered);
+    end
     free_closed();
   endtask
 
@@ -1105,11 +1138,14 @@
     int page;
     int c;
     check_registers();
+    set_parked_traffic(1);
     tick(300);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
-    expect_asleep("of the idle window", 0, 1500);
+    expect_asleep("in the idle window", 0, 1500);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
     $display("idle: reqN_ready low in %0d of %0d cycles, %s", window_ready_low, window_cycles, progress());
+    $display("idle: slice clocks stopped %0d cycles after the last port transfer at most, %0d macros report them", slice_stop_max, tru_inject_pkg::slice_macros[0] + tru_inject_pkg::slice_macros[1] + tru_inject_pkg::slice_macros[2] + tru_inject_pkg::slice_macros[3]);
+    $display("idle: filter clock check skipped, since no macro model sits in the filter and the bench does not reach inside the unit; reqN_ready, which is low while the filter's gate is closed, is checked instead");
 
     // wake the unit with each kind of message, on each lane
     $display("idle: first message after an idle period");
@@ -1118,28 +1154,30 @@
     bundle.msg = '0;
     bundle.valid[0] = 1;
     bundle.msg[0] = grant_msg(page);
-    wake_with("grant on lane 0", bundle);
+    wake_with("grant on lane 0", bundle, 4'b0010, 1);
     expect_asleep("before a release", IDLE_SETTLE, 16);
     bundle.valid = 4'b0010;
     bundle.msg[1] = release_msg(page);
-    wake_with("release on lane 1", bundle);
+    wake_with("release on lane 1", bundle, 4'b0010, 1);
     expect_asleep("before a kill", IDLE_SETTLE, 16);
     c = lowest_free();
     bundle.valid = 4'b0100;
     bundle.msg[2] = kill_msg(page, page + 40);
-    wake_with("kill on lane 2", bundle);
+    wake_with("kill on lane 2", bundle, 4'b1111);
     expect_state(c, CX_FREE);
     expect_asleep("before a configuration", IDLE_SETTLE, 16);
     bundle.valid = 4'b1000;
     bundle.msg[3] = config_msg(int'(CFG_CEILING), 32767);
-    wake_with("configuration on lane 3", bundle);
+    wake_with("configuration on lane 3", bundle, 4'b0000);
     expect_asleep("before four grants", IDLE_SETTLE, 16);
     bundle.valid = 4'b1111;
     for (int l = 0; l < LANES; l++)
       bundle.msg[l] = grant_msg(page_at(l, l % 2, 90 + l, 0));
-    wake_with("four grants", bundle);
+    wake_with("four grants", bundle, 4'b1111);
     expect_asleep("after four grants", IDLE_SETTLE, 16);
     $display("idle: reqN_ready fell %0d cycles after the last accepted message", ready_high_last + 1 - accepted_cycle_last);
+    $display("idle: slice clocks stopped %0d cycles after the last port transfer at most", slice_stop_max);
+    set_parked_traffic(0);
     for (int l = 0; l < LANES; l++)
       lower_count(page_at(l, l % 2, 90 + l, 0), 1);
     wait_quiet();
