@@ -617,8 +617,15 @@ and while it holds an allocated context. Opening the gate in every cycle in whic
 pulse or a credit keeps those from being lost in a stopped partition. The wake from the filter is
 registered in cycle 1, and the slice's clock therefore runs at the edge that loads its input
 register. The
-top holds each gate open for a few cycles after its last reason, because a partition's
+top holds each gate open for four cycles after its last reason, because a partition's
 ``sts_busy`` reaches the enable two registers after its work starts.
+
+The gates read a lane's message pins only while its ``reqN_valid`` is high, so nothing that the pins
+carry with the valid low opens a gate. On an idle unit every root gate must be closed within 20
+cycles of the last transfer at the unit's ports (a message, response, completion or register
+access), and it must stay closed until the next message or register write. In the bench's
+``idle`` run at 32720e2 a slice clock stops at most 14 cycles after the last transfer, after a
+release.
 
 The filter's gate opens one cycle after a lane valid, not in the same cycle. A root gate is clocked
 about 450 ps ahead of the partitions' registers at SS, and a valid that arrives 400 ps after the mean
@@ -747,7 +754,8 @@ together.
      - the sustained rate with every context in flight, then grants on two lanes only and on all
        four, and the activity for power
    * - ``idle``
-     - the idle activity for power, and wake-up from stopped clocks
+     - the idle activity for power, stopped slice clocks under parked lane messages, and
+       wake-up from stopped clocks
    * - ``random`` (two seeds)
      - random traffic of every opcode, configuration between lanes, completions and frees
    * - ``cases``
