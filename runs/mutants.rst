@@ -21,12 +21,12 @@ and totals held while the unit idles.
      - 27 of 30 (90%)
      - 16 of 20 (80%)
    * - ``tru``
-     - 29 of 30 (96.7%)
-     - 17 of 20 (85%)
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
 
 The partition figures come from their whole sign-off runs at fe83e12 (slice) and 30f89fc (filter),
 recorded in ``runs/second-pass.rst``. The ``tru`` figures come from ``signoff run signoff/tru.toml
---only mutants`` at 657bb1e. The history of the top-level draw follows.
+--only lock,design,bench,mutants,coverage`` at 32720e2. The history of the top-level draw follows.
 
 Top level
 ---------
@@ -85,6 +85,12 @@ survivors:
    * - backed-up lanes and large totals added
      - 28 of 30
      - 17 of 20
+   * - skid register in the merge lanes (b73a613)
+     - 29 of 30
+     - 18 of 20
+   * - slice clocks checked in the idle run (32720e2)
+     - 30 of 30
+     - 20 of 20
 
 Two more bench additions came with the RTL changes of the second pass (c090dc1):
 
@@ -99,17 +105,46 @@ Two more bench additions came with the RTL changes of the second pass (c090dc1):
 Survivors left at ``tru``
 -------------------------
 
-These readings come from the RTL. The check's proof did not finish on them at the top's size.
+No mutant survives the draw at 32720e2. One more, bit 31 of an OR in the merge lane's head
+selection stuck at 0, was proved equivalent and replaced.
 
-- Three clock enables held open: the slice wake without its lane valid, the enable of slice 2
-  stuck at 1, and a slice's credit term stuck at 1. They keep slice clocks running longer, which
-  costs clock power but changes no port. Port traces of hand-made copies were equal to the design's
-  in 10 of the 12 runs, and in the other two differed only in when count writes landed.
-- A merge queue whose pointers are enabled during reset only while it holds an entry (``!rst_n``
-  inverted in its enable). From an all-zero power-up state its first reset leaves the pointers at
-  0, and 7 of the 12 runs then fail with stray responses. The check starts every mutant from all
-  ones, where the pointers are reset anyway, so no bench sequence shows it. This is a weakness of
-  the draw's start state, not of the test.
+The three clock enables held open that survived at b73a613 are now caught by the idle run: the
+slice wake taken from a lane's message pins without its valid (13), the enable of slice 2 stuck at
+1 (92) and a slice's credit term stuck at 1 (98). They changed no port, only how long slice clocks
+ran. Every macro model in a slice now counts the edges of its clock, which is the slice clock
+without a further gate, and the idle run checks them. Through the 1,500-cycle idle window and
+after each wake-up, the lanes' message pins carry grants, releases and kills that name every
+slice, with every valid low. Every slice clock must stop within 20 cycles of the last transfer at
+the ports and stay stopped through each window, and a grant or release must run the clock of its
+own slice and of no other. The first two failures of each mutant in the sign-off run read:
+
+.. code-block:: text
+
+   13, 98: ERROR cycle 1982: slice 0 clock ran in cycle 1982 in the idle window, 1800 cycles
+           after the last port transfer, with the lanes idle and nothing in flight
+   13, 98: ERROR cycle 1995: grant on lane 0 after an idle period ran the clock of slice 0,
+           which it does not name
+   92:     ERROR cycle 1982: slice 2 clock ran in cycle 1982 in the idle window, 1800 cycles
+           after the last port transfer, with the lanes idle and nothing in flight
+   92:     ERROR cycle 1995: grant on lane 0 after an idle period ran the clock of slice 2,
+           which it does not name
+
+The run's figures on the RTL are 14 cycles at most from the last transfer to a slice clock's last
+edge (after a release) and a first slice edge 3 cycles after each offer. The run also passes in a
+Verilator build with the flattened final netlist of the slice's last gate-level run in place of
+every slice, where the macros keep their names (``\u_u_pipe0.u_ram.u_bank0`` under
+``u_slice0``). The sign-off command's gate-level runs were not repeated.
+
+The bench cannot probe the filter's clock, because the filter holds no macro and the bench does
+not reach inside the unit. The run prints that this check is skipped, and the filter's gate is
+judged only through ``reqN_ready``, which is low while it is closed.
+
+Two of the three are kept as bad inputs, ``tests/cases/clock_control_wake_without_valid.sv`` and
+``tests/cases/clock_control_slice2_open.sv``. Each replaces ``rtl/tru_clock_control.sv`` in a
+Verilator build of the bench, and ``+test=idle`` then ends in ``BENCH FAIL``.
+
+The merge queue whose pointers are enabled during reset only while it holds an entry, a survivor
+of earlier draws that no sequence shows from the all-ones start, is not in the current draw.
 
 Survivors left at ``tru_slice``
 -------------------------------
