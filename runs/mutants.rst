@@ -152,7 +152,12 @@ Survivors left at ``tru_slice``
 These readings come from the RTL and were not proved.
 
 - Busy stuck at 1 or set too often (three mutants). Only the root clock gate reads a slice's busy,
-  so the effect is clock power, which no bench output shows.
+  so no port shows them, but the idle run's slice clock check now does. ``signoff run
+  signoff/tru_slice.toml --only lock,design,bench,mutants`` at b2d9979 catches 26 of 30 and 18 of
+  20, among them busy held at 1 (two mutants) and a scan chosen with nothing pending, all in the
+  idle run. Its six survivors are busy without the pipeline stages, the owed-credit bit, the
+  bypass reset, the free branch's failed constant, the scan accounting's cleared term and a scan
+  stage's account bit, which the items below describe.
 - Busy that misses the pipeline stages. The top holds the gate open for four cycles after its last
   reason, and credits owed keep busy high, so no operation is left in S1 to S3 when it closes.
 - The owed-credit bit of a credit counter. It only feeds busy, and a returning credit opens the
