@@ -157,7 +157,14 @@ build/$(1)/5_3_fill.inputs: build/$(1)/5_2_route.odb flow/fill.tcl flow/fill_cel
 build/$(1)/5_3_fill.odb: build/$(1)/5_3_fill.inputs
 	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
-build/$(1)/6_final.inputs: build/$(1)/5_3_fill.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+		flow/fill_cells.tcl $(COMMON_TCL) constraints/$(1).func.sdc FORCE
+	$$(record_inputs)
+
+build/$(1)/5_4_eco.odb: build/$(1)/5_4_eco.inputs
+	$$(call run_stage,$(1),5_4_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
+build/$(1)/6_final.inputs: build/$(1)/5_4_eco.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
 		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
