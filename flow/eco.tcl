@@ -48,11 +48,9 @@ proc clock_sinks {} {
   return $sinks
 }
 
-# Extract the routed wires and annotate every corner with them
-proc annotate_extraction {spef} {
-  global platform_dir eco_corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+# Annotate every corner with one extraction
+proc read_parasitics {spef} {
+  global eco_corners
   foreach corner $eco_corners {
     read_spef -corner $corner $spef
   }
@@ -122,9 +120,9 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Time the routed database
-define_process_corner -ext_model_index 0 X
-annotate_extraction $build/5_4_routed.spef
+# Time the routed database with the fill stage's extraction
+# Extracting here would drop the wires' patches from the database that this stage writes.
+read_parasitics $build/5_3_fill.spef
 report_stage_timing 5_4_routed
 puts [format "timing 5_4_routed: hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_slews 5_4_routed
@@ -294,8 +292,8 @@ if {[llength $slow_sinks]} {
   global_route -end_incremental -congestion_report_file $build/5_4_congestion.rpt
 
   # Take the wires off the other nets too, and route every net again on its guides
-  # The detailed router reads back the kept wires of a routed database as broken: with only the changed nets
-  # unrouted, its first pass on the slice ended with 561,613 markers and 852 connectivity breaks.
+  # Routing only the changed nets left 561,613 markers on the slice, on kept wires whose patches an
+  # extraction in the same session had dropped. It has not been tried since without that extraction.
   set kept 0
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -319,10 +317,13 @@ if {[llength $slow_sinks]} {
   check_placement -verbose
 }
 
-# Time the result
-annotate_extraction $build/5_4_eco.spef
+# Write the result, then extract and time it
+write_db $build/5_4_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_4_eco.spef
+read_parasitics $build/5_4_eco.spef
 report_stage_timing 5_4_eco
 puts [format "timing 5_4_eco: hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_slews 5_4_eco
 report_cells 5_4_eco
-write_db $build/5_4_eco.odb

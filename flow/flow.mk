@@ -154,10 +154,10 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.inputs
 build/$(1)/5_3_fill.inputs: build/$(1)/5_2_route.odb flow/fill.tcl flow/fill_cells.tcl $(COMMON_TCL) FORCE
 	$$(record_inputs)
 
-build/$(1)/5_3_fill.odb: build/$(1)/5_3_fill.inputs
+build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef &: build/$(1)/5_3_fill.inputs
 	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
-build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
 		flow/fill_cells.tcl $(COMMON_TCL) constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
