@@ -58,6 +58,11 @@ floorplan_extra_tru_slice :=
 floorplan_extra_tru_filter := build/tru_slice/outline.txt
 floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_SS.lib)
 
+# Every stage from placement on times the top against the partitions' views
+views_extra_tru_slice :=
+views_extra_tru_filter :=
+views_extra_tru := $(foreach level,$(PARTITIONS),$(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib))
+
 # The top's tree balances to the partitions' latencies at both corners
 route_extra_tru_slice :=
 route_extra_tru_filter :=
@@ -90,14 +95,14 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_2_pdn.inputs
 	$$(call run_stage,$(1),2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 build/$(1)/3_place.inputs: build/$(1)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(COMMON_TCL) flow/$(1).tcl \
-		constraints/$(1).func.sdc FORCE
+		constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/3_place.odb: build/$(1)/3_place.inputs
 	$$(call run_stage,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
 
 build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock.tcl flow/cts_settings.tcl $(COMMON_TCL) flow/$(1).tcl \
-		constraints/$(1).func.sdc $(route_extra_$(1)) FORCE
+		constraints/$(1).func.sdc $(route_extra_$(1)) $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/4_cts.odb: build/$(1)/4_cts.inputs
@@ -139,7 +144,7 @@ define route_rules
 route-$(1): build/$(1)/6_final.gds
 
 build/$(1)/5_1_grt.inputs: build/$(1)/4_cts.odb flow/global_route.tcl flow/route_settings.tcl flow/cts_settings.tcl \
-		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc FORCE
+		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.inputs
@@ -158,14 +163,14 @@ build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef &: build/$(1)/5_3_fill.inputs
 	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
 build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
-		flow/fill_cells.tcl $(COMMON_TCL) constraints/$(1).func.sdc FORCE
+		flow/fill_cells.tcl $(COMMON_TCL) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_4_eco.odb: build/$(1)/5_4_eco.inputs
 	$$(call run_stage,$(1),5_4_eco,$(OPENROAD_RUN) flow/eco.tcl)
 
 build/$(1)/6_final.inputs: build/$(1)/5_4_eco.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
-		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
+		$(COMMON_TCL) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_final.inputs
