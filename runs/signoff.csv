@@ -1,7 +1,7 @@
 name,figure,value
 tru_filter,bench_completion_latency_cycles,12
-tru_filter,bench_cycles,3873
-tru_filter,bench_grant_latency_cycles,10
+tru_filter,bench_cycles,3881
+tru_filter,bench_grant_latency_cycles,11
 tru_filter,bench_grants_updates_per_cycle,4
 tru_filter,bench_idle_end_ns,1982.5
 tru_filter,bench_idle_start_ns,482.5
@@ -17,14 +17,14 @@ tru_filter,excepted_endpoints,4
 tru_filter,exceptions,3
 tru_filter,hold_slack_ns,0.001028
 tru_filter,period_ns,1
-tru_filter,power_mw,8.55432
+tru_filter,power_mw,8.54512
 tru_filter,setup_slack_ns,0.005305
 tru_filter,synth_cells,26802
 tru_filter,timed_endpoints,31644
 tru_filter,wire_length_um,278835
 tru_slice,bench_completion_latency_cycles,12
-tru_slice,bench_cycles,3873
-tru_slice,bench_grant_latency_cycles,10
+tru_slice,bench_cycles,3881
+tru_slice,bench_grant_latency_cycles,11
 tru_slice,bench_grants_updates_per_cycle,4
 tru_slice,bench_idle_end_ns,1982.5
 tru_slice,bench_idle_start_ns,482.5
@@ -33,15 +33,15 @@ tru_slice,bench_split_updates_per_cycle,4
 tru_slice,bench_updates_per_cycle,4
 tru_slice,bench_workload_end_ns,1766.5
 tru_slice,bench_workload_start_ns,516.5
-tru_slice,cell_area_um2,2526.85
+tru_slice,cell_area_um2,2527.01
 tru_slice,core_area_um2,8545.05
 tru_slice,die_area_um2,8987.11
 tru_slice,excepted_endpoints,4
 tru_slice,exceptions,3
-tru_slice,hold_slack_ns,0.001753
+tru_slice,hold_slack_ns,0.001541
 tru_slice,period_ns,1
-tru_slice,power_mw,73.4834
-tru_slice,setup_slack_ns,0.017004
+tru_slice,power_mw,73.4963
+tru_slice,setup_slack_ns,0.015869
 tru_slice,synth_cells,15678
 tru_slice,timed_endpoints,15128
-tru_slice,wire_length_um,107901
+tru_slice,wire_length_um,107874
