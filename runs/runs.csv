@@ -28,3 +28,9 @@ pass3-grt,tru,c22b691,global route,-1314.4,-321024.1,-735.3,0,not run,31308,not 
 pass3-grt-055,tru,c22b691,global route,not run,not run,not run,3834,not run,28758,not counted,density 0.55; 50 rounds; GRT-0116
 pass3,tru_slice,b0bde54,final,17.0,0.0,1.8,0,0,17972,4816.2,sign-off OPEN; clock slew 61.09 ps at one pin
 pass3,tru_filter,b0bde54,final,5.3,0.0,1.0,0,0,30534,5353.3,sign-off OPEN; signal slew 348.9 ps at 19 pins at SS
+pass4-trial-place,tru,4ec3822,place,-162.3,-26557.3,not run,not run,not run,26196,not counted,filter column blocked; third pass's RTL; report before the placement estimate fix
+pass4-trial-cts,tru,4ec3822,cts,11.2,0.0,not run,not run,not run,28705,not counted,filter column blocked
+pass4-trial-grt,tru,4ec3822,global route,-21.4,-257.1,1.4,0,not run,29451,not counted,converged in 2 min 56 s
+pass4-trial-route,tru,4ec3822,detailed route,not run,not run,not run,0,1,29451,not counted,57 passes in 1 h 03 min; one short at the filter's M6 obstruction
+pass4,tru_slice,5ecd89a,final,15.9,0.0,1.5,0,0,16518,4774.2,routed ECO (one clock sink moved; rerouted); sign-off OPEN 26 passed; rtl open
+pass4,tru_filter,5ecd89a,final,5.3,0.0,1.0,0,0,29548,5324.5,routed ECO (7 SLVT swaps); sign-off OPEN 25 passed; signal slew 320.3 ps at 1 pin

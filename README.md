@@ -16,16 +16,17 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. Both partitions are routed to GDS with their hand-off views. The
-slice was rebuilt from its tree stage at b0bde54 and signed off as SIGNOFF OPEN (25 checks passed;
-clock slew 61.09 ps at one pin and the rtl check's register names open); the filter's rebuild at
-b0bde54 is SIGNOFF OPEN too (25 passed; signal slew 348.9 ps at 19 pins at SS open). The top's global
-route now converges (0 overflows, `runs/third-pass.rst`), but gated clock branches of its counting
-tree cross the die and the routed estimate reads -1,314 ps setup and -735 ps hold, so the top has no
-detailed route, GDS or sign-off run, and flat timing on final netlists has not been run. The RTL is
-not frozen. Figures come from commits b0bde54 (partition rebuilds and sign-off runs), c22b691 (top
-floorplan, placement and global route) and 657bb1e (top mutants), as
-`runs/third-pass.rst` and `runs/second-pass.rst` give them.
+The design is not signed off. Both partitions are routed to GDS with their hand-off views and a
+routed ECO stage, and each is SIGNOFF OPEN: the slice with 26 checks passed (the rtl check's register
+names open), the filter with 25 passed (signal slew 320.3 ps at one pin at SS open). The top is now
+routed in detail with no marker (57 min on 4 threads) on those views. Its routed database reads
++13.8 ps setup and -10.9 ps hold, with 335 pins over the signal slew limit and 21 clock sinks over 60
+ps at TT, which its ECO stage is repairing by routing it again. The top's GDS, whole sign-off run,
+flat timing on final netlists and the project's netlist checks at the top follow from that stage
+(`runs/fourth-pass.rst`). The top's placement misses the specification's -50 ps bar (-150.2 ps with
+an ideal clock, on the request pins into the lane wake registers; the tree stage meets setup). Figures
+come from commit 5ecd89a (partition ECO and sign-off runs) and 0e21315 (top placement, tree, global and
+detailed route), as `runs/fourth-pass.rst` gives them; older rows name their own record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,17 +36,19 @@ floorplan, placement and global route) and 657bb1e (top mutants), as
 | sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 17.0 ps and 1.8 ps | `runs/third-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 5.3 ps and 1.0 ps | `runs/third-pass.rst` |
-| clock pin slew at TT | at most 60 ps | slice 61.09 ps at 1 pin (open), filter 41.7 ps | `runs/third-pass.rst`, `runs/second-pass.rst` |
-| signal slew at SS, `tru_filter` | at most 320 ps | 348.9 ps at 19 pins (open; 487 ps at 40 before) | `runs/third-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 15.9 ps and 1.5 ps | `runs/fourth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 5.3 ps and 1.0 ps | `runs/fourth-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 57.7 ps, filter 41.0 ps | `runs/fourth-pass.rst` |
+| signal slew at SS, `tru_filter` | at most 320 ps | 320.3 ps at 1 pin (open; 348.9 ps at 19 before the ECO stage) | `runs/fourth-pass.rst` |
 | port register skew | within 50 ps of the mean | slice 35.1 ps, filter 32.9 ps (SS) | `runs/second-pass.rst` |
 | static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/second-pass.rst` |
 | DRC, LVS, equivalence, gate-level bench | pass | pass at both partitions; the slice's rtl check matches all but 212 register names (open) | `runs/second-pass.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
-| top global route | no overflow | 0 overflows (12 min 55 s); 3,834 at a density of 0.55 | `runs/third-pass.rst` |
+| top global route | no overflow | 0 overflows (2 min 56 s in a trial, filter column blocked) | `runs/fourth-pass.rst` |
+| top placement at SS, ideal clock | at least -50 ps | -150.2 ps (open; request pins into the lane wake registers) | `runs/fourth-pass.rst` |
+| top detailed route | no marker | 0 markers (57 min, 4 threads) | `runs/fourth-pass.rst` |
 | idle standard-cell power | at most 15% of sustained | 8.8% on this pass's placed netlists, no clock tree | `runs/second-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 26,962 flops, by level and flat (this pass's placed netlists) | `runs/second-pass.rst` |
 | four-state reset, control outputs | none unknown | none unknown (RTL and this pass's placed netlist) | `runs/second-pass.rst` |
@@ -53,33 +56,30 @@ floorplan, placement and global route) and 657bb1e (top mutants), as
 | SLVT share | at most 28% per level | slice 0.8%, filter 0.8% (final), top 1.6% (tree stage) | `runs/second-pass.rst` |
 | channels between partitions | at most 12 um | 11.88, 11.88, 6.40 and 6.83 um | `runs/second-pass.rst` |
 | line and branch coverage | at least 90% per level | 100/100 at every level | `runs/second-pass.rst` |
-| mutants | 26 of 30 and 14 of 20 | slice 26/15, filter 27/16, top 29/17 | `runs/second-pass.rst`, `runs/mutants.rst` |
+| mutants | 26 of 30 and 14 of 20 | slice 26/18, filter 28/16, top 30/20 | `runs/fourth-pass.rst`, `runs/mutants.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants and coverage in CI
 at every level, constraints for both modes at every level, the flow through clock tree, routing, fill,
-extraction, GDS and hand-off views at both partitions (setup and hold met in sign-off at both), and the
-project's own checks: flat timing, SLVT share, channels and starting utilization, scan shift, four-state
+extraction, GDS and hand-off views at both partitions (setup and hold met in sign-off at both), a routed
+ECO stage, the top's detailed route with no marker, and the project's own checks: flat timing, SLVT share, channels and starting utilization, scan shift, four-state
 reset and the idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's clock: gated branches of the counting tree cross the die once its global route converges
-  (-735 ps hold on the routed estimate), and so its detailed route, GDS and sign-off run, flat timing
-  on the final netlists and the project's scan, reset and idle-power checks on final netlists;
-  `runs/third-pass.rst` gives the analysis and the next change;
-- the top's placed slack at SS with an ideal clock (-347.7 ps at a density of 0.40, on the merge lane's
-  arbitration into the response registers);
-- the slice's clock slew (61.09 ps at one pin) and the rtl check's 212 unmatched register names, and
-  the filter's signal slew (348.9 ps at 19 pins at SS), which wants a slew margin in the
-  global-route repair or a routed ECO;
-- the common partition insertion target of 365 ps, which now costs both partitions about 100 ps of
-  pad buffers, since the filter's tree with four-times clock gates is 266 ps as built;
-- a scripted ECO stage on a routed database: the first attempt's incremental reroute left the slice with
-  556,352 router markers, and the stage was taken out of the flow;
+- the top's ECO stage, GDS and whole sign-off run, flat timing on the final netlists of all three
+  levels, and the project's scan, reset and idle-power checks on the final netlists;
+- the top's placed slack at SS with an ideal clock (-150.2 ps on the paths from the request pins into
+  the lane wake registers, which sit at the root gates so that the gates' enables meet timing);
+- the filter's signal slew (320.3 ps at one pin), which only a buffer and a whole reroute of the filter
+  would clear, and the slice's rtl check (212 unmatched register names);
+- the common partition insertion target of 365 ps, which costs both partitions about 100 ps of pad
+  buffers;
+- an incremental reroute in the ECO stage: routing only the changed nets stops on DRT-1231 on a
+  reloaded database, so the stage routes a block again whole when a clock sink moves;
 - eight shootdowns in flight (`CONTEXTS` is 6, the value nearest the planned size);
-- RTL freeze, which waits for the top's route; the outline that the floorplan derives is stated in
-  `doc/plan.rst` (311.688 x 208.440 um).
+- RTL freeze, which waits for the top's sign-off run; the outline that the floorplan derives is stated
+  in `doc/plan.rst` (309.528 x 216.54 um, 67,025 um²).
 
 ## Using the repository
 
