@@ -192,3 +192,46 @@ the placement stage depended on the views (the partitions' placements were byte-
 The signal slew misses are on the long nets from the top's logic to the slices' pins, which the
 global-route stage had repaired on its estimate. The ECO stage moved 7 clock sinks to nearer leaves,
 added 76 buffers, resized 22 cells and is routing the top again whole.
+
+Top sign-off run
+----------------
+
+The ECO stage's reroute of the top had not finished when this record was written, so the top's
+whole sign-off run was made on its routed database without the ECO stage: the fill stage's database
+taken through the final stage and GDS streaming in a scratch build at 0e21315 (``signoff run
+signoff/tru.toml -j 4 --record``, 69 min, most of it drc and mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - verdict
+     - SIGNOFF FAIL, 23 passed
+   * - drc, lvs, routing, grid, ir, power, equiv, rtl, gatesim, bench, mutants, coverage
+     - pass (drc on 137 of the die's 682 windows)
+   * - slack
+     - setup -8.3 ps at SS (``rsp0_ready`` to ``rsp0_msg[5]_reg/D``, 13 of 15,999 endpoints), hold
+       -2.2 ps at FF (one endpoint)
+   * - clocks
+     - slew 84.7 ps at 21 of 7,420 sinks at TT, port register skew 79.4 ps at 4 of 276 (management)
+   * - electrical
+     - 61 pins over 320 ps at SS, worst 465.8 ps
+   * - structure, crossings
+     - 142 constant outputs, 26 unread inputs and 20 scan-input crossings unlisted; they are now
+       listed with their reasons, and both checks pass on the same database
+   * - levels
+     - the scratch build streamed the partitions' GDS again, so no partition run had judged those
+       files; in the main build the partitions' own runs judged theirs
+
+Flat timing on the final netlists of every level (the top's without the ECO stage; ``python3
+scripts/flat_timing.py --stage 6_final``) reads +5.3 ps setup and +8.3 ps hold at SS, +172.3 ps and
+-3.4 ps (TNS -65.9 ps) at FF, and -2.2 ps hold in shift at FF. The partitions' minimum input and
+output delays (20 and 0 ps) are not met in the flat design: the filter's earliest input arrives at
+-6.8 ps (``req3_msg``) and the slices' outputs need minimum output delays down to -74.9 ps
+(``tot_data``), so 27 budget items fail. The script's pattern for the minimum input delay was
+brought up to the constraints, which now give registered and scan inputs their own minimum.
+
+Not run: the project's scan, reset and idle-power checks on the final netlists, and the sign-off run
+of the top after its ECO stage. The RTL is not declared frozen, since the top's sign-off is not clean
+yet; no RTL change since 6cd6c4a was asked for by these runs.

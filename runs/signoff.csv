@@ -1,4 +1,27 @@
 name,figure,value
+tru,bench_completion_latency_cycles,12
+tru,bench_cycles,3881
+tru,bench_grant_latency_cycles,11
+tru,bench_grants_updates_per_cycle,4
+tru,bench_idle_end_ns,1982.5
+tru,bench_idle_start_ns,482.5
+tru,bench_kill_wait_cycles,4
+tru,bench_split_updates_per_cycle,4
+tru,bench_updates_per_cycle,4
+tru,bench_workload_end_ns,1766.5
+tru,bench_workload_start_ns,516.5
+tru,cell_area_um2,4636.51
+tru,core_area_um2,65893.6
+tru,die_area_um2,67025.2
+tru,excepted_endpoints,24
+tru,exceptions,5
+tru,hold_slack_ns,-0.002214
+tru,period_ns,1
+tru,power_mw,7.84925
+tru,setup_slack_ns,-0.008325
+tru,synth_cells,18862
+tru,timed_endpoints,32492
+tru,wire_length_um,436472
 tru_filter,bench_completion_latency_cycles,12
 tru_filter,bench_cycles,3881
 tru_filter,bench_grant_latency_cycles,11

@@ -49,7 +49,7 @@ def budgets(level, mode):
         "setup_uncertainty": r"^set_clock_uncertainty -setup (\d+(?:\.\d+)?) ",
         "hold_uncertainty": r"^set_clock_uncertainty -hold (\d+(?:\.\d+)?) ",
         "input_max": r"^set_input_delay \{\*\}\$outside -max (-?\d+(?:\.\d+)?) \$inputs$",
-        "input_min": r"^set_input_delay \{\*\}\$outside -min (-?\d+(?:\.\d+)?) \$inputs$",
+        "input_min": r"^set_input_delay \{\*\}\$outside -min (-?\d+(?:\.\d+)?) \$registered_inputs$",
         "output_max": r"^set_output_delay \{\*\}\$outside -max (-?\d+(?:\.\d+)?) \[all_outputs\]$",
         "output_min": r"^set_output_delay \{\*\}\$outside -min (-?\d+(?:\.\d+)?) \[all_outputs\]$",
     }

@@ -18,15 +18,15 @@ and the test that covers each one.
 
 The design is not signed off. Both partitions are routed to GDS with their hand-off views and a
 routed ECO stage, and each is SIGNOFF OPEN: the slice with 26 checks passed (the rtl check's register
-names open), the filter with 25 passed (signal slew 320.3 ps at one pin at SS open). The top is now
-routed in detail with no marker (57 min on 4 threads) on those views. Its routed database reads
-+13.8 ps setup and -10.9 ps hold, with 335 pins over the signal slew limit and 21 clock sinks over 60
-ps at TT, which its ECO stage is repairing by routing it again. The top's GDS, whole sign-off run,
-flat timing on final netlists and the project's netlist checks at the top follow from that stage
-(`runs/fourth-pass.rst`). The top's placement misses the specification's -50 ps bar (-150.2 ps with
-an ideal clock, on the request pins into the lane wake registers; the tree stage meets setup). Figures
-come from commit 5ecd89a (partition ECO and sign-off runs) and 0e21315 (top placement, tree, global and
-detailed route), as `runs/fourth-pass.rst` gives them; older rows name their own record.
+names open), the filter with 25 passed (signal slew 320.3 ps at one pin at SS open). The top is routed
+in detail with no marker and streamed to GDS on those views. Its whole sign-off run, made on the
+routed database before the top's ECO stage, is SIGNOFF FAIL with 23 checks passed: drc, lvs, routing,
+equivalence and the gate-level bench pass, and setup (-8.3 ps), hold (-2.2 ps), clock slew (84.7 ps at
+21 sinks), port register skew (79.4 ps) and signal slew (61 pins) miss. The top's ECO stage, which
+repairs the slews and routes it again, was still running. Flat timing on the final netlists reads
++5.3 ps setup and -3.4 ps hold. The top's placement misses the -50 ps bar (-150.2 ps with an ideal
+clock). Figures come from commits 5ecd89a (partition ECO and sign-off runs) and 0e21315 (top
+placement, routing and sign-off run), as `runs/fourth-pass.rst` gives them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ detailed route), as `runs/fourth-pass.rst` gives them; older rows name their own
 | idle standard-cell power | at most 15% of sustained | 8.8% on this pass's placed netlists, no clock tree | `runs/second-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 26,962 flops, by level and flat (this pass's placed netlists) | `runs/second-pass.rst` |
 | four-state reset, control outputs | none unknown | none unknown (RTL and this pass's placed netlist) | `runs/second-pass.rst` |
-| flat timing across the levels | 0 | placed estimate of an earlier pass only: -118.4 ps setup, -10.5 ps hold | `runs/flat-timing.rst` |
+| flat timing across the levels | 0 | final netlists (top before its ECO stage): +5.3 ps setup, -3.4 ps hold at FF (open) | `runs/fourth-pass.rst` |
 | SLVT share | at most 28% per level | slice 0.8%, filter 0.8% (final), top 1.6% (tree stage) | `runs/second-pass.rst` |
 | channels between partitions | at most 12 um | 11.88, 11.88, 6.40 and 6.83 um | `runs/second-pass.rst` |
 | line and branch coverage | at least 90% per level | 100/100 at every level | `runs/second-pass.rst` |
@@ -67,8 +67,10 @@ reset and the idle-power ratio, each seen to fail on a bad input (`make physical
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's ECO stage, GDS and whole sign-off run, flat timing on the final netlists of all three
-  levels, and the project's scan, reset and idle-power checks on the final netlists;
+- the top's sign-off misses (setup -8.3 ps, hold -2.2 ps, clock slew, port register skew and signal
+  slew, before its ECO stage), the ECO stage's result, flat hold (-3.4 ps) and the partitions' minimum
+  delay budgets in the flat design, and the project's scan, reset and idle-power checks on the final
+  netlists;
 - the top's placed slack at SS with an ideal clock (-150.2 ps on the paths from the request pins into
   the lane wake registers, which sit at the root gates so that the gates' enables meet timing);
 - the filter's signal slew (320.3 ps at one pin), which only a buffer and a whole reroute of the filter
