@@ -224,6 +224,9 @@ signoff/tru.toml -j 4 --record``, 69 min, most of it drc and mutants).
      - the scratch build streamed the partitions' GDS again, so no partition run had judged those
        files; in the main build the partitions' own runs judged theirs
 
+.. image:: images/tru_final.png
+   :alt: routed top before its ECO stage, filled rows, top routes on M5 to M7 over the slices
+
 Flat timing on the final netlists of every level (the top's without the ECO stage; ``python3
 scripts/flat_timing.py --stage 6_final``) reads +5.3 ps setup and +8.3 ps hold at SS, +172.3 ps and
 -3.4 ps (TNS -65.9 ps) at FF, and -2.2 ps hold in shift at FF. The partitions' minimum input and
