@@ -134,7 +134,17 @@ module tru_clock_control
 
   // The filter wakes one cycle after a lane valid, since the root gate is clocked about 450 ps ahead of the
   // registers and a valid from the pins reaches it too late. The lanes are ready only while its gate is open.
-  assign filter_awake = enable[FILTER];
+  // The lanes' ready comes from a register that is set only when the gate is sure to be open in the next
+  // cycle (a reason now, a lane valid now, or more than one cycle of linger left), because the enable itself
+  // ORs registers from across the band and reached the west edge pins 165 ps late. Reset sets it, since reset
+  // loads the linger count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_awake <= 1'b1;
+    end else begin
+      filter_awake <= reason[FILTER] || (lane_valid != '0) || (linger[FILTER] > LINGER_W'(1));
+    end
+  end
 
   tru_clock_gate u_filter_gate (
     .clk(clk),
