@@ -37,7 +37,7 @@ SIM_THREADS ?= 3
 # The project's own checks that make signoff runs besides the sign-off command
 SIGNOFF_EXTRA := flat-timing slvt channels utilization scan-sim reset-sim idle-power
 
-.PHONY: signoff-extra $(SIGNOFF_EXTRA) sim-cases
+.PHONY: signoff-extra $(SIGNOFF_EXTRA) sim-cases bench-cases
 
 signoff-extra: $(SIGNOFF_EXTRA)
 
@@ -64,7 +64,7 @@ define expect_sim_failure
 endef
 
 # See each simulation check fail on its bad input
-sim-cases:
+sim-cases: bench-cases
 	$(call expect_sim_failure,scan-sim,chain 1: output never known,\
 		python3 scripts/scan_sim.py --netlist tests/cases/scan_broken_chain.v --top scan_case)
 	$(call expect_sim_failure,reset-sim,rsp0_valid unknown after rising edge,\
@@ -74,6 +74,20 @@ sim-cases:
 		python3 scripts/idle_power.py --reports tests/cases/idle_power_high_idle/workload.json \
 		tests/cases/idle_power_high_idle/workload_macros.json tests/cases/idle_power_high_idle/idle.json \
 		tests/cases/idle_power_high_idle/idle_macros.json)
+
+# Pass the bench's idle and collisions runs on the RTL, then see their checks fail on bad inputs
+bench-cases:
+	python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=idle
+	python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions
+	$(call expect_sim_failure,bench-wake-without-valid,slice 0 clock ran in cycle,\
+		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=idle \
+		--replace rtl/tru_clock_control.sv=tests/cases/clock_control_wake_without_valid.sv --expect "slice 0 clock ran in cycle")
+	$(call expect_sim_failure,bench-slice2-open,slice 2 clock ran in cycle,\
+		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=idle \
+		--replace rtl/tru_clock_control.sv=tests/cases/clock_control_slice2_open.sv --expect "slice 2 clock ran in cycle")
+	$(call expect_sim_failure,bench-arbiter-wrap-repeat,follows source,\
+		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
+		--replace rtl/tru_arbiter.sv=tests/cases/arbiter_wrap_repeat.sv --expect "follows source")
 
 # Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python

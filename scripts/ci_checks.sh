@@ -44,6 +44,9 @@ for level in tru_slice tru_filter tru; do
     "signoff/${level}.toml" --only lock,design,bench,mutants,coverage --out "build/signoff-ci/${level}.function"
 done
 
+# See the bench's slice clock and round-robin checks fail on their bad inputs
+run_check "bench-cases" make -s bench-cases SIM_THREADS=3
+
 # Build both partitions through placement, and synthesize the top
 # The filter is placed so that its early check sees the scan chains, which the functional mode's scan-input
 # exception needs to match a path.
