@@ -141,7 +141,26 @@ judged only through ``reqN_ready``, which is low while it is closed.
 
 Two of the three are kept as bad inputs, ``tests/cases/clock_control_wake_without_valid.sv`` and
 ``tests/cases/clock_control_slice2_open.sv``. Each replaces ``rtl/tru_clock_control.sv`` in a
-Verilator build of the bench, and ``+test=idle`` then ends in ``BENCH FAIL``.
+Verilator build of the bench, and ``+test=idle`` then ends in ``BENCH FAIL``. Each differs from
+the RTL only in its planted line and its title. ``make bench-cases`` runs both with ``scripts/bench_case.py``,
+which builds the bench from the design's file list with one file replaced and exits 1 only when
+the run ends in ``BENCH FAIL`` with the expected error, 0 when it passes and 2 when it cannot be
+judged. The same target first runs ``+test=idle`` and ``+test=collisions`` on the unchanged RTL,
+which must pass, and then ``+test=collisions`` with ``tests/cases/arbiter_wrap_repeat.sv`` in place
+of ``rtl/tru_arbiter.sv``, which must fail the round-robin check. At 4d9a1f9 the first errors read:
+
+.. code-block:: text
+
+   wake without valid: ERROR cycle 1982: slice 0 clock ran in cycle 1982 in the idle window, 1800
+                       cycles after the last port transfer, with the lanes idle and nothing in flight
+   slice 2 open:       ERROR cycle 1982: slice 2 clock ran in cycle 1982 in the idle window, 1800
+                       cycles after the last port transfer, with the lanes idle and nothing in flight
+   arbiter wrap:       ERROR cycle 22060: lane 0: response 7 came from source 1, but source 2 follows
+                       source 1 among sources 110010110 (order 8 1 2 4 7 8 1 1 2 4 7 8 1 1 2 4 7 8 ...)
+
+The wake case ends in ``BENCH FAIL 30 errors``, the open gate in ``BENCH FAIL 8 errors`` and the
+arbiter in ``BENCH FAIL 12 errors``. From empty build folders the target took 1 min 46 s on 3
+threads, nearly all of it in the four Verilator builds.
 
 The merge queue whose pointers are enabled during reset only while it holds an entry, a survivor
 of earlier draws that no sequence shows from the all-ones start, is not in the current draw.

@@ -91,7 +91,7 @@ The Murphi models also need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the slice and filter flows through placement, the floorplan check and `signoff run --early` at every level |
+| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the bench's bad inputs (`make bench-cases`), the slice and filter flows through placement, the floorplan check and `signoff run --early` at every level |
 | `make place` | synthesis, floorplan, power grid and placement of every level under `build/` |
 | `make route-LEVEL` | one level through clock tree, routing, fill, extraction and GDS |
 | `make` (`make views`) | every level to GDS, with each partition's LEF and Liberty at SS, TT and FF, and each level's netlist, SPEF and SDC (`build/LEVEL/6_final.*`) |
@@ -99,5 +99,6 @@ The Murphi models also need the Debian package `rumur`.
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
+| `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock and round-robin checks must catch |
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
