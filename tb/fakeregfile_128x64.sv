@@ -53,7 +53,7 @@ module fakeregfile_128x64 (
 
   always @(posedge wclk) begin
     if (probe_slice >= 0)
-      note_clock(probe_slice);
+      note_clock(probe_slice, $realtime);
   end
 
 endmodule

@@ -66,9 +66,10 @@ package tru_inject_pkg;
   endfunction
 
   // count one slice clock edge, whichever of its macros reports it first
-  function automatic void note_clock(input int slice);
-    if (slice_clock_last[slice] != $realtime) begin
-      slice_clock_last[slice] = $realtime;
+  // The caller passes the time, because Icarus cannot take $realtime in a package function.
+  function automatic void note_clock(input int slice, input realtime now);
+    if (slice_clock_last[slice] != now) begin
+      slice_clock_last[slice] = now;
       slice_clock_edges[slice] = slice_clock_edges[slice] + 1;
     end
   endfunction
