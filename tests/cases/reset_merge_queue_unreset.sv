@@ -18,29 +18,45 @@ module tru_merge_queue #(
 
   logic [DEPTH-1:0] write_select;
   logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0] read_next;
 
-  // rotate one-hot pointers and count entries
+  // rotate the write pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
-    end else begin
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
-      end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+    end else if (push) begin
+      write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+    end
+  end
+
+  // rotate the read pointer
+  // pop comes from the lane's arbiter late in the cycle, too late for a clock gate's enable. The pointer
+  // is therefore enabled while the queue holds an entry, and its step is written as gates rather than a
+  // multiplexer, so that synthesis keeps that enable.
+  assign read_next = ({read_select[DEPTH-2:0], read_select[DEPTH-1]} & {DEPTH{pop}})
+      | (read_select & {DEPTH{!pop}});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || available) begin
+      read_select <= rst_n ? read_next : DEPTH'(1);
+    end
+  end
+
+  // count entries
+  // available is a register of its own, because it starts the lane's arbitration.
+  always_ff @(posedge clk) begin
+    if (push && !pop) begin
+      count <= count + 1'b1;
+      available <= 1'b1;
+    end else if (pop && !push) begin
+      count <= count - 1'b1;
+      available <= (count != COUNT_W'(1));
     end
   end
 
   // store entries
-  // The head is read by the lane's own AND-OR with read_select, to avoid a multiplexer per queue.
+  // The head is read by the lane's own AND-OR with read_select, to avoid a multiplexer per queue. The
+  // queue has no full check, because the credits of its source never let more than DEPTH entries wait.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     always_ff @(posedge clk) begin
       if (push && write_select[entry]) begin
@@ -48,7 +64,5 @@ module tru_merge_queue #(
       end
     end
   end
-
-  assign available = (count != '0);
 
 endmodule
