@@ -63,8 +63,9 @@ define expect_sim_failure
 	@echo "$(1): failed as expected"
 endef
 
-# See each simulation check fail on its bad input
+# See each simulation check fail on its bad input, and the scan shift pass behind a skewed clock
 sim-cases: bench-cases
+	python3 scripts/scan_sim.py --netlist tests/cases/scan_skewed_clock.v --top scan_skew
 	$(call expect_sim_failure,scan-sim,chain 1: output never known,\
 		python3 scripts/scan_sim.py --netlist tests/cases/scan_broken_chain.v --top scan_case)
 	$(call expect_sim_failure,reset-sim,rsp0_valid unknown after rising edge,\
