@@ -161,14 +161,14 @@ estimate_parasitics -placement -spef_file {spef}
 
 
 def parasitics(stage, build, timeout):
-    """Extracted TT parasitics where the stage has them, else placement estimates."""
-    found = {level: netsim.ROOT / "build" / level / f"{stage}_TT.spef" for level in LEVELS}
-    if all(path.exists() for path in found.values()):
-        return found, "extracted TT SPEF"
-    if any(path.exists() for path in found.values()):
+    """The flow's extracted parasitics at the final stage, else placement estimates."""
+    if stage == "6_final":
+        found = {level: netsim.ROOT / "build" / level / "6_final.spef" for level in LEVELS}
         missing = [str(path) for path in found.values() if not path.exists()]
-        raise Failure(f"TT SPEF missing for some levels: {', '.join(missing)}")
-    say(TAG, f"no TT SPEF for {stage}; estimating wire parasitics from placement")
+        if missing:
+            raise Failure(f"extracted SPEF missing: {', '.join(missing)}")
+        return found, "extracted SPEF"
+    say(TAG, f"no extraction at {stage}; estimating wire parasitics from placement")
     return {level: estimate_parasitics(level, stage, build, timeout) for level in LEVELS}, \
         "wire parasitics estimated from placement (no extraction at this stage)"
 
@@ -284,14 +284,17 @@ def main():
         judge(workload, idle)
         return
     build = netsim.ROOT / "build" / "sim" / "power" / args.stage
+    build.mkdir(parents=True, exist_ok=True)
+
+    # Find the parasitics before the long simulation
+    spefs, basis = parasitics(args.stage, build, args.timeout)
+    say(TAG, f"netlists {args.stage}, TT corner, {basis}")
     binary = build_simulation(args.stage, build, args.threads, args.timeout)
     jobs = max(1, min(2, args.threads))
     with ThreadPoolExecutor(jobs) as pool:
         windows = dict(zip(RUNS, pool.map(lambda run: bench_run(binary, run, build, args.timeout), RUNS)))
         vcds = dict(zip(RUNS, pool.map(lambda run: window_run(binary, run, windows[run], build, args.timeout),
                                        RUNS)))
-    spefs, basis = parasitics(args.stage, build, args.timeout)
-    say(TAG, f"netlists {args.stage}, TT corner, {basis}")
     with ThreadPoolExecutor(jobs) as pool:
         cells = dict(zip(RUNS, pool.map(lambda run: power(run, args.stage, vcds[run], spefs, build, args.timeout),
                                         RUNS)))
