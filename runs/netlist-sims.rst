@@ -307,3 +307,88 @@ What was checked and what is open:
   before, -329.7 ps after, TNS -23,330 ps before and -15,748 ps after).
 - No clock tree and no extracted parasitics, as in the first measurement. The 234 clock gates
   add tree load that the routed figures will show.
+
+Final partition netlists
+------------------------
+
+The three simulations were run on the final netlists of both partitions (``6_final.v`` and
+``6_final.spef`` after their routed ECO stage, as the fourth pass records them) with the scripts of
+commit 20c7a6e. The top has no final netlist yet. Its netlist and SPEF from the routed database
+before its ECO stage, which flat timing read in the fourth pass, stood in for it, so every run
+that includes the top must be repeated on the top's own ``6_final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - simulation (s)
+   * - scan shift, ``tru_slice``
+     - pass, 3,056 flops on 4 chains of 764
+     - 32
+   * - scan shift, ``tru_filter``
+     - pass, 7,507 flops on chains of 1,876 and 1,877
+     - 200
+   * - scan shift, ``tru`` top logic (partitions as stubs)
+     - pass, 7,420 flops on 4 chains of 1,855
+     - 122
+   * - scan shift, flat
+     - pass, 27,151 flops on 24 chains
+     - 789
+   * - four-state reset, RTL
+     - pass, 0 of 99 control ports unknown
+     - 1
+   * - four-state reset, flat netlist
+     - pass, 0 of 99 unknown, ``reqN_ready`` 134 cycles after reset, grant answered in 11 cycles
+     - 27
+   * - idle power, flat netlist, extracted SPEF
+     - pass, 8.9% (3.714 mW over 41.664 mW)
+     - 642 in all, 512 of them the Verilator build
+
+::
+
+    scan-sim: flat: chains measure 27151 flops against 27151 in the netlist
+    reset-sim: netlist 6_final: 207 cycles sampled, 99 ports, 0 unknown after reset
+    idle-power: idle 3.714 mW over workload 41.664 mW = 8.9% (limit 15%)
+
+Three faults in the simulations were found and fixed on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - before
+     - after
+   * - four-state reset, RTL
+     - vvp printed 7,453 ``vpip_scope_from_handle`` errors, about 36 in each cycle, because the macro
+       model's slice clock probe took ``$realtime`` inside a package function, which Icarus does
+       not support
+     - the macro passes the time to the probe: no error, and the bench's idle run is unchanged
+   * - scan shift on the routed top
+     - chains 1 to 3 measured 1,854, 1,853 and 1,853 flops against 1,855 traced, because the
+       kit's models have no delay and a flop whose clock passed through more buffers and gates
+       than its neighbour's captured the neighbour's new value at the same edge
+     - every flop and latch output of the Icarus models has one 10 ps step: every chain passes
+   * - idle power at ``6_final``
+     - looked for a ``6_final_TT.spef``, which the flow does not write, and would have estimated
+       the wires from placement
+     - reads the extracted ``6_final.spef`` of every level and stops before the build if one
+       is missing
+
+A three-flop chain whose middle flop takes its clock through eight buffers is kept as
+``tests/cases/scan_skewed_clock.v``. ``make sim-cases`` requires that it passes. With the models
+that had no delay it measured 2 flops. The reset's bad merge queue was rebased on the current queue
+and still fails with ``rsp0_valid`` unknown after the first edge after reset.
+
+The power figures differ from the placed run above. Workload standard-cell power is 41.664 mW
+against 14.049 mW, with 15.230 mW in the clock network and 24.389 mW in the four slices (5.323 mW
+placed). Macro power is 176.454 mW against 11.431 mW in the placed run's log. Both VCDs show the
+slice 0 macro clock toggling at every edge of the 1,250 ns window (2,501 changes), and the kit's
+view gives each clock pin 1.345 pJ per edge, which accounts for the 5.39 mW per macro of this run.
+The placed run, with ideal clocks, therefore counted little of the macros' clock-pin power, and
+probably little of the flops'. The cause was not traced. The ratio is nearly the same (8.6% placed,
+8.9% here).
+
+Not run: any of the three on the top's own final netlist, which does not exist yet, and the idle
+power with the top's parasitics after its ECO stage. Extraction gives one parasitic corner, which
+the power run reads with the TT views.
