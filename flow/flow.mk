@@ -163,7 +163,7 @@ build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef &: build/$(1)/5_3_fill.inputs
 	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
 build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
-		flow/fill_cells.tcl $(COMMON_TCL) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
+		flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_4_eco.odb: build/$(1)/5_4_eco.inputs
@@ -181,7 +181,7 @@ build/$(1)/6_final.png: build/$(1)/6_final.def flow/image.py
 		-rd def_file=build/$(1)/6_final.def -rd png_file=build/$(1)/6_final.png \
 		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd lefs="$(IMAGE_LEFS) $(image_lefs_$(1))")
 
-build/$(1)/klayout.lyt: flow/flow.mk $(lef_extra_$(1))
+build/$(1)/klayout.lyt: $(lef_extra_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $$@ --lef-files $(filter %tech_1x_201209.lef,$(IMAGE_LEFS)) \
 		$(filter-out %tech_1x_201209.lef,$(IMAGE_LEFS)) $(lef_extra_$(1)) --reference-dir $(abspath build/$(1))

@@ -48,6 +48,11 @@ set clock_pin_place {bottom middle}
 # across the die with a 610 ps slew
 set tie_per_bit 1
 
+# Repair setup, hold and port register skew in the routed ECO stage, and split slow clock leaves there
+# The top's sign-off run before that stage read setup -8.3 ps, hold -2.2 ps, port register skew 79.4 ps at the
+# request-ready registers and clock slew 84.7 ps on one gated leaf spread over 125 um.
+set eco_timing_repair 1
+
 # Stitch four chains through the top logic
 set scan_chains 4
 
