@@ -3,7 +3,16 @@
 # Repair at the slow and the fast corner
 set repair_corners {SS FF}
 set setup_margin 25
+
+# A level's settings may ask for a wider hold margin (level_hold_margin) and for a slew margin in the global-route
+# stage's repairs (grt_slew_margin, in percent)
 set hold_margin 5
+if {[info exists level_hold_margin]} {
+  set hold_margin $level_hold_margin
+}
+if {![info exists grt_slew_margin]} {
+  set grt_slew_margin 0
+}
 
 # Build the tree from LVT buffers, since the flops are LVT
 set cts_root_buffer BUFx12f_ASAP7_75t_L

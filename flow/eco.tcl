@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/cts_settings.tcl
 source $project_dir/flow/route_settings.tcl
 source $project_dir/flow/fill_cells.tcl
+source $project_dir/flow/clock_repair.tcl
 
 read_db $build/5_3_fill.odb
 
@@ -32,8 +33,16 @@ set clock_slew_threshold 58
 if {![info exists eco_timing_repair]} {
   set eco_timing_repair 0
 }
+
+# A level that sets eco_reroute to 0 is never routed again here: it gets threshold swaps alone, for slow
+# nets and for setup, and its clock sinks stay where they are.
+if {![info exists eco_reroute]} {
+  set eco_reroute 1
+}
 set eco_setup_margin 30
-set port_skew_limit 50
+
+# Setup swaps leave alone a cell with less hold slack than this at its output
+set eco_swap_hold_guard 15
 
 # Hold buffers keep 40 ps of setup slack, since the repair times their new nets without wires: on the top,
 # one put in front of the 150 um wire from rspN_ready took 60 ps.
@@ -41,9 +50,9 @@ set eco_hold_margin 3
 set eco_hold_setup_margin 40
 
 # The slew repair reads global routes, which read 108 nets over 288 ps where the extraction found 335 pins
-# over 320 ps, and the reroute ended with 270. It is given a wider margin and buffers every net over 120 um.
-set eco_slew_margin 25
-set eco_max_wire_length 120
+# over 320 ps, and the reroute ended with 270, so it is given a wider margin. A length limit of 120 um put
+# repeaters into the channels beside the slices, whose nets the router then took 800 um round (2 ns).
+set eco_slew_margin 20
 
 # Worst rise or fall slew at a pin in one corner, in ps
 proc pin_slew {pin corner} {
@@ -55,17 +64,6 @@ proc pin_slew {pin corner} {
     }
   }
   return $worst
-}
-
-# Register and SRAM clock pins, without the clock gates
-proc clock_sinks {} {
-  set sinks {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
 }
 
 # Annotate every corner with one extraction
@@ -140,290 +138,6 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Clock pins of the registers that take an input port's data or drive an output port through logic alone,
-# apart from the scan ports, which reach every scan flop
-proc port_register_clocks {} {
-  set block [ord::get_db_block]
-  set registers [dict create]
-  foreach pin [clock_sinks] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set registers $inst $pin
-    }
-  }
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set found [dict create]
-  set visited [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [string match scan_* [$bterm getName]] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list $net]
-    while {[llength $nets]} {
-      set net [lindex $nets end]
-      set nets [lrange $nets 0 end-1]
-      if {[dict exists $visited $forward,$net]} {
-        continue
-      }
-      dict set visited $forward,$net 1
-      foreach iterm [$net getITerms] {
-        if {$forward == [$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[dict exists $registers $inst]} {
-          dict set found $inst 1
-          continue
-        }
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net ne "NULL" && [$other getSigType] ni {POWER GROUND} && $forward == [$other isOutputSignal]} {
-            lappend nets $other_net
-          }
-        }
-      }
-    }
-  }
-  set pins {}
-  foreach inst [dict keys $found] {
-    lappend pins [dict get $registers $inst]
-  }
-  return $pins
-}
-
-# Driver instance of a net, or "" for a port or an undriven net
-proc net_driver {net} {
-  set iterm [$net getFirstOutput]
-  if {$iterm eq "NULL"} {
-    return ""
-  }
-  return [$iterm getInst]
-}
-
-# Latest arrival at a pin over the loaded corners, in ps
-proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-# Print the port registers' spread of clock arrivals at the latest corner
-proc report_port_skew {stage} {
-  set pins [port_register_clocks]
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  set mean [expr {$total / max(1, [llength $pins])}]
-  set worst 0.0
-  set worst_pin ""
-  foreach pin $pins {
-    set deviation [expr {abs([pin_arrival $pin] - $mean)}]
-    if {$deviation > $worst} {
-      set worst $deviation
-      set worst_pin [get_full_name $pin]
-    }
-  }
-  puts [format "skew %s: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it at %s" \
-    $stage [llength $pins] $mean $worst $worst_pin]
-}
-
-# Hang each late leaf of port registers from higher up its own tree
-# Sign-off holds every port register within 50 ps of their mean arrival. The top's request-ready registers sit
-# at the west edge beside their pins, 150 um from their tree's last branch, and arrived 79 ps after the mean.
-# The leaf's own chain of buffers is taken off its branch and put on the lowest ancestor net, above no clock
-# gate, that brings the leaf within half the limit. The wire from either net is about as long, since the
-# tree's upper nets run from the middle of the die.
-proc balance_port_registers {} {
-  global port_skew_limit
-  set pins [port_register_clocks]
-  if {![llength $pins]} {
-    return 0
-  }
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  set mean [expr {$total / [llength $pins]}]
-  # Collect each leaf's port registers, and mark the leaves with a late one
-  set worst 0.0
-  set by_leaf [dict create]
-  set late {}
-  foreach pin $pins {
-    set deviation [expr {[pin_arrival $pin] - $mean}]
-    set worst [expr {max($worst, abs($deviation))}]
-    set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-    if {$leaf ne ""} {
-      dict lappend by_leaf $leaf $deviation
-    }
-    if {abs($deviation) <= $port_skew_limit * 0.7} {
-      continue
-    }
-    if {$deviation < 0 || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-      puts [format "eco: port register %s is %.1f ps from the mean, left as it is" [get_full_name $pin] $deviation]
-      continue
-    }
-    lappend late $leaf
-  }
-  puts [format "eco: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it" \
-    [llength $pins] $mean $worst]
-  set moved 0
-  foreach leaf [lsort -unique $late] {
-    set deviations [dict get $by_leaf $leaf]
-    set shift [expr {([tcl::mathfunc::max {*}$deviations] + [tcl::mathfunc::min {*}$deviations]) / 2.0}]
-
-    # Climb the leaf's own chain, whose nets drive nothing else
-    set head $leaf
-    while 1 {
-      set net [[$head findITerm A] getNet]
-      set driver [net_driver $net]
-      if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set head $driver
-    }
-    set branch_net [[$head findITerm A] getNet]
-    set branch_driver [net_driver $branch_net]
-    if {$branch_driver eq ""} {
-      continue
-    }
-    set branch_pin [get_pins -quiet [$branch_driver getName]/Y]
-    if {![llength $branch_pin]} {
-      puts "eco: leaf [$leaf getName] hangs from [$branch_driver getName], not a buffer, left as it is"
-      continue
-    }
-    set branch_arrival [pin_arrival $branch_pin]
-
-    # Take the lowest ancestor net, above buffers only, that brings the leaf within half the limit
-    # A higher net takes more time from the paths into the leaf's registers.
-    set latest [tcl::mathfunc::max {*}$deviations]
-    set earliest [tcl::mathfunc::min {*}$deviations]
-    set best_net ""
-    set best_error [expr {max(abs($latest), abs($earliest))}]
-    set driver $branch_driver
-    while {[string match BUF* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm A] getNet]
-      set upper [net_driver $net]
-      if {$upper eq ""} {
-        break
-      }
-      set upper_pin [get_pins -quiet [$upper getName]/Y]
-      if {![llength $upper_pin]} {
-        set upper_pin [get_pins -quiet [$upper getName]/GCLK]
-      }
-      if {![llength $upper_pin]} {
-        break
-      }
-      set gain [expr {$branch_arrival - [pin_arrival $upper_pin]}]
-      set error [expr {max(abs($latest - $gain), abs($earliest - $gain))}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best_net $net
-        set best_gain $gain
-      }
-      if {$best_error <= $port_skew_limit / 2.0} {
-        break
-      }
-      set driver $upper
-    }
-    if {$best_net eq ""} {
-      puts [format "eco: no higher net for leaf %s, %.1f ps late, left as it is" [$leaf getName] $shift]
-      continue
-    }
-    puts [format "eco: leaf %s (%d sinks, %.1f ps late) hung from %s instead of %s by %s, %.1f ps earlier" \
-      [$leaf getName] [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}] $shift \
-      [$best_net getName] [$branch_net getName] [$head getName] $best_gain]
-    set input [$head findITerm A]
-    $branch_net setDoNotTouch 0
-    $best_net setDoNotTouch 0
-    $input disconnect
-    $input connect $best_net
-    incr moved
-  }
-  return $moved
-}
-
-# Give the slow sinks of each clock net a buffer of their own, beside the net's driver on its input net
-# The top's gated lane branch ended on one leaf whose 21 sinks spread over 125 um of one row (84.7 ps at TT),
-# with no other leaf of that branch nearer. Each group of slow sinks within the tree's cluster diameter gets a
-# copy of the leaf buffer at its centre, as a sibling of the leaf, so its latency stays near the leaf's.
-proc split_slow_leaves {pins} {
-  global cts_cluster_diameter
-  set block [ord::get_db_block]
-  set by_net [dict create]
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend by_net [[$iterm getNet] getName] $iterm
-  }
-  set diameter [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
-  set added 0
-  dict for {name iterms} $by_net {
-    set net [$block findNet $name]
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      puts "eco: slow sinks on $name have no buffer to copy, left as they are"
-      continue
-    }
-    set input_net [[$driver findITerm A] getNet]
-    # Group the sinks from west to east, each group within the diameter of its first sink
-    set sorted {}
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sorted [list $x $y $iterm]
-    }
-    set groups {}
-    set group {}
-    foreach entry [lsort -integer -index 0 $sorted] {
-      lassign $entry x y iterm
-      if {[llength $group]} {
-        lassign [lindex $group 0] first_x first_y
-        if {$x - $first_x > $diameter || abs($y - $first_y) > $diameter} {
-          lappend groups $group
-          set group {}
-        }
-      }
-      lappend group $entry
-    }
-    lappend groups $group
-    foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        incr sum_x [lindex $entry 0]
-        incr sum_y [lindex $entry 1]
-      }
-      set count [llength $group]
-      set buffer_name "eco_clkbuf_$added"
-      set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
-      set leaf_net [odb::dbNet_create $block "eco_clknet_$added"]
-      $leaf_net setSigType CLOCK
-      [$buffer findITerm A] connect $input_net
-      [$buffer findITerm Y] connect $leaf_net
-      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $buffer setPlacementStatus PLACED
-      $net setDoNotTouch 0
-      $input_net setDoNotTouch 0
-      foreach entry $group {
-        set iterm [lindex $entry 2]
-        $iterm disconnect
-        $iterm connect $leaf_net
-      }
-      puts [format "eco: %d slow sinks of %s moved to %s at (%.1f, %.1f)" $count $name $buffer_name \
-        [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
-      incr added
-    }
-  }
-  return $added
-}
 
 # Time the routed database with the fill stage's extraction
 # Extracting here would drop the wires' patches from the database that this stage writes.
@@ -447,7 +161,7 @@ foreach pin [clock_sinks] {
 # Only the threshold implants differ between the flavours' layouts, so every wire stays in place, while a
 # buffer would mean routing the whole block again.
 set swapped 0
-if {![llength $slow_sinks]} {
+if {![llength $slow_sinks] || !$eco_reroute} {
   for {set round 1} {$round <= 3} {incr round} {
     set count 0
     foreach name [slow_nets [expr {$signal_slew_limit * (100 - $slew_margin) / 100.0}]] {
@@ -475,6 +189,96 @@ if {![llength $slow_sinks]} {
 }
 puts "eco: $swapped drivers swapped to SLVT"
 
+# Swap the cells of paths short of the setup margin to SLVT where nothing is routed again
+# The resizer's own repair crashed in the global router's callback on the reloaded database, and with an
+# incremental global route around it the router took the wires off every net of the cells it swapped. Registers
+# keep their threshold, so that their hold paths keep their clock-to-output, and a cell whose output has less
+# than the hold guard of hold slack is left alone: on a routed slice, swaps to a 60 ps setup margin without the
+# guard took hold from +3.7 to -12.4 ps. Each round reads the cells of all its paths first, then their hold
+# slack, then swaps, since a path kept across another timing query or a swap can hold freed data (the stage
+# crashed in the path expansion).
+proc swap_setup_paths {margin hold_guard} {
+  set swapped 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[sta::object_type $pin] eq "Pin"} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    set swaps [dict create]
+    foreach name [lsort -unique $names] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+        continue
+      }
+      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {![llength $faster]} {
+        continue
+      }
+      set hold_slack 1e9
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set hold_slack [expr {min($hold_slack, [get_property $output slack_min])}]
+      }
+      if {$hold_slack > $hold_guard} {
+        dict set swaps $name [get_name [lindex $faster 0]]
+      }
+    }
+    if {![dict size $swaps]} {
+      break
+    }
+    dict for {name master} $swaps {
+      replace_cell [get_cells $name] $master
+    }
+    incr swapped [dict size $swaps]
+  }
+  return $swapped
+}
+
+# Swap the launching register of each hold miss to RVT where nothing is routed again
+# A slower clock-to-output mends the few picoseconds that the routed top misses, on registers whose own paths
+# keep the setup margin. The paths' registers are all read before any other query or swap.
+proc swap_hold_launches {setup_margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property [lindex [get_property $path_end points] 0] pin]
+    if {[sta::object_type $start] eq "Pin"} {
+      lappend names [get_full_name [get_cells -of_objects $start]]
+    }
+  }
+  set swaps [dict create]
+  foreach name [lsort -unique $names] {
+    set cell [get_cells $name]
+    if {![regexp {^((?:DFF|SDF).*)_ASAP7_75t_(L|SL)$} [get_property $cell ref_name] -> base]} {
+      continue
+    }
+    set setup_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set setup_slack [expr {min($setup_slack, [get_property $pin slack_max])}]
+    }
+    set slower [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if {$setup_slack > $setup_margin && [llength $slower]} {
+      dict set swaps $name [get_name [lindex $slower 0]]
+    }
+  }
+  dict for {name master} $swaps {
+    replace_cell [get_cells $name] $master
+  }
+  return [dict size $swaps]
+}
+
+if {$eco_timing_repair && !$eco_reroute} {
+  puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_hold_guard] cells on paths short of setup swapped to SLVT"
+  puts "eco: [swap_hold_launches [expr {$eco_setup_margin + 10}]] registers launching hold misses swapped to RVT"
+  global_connect
+  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after threshold swaps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # List the signal nets that swaps leave over the limit
 foreach name [slow_nets $signal_slew_limit] {
   puts "eco: $name is still over $signal_slew_limit ps at SS"
@@ -484,7 +288,7 @@ foreach name [slow_nets $signal_slew_limit] {
 # The block is then routed again whole, which took up to four hours on the filter, so signal nets that
 # swaps leave slow are repaired only alongside a clock repair.
 set block [ord::get_db_block]
-if {[llength $slow_sinks] || $eco_timing_repair} {
+if {$eco_reroute && ([llength $slow_sinks] || $eco_timing_repair)} {
   # Record the placement and the nets before any change
   remove_fillers
   set cells_before [dict create]
@@ -561,12 +365,12 @@ if {[llength $slow_sinks] || $eco_timing_repair} {
         lappend still_slow $pin
       }
     }
-    puts "eco: [split_slow_leaves [lsort -unique $still_slow]] clock buffers added for slow sinks"
+    puts "eco: [split_slow_leaves [lsort -unique $still_slow] eco] clock buffers added for slow sinks"
   }
 
   # Repair signal slew with a margin, since the extracted wires of a reroute come out longer than their estimate
   if {$eco_timing_repair} {
-    repair_design -slew_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
+    repair_design -slew_margin $eco_slew_margin
   } else {
     repair_design -slew_margin $slew_margin
   }

@@ -67,7 +67,7 @@ views_extra_tru := $(foreach level,$(PARTITIONS),$(foreach corner,SS TT FF,build
 route_extra_tru_slice :=
 route_extra_tru_filter :=
 route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib build/$(level)/views/$(level)_SS.latency \
-	build/$(level)/views/$(level)_FF.latency) flow/top_clock.tcl
+	build/$(level)/views/$(level)_FF.latency) flow/top_clock.tcl flow/clock_repair.tcl
 
 define level_rules
 synth-$(1): build/$(1)/1_synth.v
@@ -137,6 +137,8 @@ gds_extra_tru_slice :=
 gds_extra_tru_filter :=
 gds_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/6_final.gds)
 lef_extra_tru := $(foreach level,$(PARTITIONS),$(abspath build/$(level)/views/$(level).lef))
+# The same files as make names them, since make does not match an absolute path to a relative target
+lef_deps_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
 GDS_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
 	asap7sc7p5t_28_SL_220121a.gds)
 
@@ -144,7 +146,7 @@ define route_rules
 route-$(1): build/$(1)/6_final.gds
 
 build/$(1)/5_1_grt.inputs: build/$(1)/4_cts.odb flow/global_route.tcl flow/route_settings.tcl flow/cts_settings.tcl \
-		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
+		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(route_extra_$(1)) $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.inputs
@@ -162,7 +164,8 @@ build/$(1)/5_3_fill.inputs: build/$(1)/5_2_route.odb flow/fill.tcl flow/fill_cel
 build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef &: build/$(1)/5_3_fill.inputs
 	$$(call run_stage,$(1),5_3_fill,$(OPENROAD_RUN) flow/fill.tcl)
 
-build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/clock_repair.tcl \
+		flow/route_settings.tcl flow/cts_settings.tcl \
 		flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
@@ -181,7 +184,7 @@ build/$(1)/6_final.png: build/$(1)/6_final.def flow/image.py
 		-rd def_file=build/$(1)/6_final.def -rd png_file=build/$(1)/6_final.png \
 		-rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd lefs="$(IMAGE_LEFS) $(image_lefs_$(1))")
 
-build/$(1)/klayout.lyt: $(lef_extra_$(1))
+build/$(1)/klayout.lyt: $(lef_deps_$(1))
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $$@ --lef-files $(filter %tech_1x_201209.lef,$(IMAGE_LEFS)) \
 		$(filter-out %tech_1x_201209.lef,$(IMAGE_LEFS)) $(lef_extra_$(1)) --reference-dir $(abspath build/$(1))

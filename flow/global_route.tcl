@@ -28,7 +28,7 @@ report_stage_timing 5_1_routed
 # Slew and load are repaired again after each timing repair, since its moves left the filter's one-times scan
 # flops driving long nets at 496 ps against 320.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $grt_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 
 # Free scan_en for hold repair, so that the scan paths get it too
@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
-repair_design
+repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
@@ -49,7 +49,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
-repair_design
+repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_final.rpt
 set_case_analysis 0 [get_ports scan_en]

@@ -81,6 +81,11 @@ proc pad_branch_at {driver_name target corner} {
     $count $driver_name $mean $corner $target]
 }
 
+# Split the leaves that the tree builder spread too wide, before the top's registers are padded
+source $project_dir/flow/clock_repair.tcl
+split_wide_leaves $cts_cluster_diameter tree_split
+estimate_parasitics -placement
+
 set balance_corner FF
 pad_branch_at top_register_root [partition_register_arrival $balance_corner] $balance_corner
 estimate_parasitics -placement
@@ -91,3 +96,12 @@ foreach corner $repair_corners {
     $corner $top_mean $partition_mean [expr {$top_mean - $partition_mean}]]
 }
 report_tree "tree balanced to the partitions"
+
+# Hang the leaves of late port registers higher up their trees
+# In the routed top the request-ready registers, beside their pins at the west edge 150 um from their branch,
+# arrived 96.4 ps after the port registers' mean.
+report_port_skew 4_cts_tree
+if {[balance_port_registers]} {
+  estimate_parasitics -placement
+  report_port_skew 4_cts_balanced
+}

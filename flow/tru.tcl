@@ -48,10 +48,19 @@ set clock_pin_place {bottom middle}
 # across the die with a 610 ps slew
 set tie_per_bit 1
 
-# Repair setup, hold and port register skew in the routed ECO stage, and split slow clock leaves there
-# The top's sign-off run before that stage read setup -8.3 ps, hold -2.2 ps, port register skew 79.4 ps at the
-# request-ready registers and clock slew 84.7 ps on one gated leaf spread over 125 um.
+# Repair the routed top by threshold swaps alone, for setup and slow nets
+# Three runs that also split clock leaves, balanced the port registers, repaired hold and routed the top again
+# each ended worse than they began (-78.3, -1,435.6 and -87.1 ps setup), since new nets and the clock nets
+# they joined were timed without wires until the reroute.
 set eco_timing_repair 1
+set eco_reroute 0
+
+# Repair hold to 10 ps in the tree and global-route stages, and slew with a 20% margin at global route
+# The routed top read -10.9 ps of hold at FF on the fill stage's extraction after a 5 ps repair, and 335 pins
+# over 320 ps at SS on the long nets into the slices' pins, which the global-route stage had met on its
+# estimate.
+set level_hold_margin 10
+set grt_slew_margin 20
 
 # Stitch four chains through the top logic
 set scan_chains 4
@@ -263,6 +272,30 @@ if {[info commands global_route] ne ""} {
   trace add execution global_placement enter open_top_layer
   trace add execution global_route enter open_top_layer
   trace add execution global_route enter relax_top_routing
+}
+
+# Balance the port registers on the global routes, before the global-route stage's repairs
+# The tree stage reads the port registers' clocks on placement estimates, on which the request-ready registers'
+# leaf, beside its pins at the west edge 150 um from its branch, is 26 ps after their mean; routed, it arrived
+# 96.4 ps after it. Once the first incremental global route is open, the leaves of late port registers are hung
+# higher up their trees, and the repairs that follow time the new clock nets on their global routes. The
+# routed ECO stage, which has its own balancing, is left alone.
+proc balance_ports_on_routes {command args} {
+  global project_dir balanced_on_routes
+  if {[info exists balanced_on_routes] || [info exists ::eco_corners] || [lsearch -exact $command -start_incremental] < 0} {
+    return
+  }
+  set balanced_on_routes 1
+  uplevel #0 [list source $project_dir/flow/clock_repair.tcl]
+  report_port_skew 5_1_routed
+  if {[balance_port_registers]} {
+    estimate_parasitics -global_routing
+    report_port_skew 5_1_balanced
+  }
+}
+
+if {[info commands global_route] ne ""} {
+  trace add execution global_route leave balance_ports_on_routes
 }
 
 # Cut the top's M6 straps where they cross a partition

@@ -26,6 +26,11 @@ set pin_layers_horizontal_edge {M3 M5}
 set pin_layers_vertical_edge {M4 M6}
 set clock_pin_place {right middle}
 
+# Repair slew with a 10% margin at global route
+# The routed filter read 348.9 ps at 19 pins at SS against 320 ps, on wires that the global-route repair had
+# met on its estimate, and its routed ECO stage could swap thresholds only, which left 320.3 ps at one pin.
+set grt_slew_margin 10
+
 # Stitch four chains through the partition
 set scan_chains 4
 

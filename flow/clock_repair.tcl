@@ -1,0 +1,397 @@
+# Clock tree repairs shared by the tree stage and the routed ECO stage
+
+# Sign-off holds every port register within this many ps of their mean clock arrival
+set port_skew_limit 50
+
+# Register and SRAM clock pins, without the clock gates
+proc clock_sinks {} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match ICG* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Clock pins of the registers that take an input port's data or drive an output port through logic alone,
+# apart from the scan ports, which reach every scan flop
+proc port_register_clocks {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach pin [clock_sinks] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set registers $inst $pin
+    }
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found [dict create]
+  set visited [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [string match scan_* [$bterm getName]] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $visited $forward,$net]} {
+        continue
+      }
+      dict set visited $forward,$net 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $registers $inst]} {
+          dict set found $inst 1
+          continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net ne "NULL" && [$other getSigType] ni {POWER GROUND} && $forward == [$other isOutputSignal]} {
+            lappend nets $other_net
+          }
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $found] {
+    lappend pins [dict get $registers $inst]
+  }
+  return $pins
+}
+
+# Driver instance of a net, or "" for a port or an undriven net
+proc net_driver {net} {
+  set iterm [$net getFirstOutput]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  return [$iterm getInst]
+}
+
+# Latest arrival at a pin over the loaded corners, in ps
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Print the port registers' spread of clock arrivals at the latest corner
+proc report_port_skew {stage} {
+  set pins [port_register_clocks]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  set mean [expr {$total / max(1, [llength $pins])}]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set deviation [expr {abs([pin_arrival $pin] - $mean)}]
+    if {$deviation > $worst} {
+      set worst $deviation
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "skew %s: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it at %s" \
+    $stage [llength $pins] $mean $worst $worst_pin]
+}
+
+# Hang each late leaf of port registers from higher up its own tree
+# Sign-off holds every port register within 50 ps of their mean arrival. The top's request-ready registers sit
+# at the west edge beside their pins, 150 um from their tree's last branch, and arrived 79 ps after the mean.
+# The leaf's own chain of buffers is taken off its branch and put on the lowest ancestor net, above no clock
+# gate, that brings the leaf within half the limit. The wire from either net is about as long, since the
+# tree's upper nets run from the middle of the die.
+proc balance_port_registers {} {
+  global port_skew_limit
+  set pins [port_register_clocks]
+  if {![llength $pins]} {
+    return 0
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  # Collect each leaf's port registers, and mark the leaves with a late one
+  set worst 0.0
+  set by_leaf [dict create]
+  set late {}
+  foreach pin $pins {
+    set deviation [expr {[pin_arrival $pin] - $mean}]
+    set worst [expr {max($worst, abs($deviation))}]
+    set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$leaf ne ""} {
+      dict lappend by_leaf $leaf $deviation
+    }
+    if {abs($deviation) <= $port_skew_limit * 0.7} {
+      continue
+    }
+    if {$deviation < 0 || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts [format "clock: port register %s is %.1f ps from the mean, left as it is" [get_full_name $pin] $deviation]
+      continue
+    }
+    lappend late $leaf
+  }
+  puts [format "clock: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it" \
+    [llength $pins] $mean $worst]
+  set moved 0
+  foreach leaf [lsort -unique $late] {
+    set deviations [dict get $by_leaf $leaf]
+    set shift [expr {([tcl::mathfunc::max {*}$deviations] + [tcl::mathfunc::min {*}$deviations]) / 2.0}]
+
+    # Climb the leaf's own chain, whose nets drive nothing else
+    set head $leaf
+    while 1 {
+      set net [[$head findITerm A] getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set head $driver
+    }
+    set branch_net [[$head findITerm A] getNet]
+    set branch_driver [net_driver $branch_net]
+    if {$branch_driver eq ""} {
+      continue
+    }
+    set branch_pin [get_pins -quiet [$branch_driver getName]/Y]
+    if {![llength $branch_pin]} {
+      puts "clock: leaf [$leaf getName] hangs from [$branch_driver getName], not a buffer, left as it is"
+      continue
+    }
+    set branch_arrival [pin_arrival $branch_pin]
+
+    # Take the lowest ancestor net, above buffers only, that brings the leaf within half the limit
+    # A higher net takes more time from the paths into the leaf's registers.
+    set latest [tcl::mathfunc::max {*}$deviations]
+    set earliest [tcl::mathfunc::min {*}$deviations]
+    set best_net ""
+    set best_error [expr {max(abs($latest), abs($earliest))}]
+    set driver $branch_driver
+    while {[string match BUF* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      set upper [net_driver $net]
+      if {$upper eq ""} {
+        break
+      }
+      set upper_pin [get_pins -quiet [$upper getName]/Y]
+      if {![llength $upper_pin]} {
+        set upper_pin [get_pins -quiet [$upper getName]/GCLK]
+      }
+      if {![llength $upper_pin]} {
+        break
+      }
+      set gain [expr {$branch_arrival - [pin_arrival $upper_pin]}]
+      set error [expr {max(abs($latest - $gain), abs($earliest - $gain))}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_net $net
+        set best_gain $gain
+      }
+      if {$best_error <= $port_skew_limit / 2.0} {
+        break
+      }
+      set driver $upper
+    }
+    if {$best_net eq ""} {
+      puts [format "clock: no higher net for leaf %s, %.1f ps late, left as it is" [$leaf getName] $shift]
+      continue
+    }
+    puts [format "clock: leaf %s (%d sinks, %.1f ps late) hung from %s instead of %s by %s, %.1f ps earlier" \
+      [$leaf getName] [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}] $shift \
+      [$best_net getName] [$branch_net getName] [$head getName] $best_gain]
+    set input [$head findITerm A]
+    $branch_net setDoNotTouch 0
+    $best_net setDoNotTouch 0
+    $input disconnect
+    $input connect $best_net
+    incr moved
+  }
+  return $moved
+}
+
+# Group clock pins from west to east, each group within a diameter (in database units) of its first pin
+# Returns a list of groups, each a list of {x y iterm}.
+proc group_sinks {iterms diameter} {
+  set sorted {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sorted [list $x $y $iterm]
+  }
+  set groups {}
+  set group {}
+  foreach entry [lsort -integer -index 0 $sorted] {
+    lassign $entry x y iterm
+    if {[llength $group]} {
+      lassign [lindex $group 0] first_x first_y
+      if {$x - $first_x > $diameter || abs($y - $first_y) > $diameter} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $entry
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Centre of a group of {x y iterm}, in database units
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $group {
+    incr sum_x [lindex $entry 0]
+    incr sum_y [lindex $entry 1]
+  }
+  set count [llength $group]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Move a group of sinks of a leaf onto a copy of the leaf's buffer at the group's centre, driven from the
+# leaf's input net, so that its latency stays near the leaf's
+proc copy_leaf {net driver group name} {
+  set block [ord::get_db_block]
+  set input_net [[$driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_clkbuf]
+  set leaf_net [odb::dbNet_create $block ${name}_clknet]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $leaf_net
+  lassign [group_centre $group] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  $input_net setDoNotTouch 0
+  foreach entry $group {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  puts [format "clock: %d sinks of %s moved to %s_clkbuf at (%.1f, %.1f)" [llength $group] [$net getName] $name \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Give the slow sinks of each clock net a buffer of their own, beside the net's driver on its input net
+# The top's gated lane branch ended on one leaf whose 21 sinks spread over 125 um of one row (84.7 ps at TT),
+# with no other leaf of that branch nearer. Each group of slow sinks within the tree's cluster diameter gets a
+# copy of the leaf buffer at its centre, as a sibling of the leaf, so its latency stays near the leaf's.
+proc split_slow_leaves {pins prefix} {
+  global cts_cluster_diameter
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend by_net [[$iterm getNet] getName] $iterm
+  }
+  set diameter [expr {round($cts_cluster_diameter * [$block getDbUnitsPerMicron])}]
+  set added 0
+  dict for {name iterms} $by_net {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "clock: slow sinks on $name have no buffer to copy, left as they are"
+      continue
+    }
+    foreach group [group_sinks $iterms $diameter] {
+      copy_leaf $net $driver $group ${prefix}_$added
+      incr added
+    }
+  }
+  return $added
+}
+
+# Split every leaf of the built tree whose sinks spread over more than twice the cluster diameter
+# The tree builder's clustering left one leaf of the top's gated lane branch with 21 sinks over 125 um of one
+# row, which reached 84.7 ps of slew at TT after routing. Its sinks are grouped within the cluster diameter;
+# the group nearest the leaf buffer stays on it, and each other group gets a copy of the buffer at its centre,
+# before the tree's nets are repaired and the buffers legalized.
+proc split_wide_leaves {diameter_um prefix} {
+  set block [ord::get_db_block]
+  set diameter [expr {round($diameter_um * [$block getDbUnitsPerMicron])}]
+  set added 0
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # A leaf drives register and clock-gate clock pins only
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || [llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width <= 2 * $diameter && $height <= 2 * $diameter} {
+      continue
+    }
+    incr leaves
+    set groups [group_sinks $sinks $diameter]
+    # Keep the group nearest the leaf buffer on it
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    set nearest_distance ""
+    set index 0
+    foreach group $groups {
+      lassign [group_centre $group] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+      incr index
+    }
+    puts [format "clock: leaf %s has %d sinks over %.1f x %.1f um, split into %d groups" [$net getName] \
+      [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] [llength $groups]]
+    set index 0
+    foreach group $groups {
+      if {$index != $nearest} {
+        copy_leaf $net $driver $group ${prefix}_$added
+        incr added
+      }
+      incr index
+    }
+  }
+  puts "clock: $leaves leaves over [expr {2 * $diameter_um}] um split, $added buffers added"
+  return $added
+}
