@@ -51,7 +51,13 @@ IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef))
 
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+# Threads of each level's stages, the counts of the recorded runs, since the placer and the routers repeat a run
+# exactly only at one count; THREADS on make's command line sets every level
+THREADS_tru_slice := 4
+THREADS_tru_filter := 10
+THREADS_tru := 8
+level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
 
 # Extra inputs of each level's floorplan: the partitions' outlines and views
 floorplan_extra_tru_slice :=
