@@ -298,6 +298,46 @@ if {[info commands global_route] ne ""} {
   trace add execution global_route leave balance_ports_on_routes
 }
 
+# Legalize with a wider window when cells lie over a partition
+# The global-route stage's slew repair, with its 20% margin, put repeaters on the long nets over the slices,
+# where the nearest row lay beyond the legalizer's default window of 500 sites and 100 rows (27 um), and three
+# of them stopped the stage (DPL-0036). Where no cell lies over a partition, the call is left as it is.
+proc cells_over_partitions {} {
+  global partitions
+  set block [ord::get_db_block]
+  set outlines {}
+  foreach {instance module} $partitions {
+    lappend outlines [[$block findInst $instance] getBBox]
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach outline $outlines {
+      if {$x >= [$outline xMin] && $x < [$outline xMax] && $y >= [$outline yMin] && $y < [$outline yMax]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+if {[info commands detailed_placement] ne "" && [info commands flow_detailed_placement] eq ""} {
+  rename detailed_placement flow_detailed_placement
+  proc detailed_placement {args} {
+    set over [cells_over_partitions]
+    if {$over} {
+      puts "place: $over cells over the partitions, legalized within 60 um across and 40 um up and down"
+      flow_detailed_placement -max_displacement {60 40} {*}$args
+    } else {
+      flow_detailed_placement {*}$args
+    }
+  }
+}
+
 # Cut the top's M6 straps where they cross a partition
 # Each partition carries its own M6 straps, which the top's M7 straps reach through the macro grid. The core
 # grid's M6 straps ran across the slices as well and took a second set of M6 tracks there, the only horizontal
