@@ -3,7 +3,9 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-# Run every stage on four threads, since the placer and the routers repeat a run exactly only at one count
+# Threads of the sign-off runs and the checks; each level's flow stages take the count of its recorded runs from
+# flow/flow.mk, since the placer and the routers repeat a run exactly only at one count, unless THREADS is given
+# on make's command line
 THREADS ?= 4
 
 .PHONY: all test model signoff clean

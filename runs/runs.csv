@@ -34,3 +34,11 @@ pass4-trial-grt,tru,4ec3822,global route,-21.4,-257.1,1.4,0,not run,29451,not co
 pass4-trial-route,tru,4ec3822,detailed route,not run,not run,not run,0,1,29451,not counted,57 passes in 1 h 03 min; one short at the filter's M6 obstruction
 pass4,tru_slice,5ecd89a,final,15.9,0.0,1.5,0,0,16518,4774.2,routed ECO (one clock sink moved; rerouted); sign-off OPEN 26 passed; rtl open
 pass4,tru_filter,5ecd89a,final,5.3,0.0,1.0,0,0,29548,5324.5,routed ECO (7 SLVT swaps); sign-off OPEN 25 passed; signal slew 320.3 ps at 1 pin
+pass5-grt,tru_filter,033738b,global route,13.1,0.0,not counted,0,not run,30562,5356.1,10% slew margin in the global-route repair; 294 hold buffers
+pass5,tru_slice,033738b,final,15.9,0.0,1.5,0,0,16518,2527.0,rebuilt from an empty build folder on 4 threads; equal to pass 4; sign-off OPEN 26 passed; rtl open; cell area without macros
+pass5,tru_filter,40ead89,final,10.1,0.0,2.8,0,0,29576,5327.3,rebuilt on 10 threads; detailed route 2 h 15 min; ECO 3 SLVT swaps; sign-off PASS 26 passed
+pass5a-grt,tru,033738b,global route,not run,not run,not run,0,not run,not counted,not counted,stopped on DPL-0036: three slew repeaters over the slices beyond the legalizer's window
+pass5-place,tru,40ead89,place,-185.2,-517.9,not run,not run,not run,25012,not counted,request pins into the lane wake registers at the root gates
+pass5-cts,tru,40ead89,cts,19.7,0.0,not run,not run,not run,27864,not counted,2 wide leaves split with 4 buffers; 2 late port register leaves hung higher; 1626 hold buffers
+pass5-grt,tru,40ead89,global route,16.6,0.0,not counted,0,not run,29366,not counted,hold margin 10 ps and slew margin 20%; 33 cells over the slices legalized in a wider window
+pass5,tru,40ead89,final,17.1,0.0,1.8,0,0,25095,4754.7,detailed route 51 min on 8 threads; threshold-swap ECO; sign-off FAIL 24 passed: ir 8.55%; clocks slew and port skew; 5 slew pins; stale slack row
