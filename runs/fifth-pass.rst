@@ -267,8 +267,11 @@ under it; with the row removed, the second run is the PASS above. The top's powe
 slice with the 73.5 mW of the slice's own run and the filter with its 8.5 mW (310.4 mW in all, 302.5 mW
 in macros). In the fourth pass's top run the scratch build had streamed the partitions' GDS again and no
 partition run had judged those files; that run's ir check passed, and whether it counted the same
-partition power was not recorded. After these runs ``signoff/pending`` lists the top's ir drop and
-gives its clock and slew rows this run's figures; no run has read it since.
+partition power was not recorded. After these runs ``signoff/pending`` listed the top's ir drop, gave
+its clock and slew rows this run's figures and lost the slack row. The top's whole run was then made
+again on the same databases at a8be4bf (12 jobs, 33 min)::
+
+    SIGNOFF OPEN tru (not signed off): 25 passed; open: ir, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The project's own checks on the final netlists (``make -k signoff-extra STAGE=6_final THREADS=2
 SIM_THREADS=2``): scan shift passes at every level and flat (27,151 flops on 24 chains), the reset

@@ -42,3 +42,4 @@ pass5-place,tru,40ead89,place,-185.2,-517.9,not run,not run,not run,25012,not co
 pass5-cts,tru,40ead89,cts,19.7,0.0,not run,not run,not run,27864,not counted,2 wide leaves split with 4 buffers; 2 late port register leaves hung higher; 1626 hold buffers
 pass5-grt,tru,40ead89,global route,16.6,0.0,not counted,0,not run,29366,not counted,hold margin 10 ps and slew margin 20%; 33 cells over the slices legalized in a wider window
 pass5,tru,40ead89,final,17.1,0.0,1.8,0,0,25095,4754.7,detailed route 51 min on 8 threads; threshold-swap ECO; sign-off FAIL 24 passed: ir 8.55%; clocks slew and port skew; 5 slew pins; stale slack row
+pass5b,tru,a8be4bf,final,17.1,0.0,1.8,0,0,25095,4754.7,same databases; sign-off OPEN 25 passed; open: ir; clocks; electrical; levels (slice)
