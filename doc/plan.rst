@@ -345,7 +345,10 @@ Outline as built
 
 The floorplan script derives every outline from the synthesized areas, with scan flops counted at
 their scan size, and rounds widths to four sites (0.216 um) and heights to two rows (0.54 um). The
-margin between core and die is 1.08 um on every side.
+margin between core and die is 1.08 um on every side. The slice's outline is frozen in its settings
+(``frozen_die``): the last RTL change took 27.3 um² of cells out of the slice, which would have made it
+145.152 x 61.56 um and the filter, which takes the slice's width, wider with it. The slice therefore
+starts at 53.7% instead of 54%.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +359,8 @@ margin between core and die is 1.08 um on every side.
      - Core (um)
      - Die (um)
    * - ``tru_slice``
-     - 2,369.2 cells, 2,247.2 macros
-     - 4,616.4 / 0.54 = 8,548.9 um² at an aspect of 2.4
+     - 2,341.9 cells, 2,247.2 macros
+     - frozen: 4,616.4 / 0.54 = 8,548.9 um² at an aspect of 2.4 from the RTL before its last change
      - 142.56 x 59.94
      - 144.72 x 62.10
    * - ``tru_filter``
@@ -585,7 +588,10 @@ Port drivers and loads
      - the first top repeater within about 25 um
 
 The SDC from which a partition's timing views are written leaves out the driver on ``clk``, since
-it would count into every arc of the abstract.
+it would count into every arc of the abstract. OpenSTA writes a view without the 5% OCV derate, and
+the top derates only a view's delay arcs, never its setup and hold checks. Each input's checks are
+therefore timed again with the derate when the views are written, and written over the model's
+values. Without this the top read hold on the filter's request pins 11 ps better than flat timing.
 
 Clocking
 ========
@@ -715,6 +721,15 @@ Power and physical targets
      - at most 28% of cells at every level
    * - signal layers
      - as in the layer table above, M8 and M9 for power only
+
+Each partition carries its own grid to M6 straps, which are its supply pins. The top's M7 straps
+(10.8 um pitch) reach them through a grid of their own over each partition, and M8 and M9 straps at
+21.6 um carry the supply from the top's pins. The top's drop analysis draws a partition's current at
+the centre of each of its pin shapes, so each partition's abstract divides its M6 pins into pieces one
+M7 pitch long, centred on the partition's middle, and the top lays an M7 strap pair over the middle of
+each piece. The metal is the same either way. With whole straps as pins, a slice's 105 mA entered
+its 11 VDD straps at 11 points on its centre line, 1.2 um of M6 from the nearest via, and the top read
+8.55%.
 
 The drops of the two levels add, which is why the 3% is shared out. In the idle run the lanes are
 idle and no context is active. The partition clocks are then stopped at their root gates, and

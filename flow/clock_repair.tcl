@@ -117,7 +117,7 @@ proc report_port_skew {stage} {
 # The leaf's own chain of buffers is taken off its branch and put on the lowest ancestor net, above no clock
 # gate, that brings the leaf within half the limit. The wire from either net is about as long, since the
 # tree's upper nets run from the middle of the die.
-proc balance_port_registers {} {
+proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
   global port_skew_limit
   set pins [port_register_clocks]
   if {![llength $pins]} {
@@ -132,6 +132,7 @@ proc balance_port_registers {} {
   set worst 0.0
   set by_leaf [dict create]
   set late {}
+  set early {}
   foreach pin $pins {
     set deviation [expr {[pin_arrival $pin] - $mean}]
     set worst [expr {max($worst, abs($deviation))}]
@@ -142,7 +143,11 @@ proc balance_port_registers {} {
     if {abs($deviation) <= $port_skew_limit * 0.7} {
       continue
     }
-    if {$deviation < 0 || $leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    if {$deviation < 0} {
+      lappend early $pin
+      continue
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
       puts [format "clock: port register %s is %.1f ps from the mean, left as it is" [get_full_name $pin] $deviation]
       continue
     }
@@ -216,14 +221,67 @@ proc balance_port_registers {} {
     puts [format "clock: leaf %s (%d sinks, %.1f ps late) hung from %s instead of %s by %s, %.1f ps earlier" \
       [$leaf getName] [expr {[llength [[[$leaf findITerm Y] getNet] getITerms]] - 1}] $shift \
       [$best_net getName] [$branch_net getName] [$head getName] $best_gain]
+    # The tree stage keeps its buffers from repair, so the head is freed for the move alone
     set input [$head findITerm A]
+    set kept [$head isDoNotTouch]
+    $head setDoNotTouch 0
     $branch_net setDoNotTouch 0
     $best_net setDoNotTouch 0
     $input disconnect
     $input connect $best_net
+    $head setDoNotTouch $kept
     incr moved
   }
+  if {[llength $early]} {
+    incr moved [pad_early_registers $early $mean $refresh]
+  }
   return $moved
+}
+
+# Delay each early port register by pad buffers on its own clock pin, until it is within a third of the limit
+# The registers that enable the root clock gates sit beside the gates on the ungated clock, and arrived up to
+# 53.4 ps before the port registers' mean at sign-off. Their paths to the gates keep over 500 ps of setup.
+proc pad_early_registers {pins mean refresh} {
+  global port_skew_limit cts_pad_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cts_pad_buffer]
+  set padded 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set start [expr {[pin_arrival $pin] - $mean}]
+    set count 0
+    while {[pin_arrival $pin] - $mean < -$port_skew_limit / 3.0} {
+      if {$count == 4} {
+        puts [format "clock: port register %s still %.1f ps early after 4 pad buffers" [get_full_name $pin] \
+          [expr {[pin_arrival $pin] - $mean}]]
+        break
+      }
+      set source_net [$iterm getNet]
+      set name [string map {. _ [ _ ] _ / _} [$inst getName]]_clock_pad_$count
+      set pad [odb::dbInst_create $block $master $name]
+      set pad_net [odb::dbNet_create $block ${name}_net]
+      $pad_net setSigType CLOCK
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $source_net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $pad_net
+      $inst setDoNotTouch $kept
+      [$pad findITerm A] connect $source_net
+      [$pad findITerm Y] connect $pad_net
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      incr count
+      uplevel #0 $refresh
+    }
+    if {$count} {
+      puts [format "clock: port register %s padded by %d buffers, %.1f -> %.1f ps from the mean" \
+        [get_full_name $pin] $count $start [expr {[pin_arrival $pin] - $mean}]]
+      incr padded
+    }
+  }
+  return $padded
 }
 
 # Group clock pins from west to east, each group within a diameter (in database units) of its first pin

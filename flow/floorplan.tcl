@@ -40,7 +40,13 @@ foreach inst [$block getInsts] {
 puts [format "area: cells %.1f um2, macros and partitions %.1f um2" $cell_area $macro_area]
 
 # Size the outline
-if {$design eq "tru_slice"} {
+if {$design eq "tru_slice" && [info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  puts [format "outline: frozen, starting utilization %.1f%%" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+} elseif {$design eq "tru_slice"} {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
   set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
   set core_width [snap [expr {$core_area / $core_height}] [expr {4 * $site_width}]]

@@ -53,9 +53,9 @@ image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$
 
 # Threads of each level's stages, the counts of the recorded runs, since the placer and the routers repeat a run
 # exactly only at one count; THREADS on make's command line sets every level
-THREADS_tru_slice := 4
+THREADS_tru_slice := 8
 THREADS_tru_filter := 10
-THREADS_tru := 8
+THREADS_tru := 14
 level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
 
@@ -124,8 +124,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Write each partition's hand-off views from its final database, one corner a session
 define abstract_rules
-build/$(1)/views.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl flow/clock.tcl $(COMMON_TCL) \
-		constraints/$(1).func.sdc FORCE
+build/$(1)/views.inputs: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl flow/view_checks.tcl flow/clock.tcl \
+		$(COMMON_TCL) constraints/$(1).func.sdc FORCE
 	$$(record_inputs)
 
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_SS.lib build/$(1)/views/$(1)_TT.lib build/$(1)/views/$(1)_FF.lib \

@@ -288,14 +288,43 @@ proc balance_ports_on_routes {command args} {
   set balanced_on_routes 1
   uplevel #0 [list source $project_dir/flow/clock_repair.tcl]
   report_port_skew 5_1_routed
-  if {[balance_port_registers]} {
-    estimate_parasitics -global_routing
+  if {[balance_port_registers refresh_routes]} {
+    refresh_routes
     report_port_skew 5_1_balanced
   }
 }
 
+# Route the nets that a clock move changed, and time them on their routes
+# An estimate on the global routes alone leaves the changed nets' parasitics marked invalid, and the repair that
+# follows stops (EST-0104); a placement estimate clears the marks first.
+proc refresh_routes {} {
+  global_route -end_incremental
+  global_route -start_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
 if {[info commands global_route] ne ""} {
   trace add execution global_route leave balance_ports_on_routes
+}
+
+# Repair setup at placement too, after the placement stage's design repair
+# Only the tree stage repaired the top's timing, so its placement read -185.2 ps with an ideal clock: an AND4x1
+# drove the 150 um from the request logic at the west edge to the lane wake registers beside the root gates.
+# The partitions meet their placed bar without this, and their scripts are left as they are.
+proc repair_placed_setup {args} {
+  if {[file tail [info script]] ne "place.tcl"} {
+    return
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -max_passes 100
+  puts [format "place: setup WNS %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  unset_case_analysis [get_ports scan_en]
+}
+
+if {[info commands repair_design] ne ""} {
+  trace add execution repair_design leave repair_placed_setup
 }
 
 # Legalize with a wider window when cells lie over a partition
@@ -417,7 +446,57 @@ proc trim_partition_straps {args} {
   puts "pdn: $straps M6 straps cut at the partitions, $vias vias removed"
 }
 
+# Lay the top's M7 straps over each partition on the middle of its grid pins' pieces
+# A partition's abstract divides each grid pin into pieces one strap pitch long, centred on its middle, since
+# the top's drop analysis draws the partition's current at the centre of each pin shape. With the core grid's
+# straps, whole pins put a slice's 105 mA into 11 points on its centre line, 1.2 um from the nearest via, and
+# the drop read 8.55%. pdngen measures a macro grid's offset from the partition's edge to the first strap's
+# centre, and the partitions share one width, so one offset serves every copy in every orientation.
+proc add_partition_straps {args} {
+  global partitions
+  set block [ord::get_db_block]
+  set pitch 10.8
+  set width 0.544
+  set spacing 0.128
+  set widths [lsort -unique [lmap {instance module} $partitions {[[$block findInst $instance] getMaster] getWidth}]]
+  if {[llength $widths] != 1} {
+    error "the partitions differ in width, so their M7 straps need offsets of their own"
+  }
+  set middle [expr {double($widths) / [$block getDbUnitsPerMicron] / 2.0}]
+
+  # Stop unless each pin piece is one pitch long and centred on the middle, or ends the pin
+  foreach master [lsort -unique [dict values $partitions]] {
+    set master [[ord::get_db] findMaster $master]
+    set pieces 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          set low [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}]
+          set high [expr {[$box xMax] / double([$block getDbUnitsPerMicron])}]
+          set phase [expr {fmod(($low + $high) / 2.0 - $middle + 100 * $pitch, $pitch)}]
+          if {abs($high - $low - $pitch) < 0.001 && min($phase, $pitch - $phase) > 0.001} {
+            error "a [$term getName] pin piece of [$master getName] at $low to $high lies off the strap pitch"
+          }
+          if {abs($high - $low - $pitch) < 0.001} {
+            incr pieces
+          }
+        }
+      }
+    }
+    if {$pieces == 0} {
+      error "the grid pins of [$master getName] are not divided into pieces one strap pitch long"
+    }
+  }
+  add_pdn_stripe -grid partitions -layer M7 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {fmod($middle - ($width + $spacing) / 2.0, $pitch)}]
+  add_pdn_connect -grid partitions -layers {M7 M8}
+}
+
 if {[info commands pdngen] ne ""} {
+  trace add execution pdngen enter add_partition_straps
   trace add execution pdngen leave trim_partition_straps
 }
 

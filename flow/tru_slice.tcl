@@ -10,6 +10,11 @@ set utilization 0.54
 set aspect 2.40
 set core_margin 1.08
 
+# Keep the outline that the slice had at RTL freeze
+# The last RTL change took 27 um2 of cells out, which would have made the slice 145.152 x 61.56 um and the filter,
+# which takes the slice's width, wider with it.
+set frozen_die {144.72 62.10}
+
 # Route signals on M2 to M5 and keep M6 for the grid pins
 set min_layer M2
 set max_layer M5

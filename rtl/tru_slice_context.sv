@@ -47,15 +47,17 @@ module tru_slice_context
   logic first_pending;
   logic [WORD_W-1:0] next_word;
   logic [WORD_W-1:0] last_word;
-  logic [3:0] first_slots;
-  logic [3:0] last_slots;
+  // The top slot of a first word and the bottom slot of a last word always lie in the range, so they are not
+  // stored. Synthesis ties such flops to one, and the netlist would then lack them.
+  logic [2:0] first_slots;
+  logic [3:1] last_slots;
   logic [TOTAL_W-1:0] delta;
 
   // describe the next scan operation
   assign scan_pending = armed & more;
   assign scan_word = next_word;
   assign scan_final = next_word == last_word;
-  assign scan_slots = (first_pending ? first_slots : 4'hf) & (scan_final ? last_slots : 4'hf);
+  assign scan_slots = (first_pending ? {1'b1, first_slots} : 4'hf) & (scan_final ? {last_slots, 1'b1} : 4'hf);
 
   // treat words behind the scan as counted
   assign update_scanned = ~more | (update_word < next_word);
@@ -75,8 +77,8 @@ module tru_slice_context
     if (arm) begin
       next_word <= arm_first_word;
       last_word <= arm_last_word;
-      first_slots <= arm_first_slots;
-      last_slots <= arm_last_slots;
+      first_slots <= arm_first_slots[2:0];
+      last_slots <= arm_last_slots[3:1];
     end else if (scan_issue && !scan_final) begin
       next_word <= next_word + 1'b1;
     end

@@ -277,7 +277,6 @@ module tru_slice_pipe
   logic write;
   logic [COUNT_W-1:0] new_count;
   logic [15:0] result_value;
-  logic [3:0] result_status;
   logic [3:0] slot_select;
   logic [63:0] result_word;
   logic [3:0] result_bad;
@@ -290,7 +289,7 @@ module tru_slice_pipe
   logic [3:0] s3_bad;
   logic [15:0] s3_value;
   logic s3_count_bad;
-  logic [3:0] s3_status;
+  logic s3_ceiling;
   logic s3_parity_error;
   logic s3_underflow;
   logic [1:0][COUNT_W:0] s3_scan_pair;
@@ -319,6 +318,11 @@ module tru_slice_pipe
   logic [CONTEXTS-1:0] retire_lower;
   logic [CONTEXTS-1:0] retire_fail;
   logic [CONTEXTS-1:0] retire_done;
+  logic [1:0] res_lane;
+  logic [15:0] res_tag;
+  logic res_parity;
+  logic res_ceiling;
+  logic [COUNT_W-1:0] res_count;
   res_t result;
 
   // register the dispatch port
@@ -641,15 +645,6 @@ module tru_slice_pipe
   // This runs beside the adder instead of after it, which keeps the loop short.
   assign new_parity = value_in[COUNT_W] ^ odd_step(count_in, is_grant);
 
-  always_comb begin
-    if (count_bad)
-      result_status = ST_PARITY;
-    else if (at_ceiling)
-      result_status = ST_CEILING;
-    else
-      result_status = ST_ACCEPT;
-  end
-
   // insert the new count with its parity
   assign slot_select = write ? (4'b0001 << s2.slot) : 4'b0000;
 
@@ -686,7 +681,7 @@ module tru_slice_pipe
     s3_bad <= result_bad;
     s3_value <= result_value;
     s3_count_bad <= count_bad;
-    s3_status <= result_status;
+    s3_ceiling <= at_ceiling & ~count_bad;
     s3_parity_error <= is_release & count_bad;
     s3_underflow <= is_release & ~count_bad & is_zero;
     s3_scan_pair <= scan_pair;
@@ -784,13 +779,6 @@ module tru_slice_pipe
   assign retire_fail = (s4_bad ? s4_add : '0) | s3_fail;
 
   // register results and events
-  always_comb begin
-    result.lane = s3.lane;
-    result.tag = s3.tag;
-    result.status = s3_status;
-    result.count = (s3_status == ST_ACCEPT) ? s3_value[COUNT_W-1:0] : '0;
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
@@ -803,9 +791,25 @@ module tru_slice_pipe
     end
   end
 
+  // register the status as two flags that never hold together
+  // CEILING sets status bits 1 and 0, so one flop drives both. Two flops that always hold the same value are
+  // merged by synthesis, and the netlist would then lack one of them.
   always_ff @(posedge clk) begin
-    res_data <= result;
+    res_lane <= s3.lane;
+    res_tag <= s3.tag;
+    res_parity <= s3_count_bad;
+    res_ceiling <= s3_ceiling;
+    res_count <= (s3_count_bad | s3_ceiling) ? '0 : s3_value[COUNT_W-1:0];
   end
+
+  always_comb begin
+    result.lane = res_lane;
+    result.tag = res_tag;
+    result.status = (res_parity ? ST_PARITY : ST_ACCEPT) | (res_ceiling ? ST_CEILING : ST_ACCEPT);
+    result.count = res_count;
+  end
+
+  assign res_data = result;
 
   // report work in hand
   assign busy = input_valid | ~queue_empty | issue_valid | s1_valid | s2_valid | s3_valid | s4_valid

@@ -16,7 +16,9 @@ module tru_slice_queue #(
   output logic [COUNT_W-1:0] count
 );
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  // Keep the entries packed, so that synthesis builds flops and a multiplexer rather than a memory
+  // whose read port would take an unnamed copy of read_pointer.
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] write_pointer;
 

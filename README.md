@@ -112,6 +112,6 @@ The Murphi models also need the Debian package `rumur`.
 | `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock and round-robin checks must catch |
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
-Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 10, `tru` 8,
+Each level's stages run on the thread count of its recorded runs (`tru_slice` 8, `tru_filter` 10, `tru` 14,
 in `flow/flow.mk`), since the placer and the routers repeat a run exactly only at one count; `THREADS` on
 make's command line sets every level.
