@@ -384,7 +384,8 @@ and over the filter only on M7, so every top net between the band, the south edg
 east of the filter runs along those channels or on M6 over a slice. The top's global route with 6
 um channels ended with 102,856 overflows, and a trial with 11.9 um channels and the south pins
 east of the centre had 29,607. The channels are therefore as wide as the 12 um limit allows, and
-the die is 1.435:1. This outline is the one to add to the limits when the RTL is frozen.
+the die is 1.435:1. The RTL is frozen, and this outline (309.528 x 216.54 um, 67,025 um²) is the
+one to add to the limits.
 
 Pins
 ----

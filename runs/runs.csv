@@ -43,3 +43,10 @@ pass5-cts,tru,40ead89,cts,19.7,0.0,not run,not run,not run,27864,not counted,2 w
 pass5-grt,tru,40ead89,global route,16.6,0.0,not counted,0,not run,29366,not counted,hold margin 10 ps and slew margin 20%; 33 cells over the slices legalized in a wider window
 pass5,tru,40ead89,final,17.1,0.0,1.8,0,0,25095,4754.7,detailed route 51 min on 8 threads; threshold-swap ECO; sign-off FAIL 24 passed: ir 8.55%; clocks slew and port skew; 5 slew pins; stale slack row
 pass5b,tru,a8be4bf,final,17.1,0.0,1.8,0,0,25095,4754.7,same databases; sign-off OPEN 25 passed; open: ir; clocks; electrical; levels (slice)
+pass6,tru_slice,3a512c6,place,-22.8,-44.8,not run,not run,not run,17032,4674.4,last RTL change; outline frozen at 144.72 x 62.10 um; 8 threads
+pass6,tru_slice,3a512c6,final,8.2,0.0,4.5,0,0,16379,2508.1,detailed route 34 min on 8 threads; sign-off PASS 28 passed (second run; the first failed on the stale rtl row and recorded wire length)
+pass6,tru_filter,40ead89,final,10.1,0.0,2.8,0,0,29576,5327.3,fifth-pass databases with derated views; sign-off PASS 27 passed
+pass6-place,tru,3a512c6,place,-5.0,-5.0,not run,not run,not run,24970,not counted,setup repair at placement; 14 threads
+pass6-cts,tru,3a512c6,cts,4.0,0.0,not run,not run,not run,28417,not counted,2202 hold buffers on the derated views
+pass6-grt,tru,3a512c6,global route,-0.7,-0.7,not counted,0,not run,30875,not counted,three late port register leaves hung higher (97.4 -> 38.9 ps); 1196 hold buffers
+pass6,tru,3a512c6,final,20.3,0.0,1.0,0,0,26604,4868.5,detailed route 64 min on 14 threads; static drop 0.99%; sign-off FAIL 26 passed: ir and record stale; open: clocks (port skew 74.1 ps) and electrical (7 slew pins)

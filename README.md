@@ -16,20 +16,21 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. Every level was rebuilt from an empty build folder in this pass.
-`tru_filter` is signed off: its whole sign-off run reads SIGNOFF PASS with 26 checks passed. `tru_slice`
-is SIGNOFF OPEN with 26 passed (the rtl check's register names open). The top is routed with no marker,
-put through its threshold-swap ECO stage and streamed to GDS on the partitions' views; its whole
-sign-off run, made again once the pending list had its figures, is SIGNOFF OPEN with 25 checks passed:
-setup (+17.1 ps) and hold (+1.8 ps), drc, lvs, equivalence, the rtl check, the gate-level bench and
-mutants (30 of 30) pass, and the static IR drop (8.55% against 2%), clock slew (89.3 ps at one sink), port
-register skew (53.3 ps at three early registers), signal slew (5 pins, 344.5 ps) and the slice's open run
-are open, each on the pending list. Flat timing on the final netlists reads +10.1 ps
-setup at SS and -2.8 ps hold at FF in func (-9.2 ps in shift), all of it on the request pins' paths into
-the filter, whose minimum input delay budget (20 ps) lies above the earliest arrival (-10.7 ps). The top's
-placement misses the -50 ps bar (-185.2 ps with an ideal clock). Figures come from the rebuild at commits
-033738b (the partitions' flow and the slice's sign-off run) and 40ead89 (the top's flow and the filter's and
-the top's sign-off runs; the top's second run on a8be4bf), as `runs/fifth-pass.rst` gives them.
+The design is not signed off. Both partitions are: `tru_slice` and `tru_filter` each read SIGNOFF PASS in a
+whole sign-off run (28 and 27 checks passed). The slice was rebuilt from its RTL in this pass, after the
+last RTL change, which made its registers match the RTL's for the rtl check. The top was rebuilt from
+synthesis on the partitions' new views, routed with no marker and streamed to GDS. Its whole sign-off run
+reads SIGNOFF FAIL with 26 checks passed: setup (+20.3 ps) and hold (+1.0 ps), the static drop (0.99%
+against 2%, 8.55% before), clock slew (58.4 ps), drc, lvs, equivalence, the rtl check, the gate-level bench,
+mutants and the levels check (both partitions PASS) pass, and the port register skew (74.1 ps at 5 of 277
+registers) and signal slew (7 pins, 369.2 ps) are open on the pending list. The ir and record checks failed
+only on the pending row of the old drop and on the recorded cell area (4,868.5 against 4,754.6 um²), both
+since updated; a second whole run on the same databases was started after them. Flat timing on the final
+netlists meets setup and hold in func at SS and FF (+10.1 ps and +1.0 ps), and misses hold by 10.9 ps at FF
+in shift on two top scan outputs; the partitions' minimum-delay budgets still lie above the top's earliest
+arrivals. The RTL is frozen (`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²).
+Figures come from commit 3a512c6 (the slice's and the top's flow and every sign-off run of this pass; the
+filter's databases from 40ead89), as `runs/sixth-pass.rst` gives them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,59 +40,57 @@ the top's sign-off runs; the top's second run on a8be4bf), as `runs/fifth-pass.r
 | sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 15.9 ps and 1.5 ps | `runs/fifth-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 10.1 ps and 2.8 ps | `runs/fifth-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru` (partitions by their views) | at least 0 | 17.1 ps and 1.8 ps | `runs/fifth-pass.rst` |
-| clock pin slew at TT | at most 60 ps | slice 57.7 ps, filter 40.8 ps, top 89.3 ps at 1 of 7,420 sinks (open) | `runs/fifth-pass.rst` |
-| signal slew at SS | at most 320 ps | slice 280.3 ps, filter 286.8 ps, top 344.5 ps at 5 pins (open) | `runs/fifth-pass.rst` |
-| port register skew | within 50 ps of the mean | slice 20.9 ps, filter 31.8 ps, top 53.3 ps at 3 of 276 (open; SS) | `runs/fifth-pass.rst` |
-| static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/second-pass.rst` |
-| static IR drop, whole die | at most 2% | 8.55% on VDD at `u_slice3` (open) | `runs/fifth-pass.rst` |
-| DRC, LVS, equivalence, gate-level bench | pass | pass at every level; the slice's rtl check matches all but 212 register names (open) | `runs/fifth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 8.2 ps and 4.5 ps | `runs/sixth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 10.1 ps and 2.8 ps | `runs/sixth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru` (partitions by their derated views) | at least 0 | 20.3 ps and 1.0 ps | `runs/sixth-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 43.3 ps, filter 40.8 ps, top 58.4 ps | `runs/sixth-pass.rst` |
+| signal slew at SS | at most 320 ps | slice 294.7 ps, filter 286.8 ps, top 369.2 ps at 7 pins (open) | `runs/sixth-pass.rst` |
+| port register skew | within 50 ps of the mean | slice 16.7 ps, filter 31.8 ps, top 74.1 ps at 5 of 277 (open; SS) | `runs/sixth-pass.rst` |
+| static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/sixth-pass.rst` |
+| static IR drop, whole die | at most 2% | 0.99% on VDD, 0.83% on VSS | `runs/sixth-pass.rst` |
+| DRC, LVS, equivalence, rtl check, gate-level bench | pass | pass at every level | `runs/sixth-pass.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
-| top global route | no overflow | 0 overflows | `runs/fifth-pass.rst` |
-| top placement at SS, ideal clock | at least -50 ps | -185.2 ps (open; request pins into the lane wake registers) | `runs/fifth-pass.rst` |
-| top detailed route | no marker | 0 markers (51 min, 8 threads) | `runs/fifth-pass.rst` |
-| idle standard-cell power | at most 15% of sustained | 8.9% (3.694 over 41.705 mW) on the final netlists | `runs/fifth-pass.rst` |
-| scan shift through every chain | every chain | 24 chains, 27,151 flops, by level and flat (final netlists) | `runs/fifth-pass.rst` |
-| four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/fifth-pass.rst` |
-| flat timing across the levels | 0 | final netlists: +10.1 ps setup, -2.8 ps hold at FF in func, -9.2 ps in shift (open) | `runs/fifth-pass.rst` |
-| SLVT share | at most 28% per level | slice 0.5%, filter 0.8%, top 1.1% (final) | `runs/fifth-pass.rst` |
-| channels between partitions | at most 12 um | 11.32, 11.63, 11.88 and 11.88 um | `runs/fifth-pass.rst` |
+| top global route | no overflow | 0 overflows | `runs/sixth-pass.rst` |
+| top placement at SS, ideal clock | at least -50 ps | -5.0 ps (slice -22.8 ps, filter from the fifth pass) | `runs/sixth-pass.rst` |
+| top detailed route | no marker | 0 markers (64 min, 14 threads) | `runs/sixth-pass.rst` |
+| idle standard-cell power | at most 15% of sustained | 9.3% (3.876 over 41.741 mW) on the final netlists | `runs/sixth-pass.rst` |
+| scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/sixth-pass.rst` |
+| four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/sixth-pass.rst` |
+| flat timing across the levels | 0 | final netlists: +10.1 ps setup, +1.0 ps hold at FF in func, -10.9 ps in shift at two top scan outputs (open) | `runs/sixth-pass.rst` |
+| SLVT share | at most 28% per level | slice 0.9%, filter 0.8%, top 1.6% (final) | `runs/sixth-pass.rst` |
+| channels between partitions | at most 12 um | 11.32, 11.63, 11.88 and 11.88 um | `runs/sixth-pass.rst` |
 | line and branch coverage | at least 90% per level | 100/100 at every level | `runs/second-pass.rst` |
-| mutants | 26 of 30 and 14 of 20 | slice 26/18, filter 28/16, top 30/20 | `runs/fifth-pass.rst`, `runs/mutants.rst` |
+| mutants | 26 of 30 and 14 of 20 | slice 26/18, filter 28/16, top 30/20 | `runs/sixth-pass.rst`, `runs/mutants.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
-full-size RTL of every level, the bench (twelve runs, all passing at every level), mutants and coverage in CI
-at every level, constraints for both modes at every level, the flow from synthesis to GDS and hand-off views
-at every level from an empty build folder, `tru_filter`'s sign-off (SIGNOFF PASS), setup and hold in the
-top's sign-off, the top's detailed route with no marker, and the project's own checks: flat timing, SLVT
-share, channels and starting utilization, scan shift, four-state reset and the idle-power ratio, each seen
-to fail on a bad input (`make physical-cases`, `make sim-cases`).
+full-size RTL of every level (frozen), the bench (twelve runs, all passing at every level), mutants and
+coverage in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS
+and hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, static
+drop and clock slew in the top's sign-off, the top's placement bar and detailed route, and the project's
+own checks: SLVT share, channels and starting utilization, scan shift, four-state reset and the
+idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`). The views
+stage's derated checks and the top floorplan's pin-piece check were each seen to fail on a bad input
+(`runs/sixth-pass.rst`).
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's static IR drop (8.55% against 2%), since its power check now counts each slice with the
-  73.5 mW of the slice's own run, and the top's grid over the slices needs more straps and vias;
-- the top's clock slew (89.3 ps at one sink) and port register skew (53.3 ps at three registers beside the
-  root gates, which arrive early), and its signal slew (5 pins, 344.5 ps), which its ECO stage, routing
-  nothing again, cannot move;
-- flat hold (-2.8 ps at FF in func, -9.2 ps in shift) on the request pins into the filter, and the
-  partitions' minimum delay budgets, which need the top's real boundary arrivals (a rebuild of both
-  partitions);
-- the top's placed slack at SS with an ideal clock (-185.2 ps on the paths from the request pins into
-  the lane wake registers, which sit at the root gates so that the gates' enables meet timing);
-- the slice's rtl check (212 unmatched register names);
+- the top's port register skew (74.1 ps at 5 of 277 registers, `u_mgmt.underflow_q`), since the flow
+  balances 274 port registers and leaves these out, and its signal slew (7 pins, 369.2 ps), on long nets
+  from the top logic to the slices' pins along band channels that now carry 3,398 hold buffers; the ECO
+  stage, routing nothing again, cannot move either;
+- the partitions' minimum-delay budgets (20 ps in, 0 ps out), which lie above the top's earliest arrivals
+  (down to -11.8 ps into the filter) and below what the slices' outputs need (down to -66.6 ps); with
+  budgets from the top's arrivals the partitions would pad their own boundaries, and the top would need
+  fewer hold buffers in the channels (a rebuild of both partitions);
+- flat hold at FF in shift (-10.9 ps on two top scan outputs, `scan_out[0]` and `scan_out[1]`);
 - the common partition insertion target of 365 ps, which costs both partitions about 100 ps of pad
   buffers;
 - a routed ECO that routes only the changed nets; three whole reroutes of the top ended worse than they
   began, so the top's ECO stage swaps thresholds alone;
-- eight shootdowns in flight (`CONTEXTS` is 6, the value nearest the planned size; 100,305 placed cells
-  at all levels);
-- RTL freeze, which waits for the top's open sign-off items; the outline that the floorplan derives is
-  stated in `doc/plan.rst` (309.528 x 216.54 um, 67,025 um², the top's die in this pass's run).
+- eight shootdowns in flight (`CONTEXTS` is 6, the value nearest the planned size; 99,629 placed cells
+  at all levels).
 
 ## Using the repository
 
