@@ -50,3 +50,4 @@ pass6-place,tru,3a512c6,place,-5.0,-5.0,not run,not run,not run,24970,not counte
 pass6-cts,tru,3a512c6,cts,4.0,0.0,not run,not run,not run,28417,not counted,2202 hold buffers on the derated views
 pass6-grt,tru,3a512c6,global route,-0.7,-0.7,not counted,0,not run,30875,not counted,three late port register leaves hung higher (97.4 -> 38.9 ps); 1196 hold buffers
 pass6,tru,3a512c6,final,20.3,0.0,1.0,0,0,26604,4868.5,detailed route 64 min on 14 threads; static drop 0.99%; sign-off FAIL 26 passed: ir and record stale; open: clocks (port skew 74.1 ps) and electrical (7 slew pins)
+pass6b,tru,00e78a8,final,20.3,0.0,1.0,0,0,26604,4868.5,same databases; sign-off OPEN 28 passed; open: clocks (port skew); electrical (7 slew pins)

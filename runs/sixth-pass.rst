@@ -248,7 +248,11 @@ The top's whole run (10 jobs, 29 min for drc) reads::
 Setup is +20.3 ps and hold +1.0 ps, the drop 0.99% on VDD and 0.83% on VSS (6.96 and 5.81 mV), clock slew
 58.4 ps at TT, and the levels check passes now that both partitions read PASS (99,629 placed cells at all
 levels). The ir row was taken off the pending list and the top's figures in ``runs/signoff.csv`` updated,
-and a second whole run on the same databases was started.
+and a second whole run on the same databases (8 jobs) reads::
+
+    PASS  ir           2 of 2 items passed, 726 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN tru (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing on the final netlists (``make flat-timing``) meets setup at SS (+10.1 ps) and hold in func at SS
 and FF (+9.3 and +1.0 ps), where the fifth pass missed hold by 2.8 ps, and misses hold at FF in shift by
@@ -292,5 +296,7 @@ Not run or not checked
   again, and its whole sign-off run was made again on them.
 - The drop estimate on the top's floorplan is the project's own and only guided the change; the figure
   that counts is the sign-off's.
+- The filter's placement reads -50.6 ps at SS with an ideal clock (its fifth-pass database), 0.6 ps short
+  of the -50 ps bar. Its placement stage repairs no setup; the top's now does.
 - The padding of early port registers ran in a scratch test only: no port register was early enough in
   this pass's tree or global-route stage to call it.

@@ -25,12 +25,13 @@ against 2%, 8.55% before), clock slew (58.4 ps), drc, lvs, equivalence, the rtl 
 mutants and the levels check (both partitions PASS) pass, and the port register skew (74.1 ps at 5 of 277
 registers) and signal slew (7 pins, 369.2 ps) are open on the pending list. The ir and record checks failed
 only on the pending row of the old drop and on the recorded cell area (4,868.5 against 4,754.6 um²), both
-since updated; a second whole run on the same databases was started after them. Flat timing on the final
-netlists meets setup and hold in func at SS and FF (+10.1 ps and +1.0 ps), and misses hold by 10.9 ps at FF
-in shift on two top scan outputs; the partitions' minimum-delay budgets still lie above the top's earliest
-arrivals. The RTL is frozen (`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²).
-Figures come from commit 3a512c6 (the slice's and the top's flow and every sign-off run of this pass; the
-filter's databases from 40ead89), as `runs/sixth-pass.rst` gives them.
+since updated. The second whole run on the same databases reads SIGNOFF OPEN with 28 checks passed, open
+only on clocks (port register skew) and electrical (signal slew). Flat timing on the final netlists meets
+setup and hold in func at SS and FF (+10.1 ps and +1.0 ps), and misses hold by 10.9 ps at FF in shift on two
+top scan outputs; the partitions' minimum-delay budgets still lie above the top's earliest arrivals. The RTL
+is frozen (`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²). Figures come from
+commit 3a512c6 (the slice's and the top's flow and every sign-off run of this pass; the filter's databases
+from 40ead89), as `runs/sixth-pass.rst` gives them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -53,7 +54,7 @@ filter's databases from 40ead89), as `runs/sixth-pass.rst` gives them.
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
 | top global route | no overflow | 0 overflows | `runs/sixth-pass.rst` |
-| top placement at SS, ideal clock | at least -50 ps | -5.0 ps (slice -22.8 ps, filter from the fifth pass) | `runs/sixth-pass.rst` |
+| placement at SS, ideal clock | at least -50 ps | top -5.0 ps, slice -22.8 ps, filter -50.6 ps (open; its fifth-pass database) | `runs/sixth-pass.rst` |
 | top detailed route | no marker | 0 markers (64 min, 14 threads) | `runs/sixth-pass.rst` |
 | idle standard-cell power | at most 15% of sustained | 9.3% (3.876 over 41.741 mW) on the final netlists | `runs/sixth-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/sixth-pass.rst` |
@@ -66,10 +67,10 @@ filter's databases from 40ead89), as `runs/sixth-pass.rst` gives them.
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level (frozen), the bench (twelve runs, all passing at every level), mutants and
-coverage in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS
-and hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, static
-drop and clock slew in the top's sign-off, the top's placement bar and detailed route, and the project's
-own checks: SLVT share, channels and starting utilization, scan shift, four-state reset and the
+coverage in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and
+hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, static drop and
+clock slew in the top's sign-off, the top's and the slice's placement bar, the top's detailed route, and the
+project's own checks: SLVT share, channels and starting utilization, scan shift, four-state reset and the
 idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`). The views
 stage's derated checks and the top floorplan's pin-piece check were each seen to fail on a bad input
 (`runs/sixth-pass.rst`).
@@ -85,6 +86,8 @@ Open, each with its reason in `signoff/pending` or the run records:
   budgets from the top's arrivals the partitions would pad their own boundaries, and the top would need
   fewer hold buffers in the channels (a rebuild of both partitions);
 - flat hold at FF in shift (-10.9 ps on two top scan outputs, `scan_out[0]` and `scan_out[1]`);
+- the filter's placed slack at SS (-50.6 ps against -50 ps in its fifth-pass database; its placement stage
+  repairs no setup, as the top's now does, and a rebuild of the filter takes about 3.5 hours);
 - the common partition insertion target of 365 ps, which costs both partitions about 100 ps of pad
   buffers;
 - a routed ECO that routes only the changed nets; three whole reroutes of the top ended worse than they
