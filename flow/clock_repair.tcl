@@ -15,7 +15,10 @@ proc clock_sinks {} {
 }
 
 # Clock pins of the registers that take an input port's data or drive an output port through logic alone,
-# apart from the scan ports, which reach every scan flop
+# apart from the scan inputs and enable, which reach every scan flop. The functional mode holds the enable low,
+# which leaves the scan inputs untimed, but each chain's last flop still drives its scan output: sign-off counts
+# those as port registers too (277 at the sixth pass's top, where the flow counted 274 and four chain ends in
+# the management registers came 74 ps late).
 proc port_register_clocks {} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -35,7 +38,7 @@ proc port_register_clocks {} {
   set visited [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [string match scan_* [$bterm getName]] || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    if {$net eq "NULL" || ([string match scan_in* [$bterm getName]] || [$bterm getName] eq "scan_en") || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
       continue
     }
     set forward [expr {[$bterm getIoType] eq "INPUT"}]

@@ -53,7 +53,7 @@ image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$
 
 # Threads of each level's stages, the counts of the recorded runs, since the placer and the routers repeat a run
 # exactly only at one count; THREADS on make's command line sets every level
-THREADS_tru_slice := 8
+THREADS_tru_slice := 5
 THREADS_tru_filter := 10
 THREADS_tru := 14
 level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
@@ -63,6 +63,11 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threa
 floorplan_extra_tru_slice :=
 floorplan_extra_tru_filter := build/tru_slice/outline.txt
 floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_SS.lib)
+
+# The levels that repair setup at placement
+place_extra_tru_slice :=
+place_extra_tru_filter := flow/placed_setup.tcl
+place_extra_tru := flow/placed_setup.tcl
 
 # Every stage from placement on times the top against the partitions' views
 views_extra_tru_slice :=
@@ -101,7 +106,7 @@ build/$(1)/2_floorplan.odb: build/$(1)/2_2_pdn.inputs
 	$$(call run_stage,$(1),2_2_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
 
 build/$(1)/3_place.inputs: build/$(1)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(COMMON_TCL) flow/$(1).tcl \
-		constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
+		constraints/$(1).func.sdc $(place_extra_$(1)) $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/3_place.odb: build/$(1)/3_place.inputs

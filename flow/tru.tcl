@@ -288,9 +288,15 @@ proc balance_ports_on_routes {command args} {
   set balanced_on_routes 1
   uplevel #0 [list source $project_dir/flow/clock_repair.tcl]
   report_port_skew 5_1_routed
-  if {[balance_port_registers refresh_routes]} {
+  # Balance again on the new routes, since a moved leaf loads its new net and the mean moves: one round on
+  # the seventh pass's first routes took the worst register from 80.2 ps late to 66.4 ps from the mean, at
+  # another leaf
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![balance_port_registers refresh_routes]} {
+      break
+    }
     refresh_routes
-    report_port_skew 5_1_balanced
+    report_port_skew 5_1_balanced_$round
   }
 }
 
@@ -308,23 +314,81 @@ if {[info commands global_route] ne ""} {
   trace add execution global_route leave balance_ports_on_routes
 }
 
-# Repair setup at placement too, after the placement stage's design repair
-# Only the tree stage repaired the top's timing, so its placement read -185.2 ps with an ideal clock: an AND4x1
-# drove the 150 um from the request logic at the west edge to the lane wake registers beside the root gates.
-# The partitions meet their placed bar without this, and their scripts are left as they are.
-proc repair_placed_setup {args} {
-  if {[file tail [info script]] ne "place.tcl"} {
-    return
+# Repair setup at placement too
+source $project_dir/flow/placed_setup.tcl
+
+# Buffer the partitions' long output nets beside their pins, ahead of the placement stage's design repair
+# The sixth pass's routed top read up to 369.2 ps of slew at SS (limit 320) at 7 pins, on nets from a slice's
+# output pin to a repeater up to 166 um away. The slice's port buffer is sized for the 4 fF load of its budget;
+# the placement estimate gave those nets 23 to 30 fF and their routes 37 to 41 fF, so the repairs, which
+# cannot size a partition's driver, left them. A strong buffer beside each pin whose loads read over half the
+# limit on the placement estimate now drives the wire, and the design repair that follows buffers it further.
+set partition_output_slew 150
+set partition_output_buffer BUFx4f_ASAP7_75t_R
+
+proc buffer_partition_outputs {args} {
+  if {[file tail [info script]] eq "place.tcl"} {
+    insert_partition_output_buffers
   }
-  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc insert_partition_output_buffers {} {
+  global partition_output_buffer partition_output_slew
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set step [expr {2.0 * $unit}]
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -max_passes 100
-  puts [format "place: setup WNS %.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  unset_case_analysis [get_ports scan_en]
+  set count 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew 0.0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [get_pins -quiet [$load getName /]]
+          if {[llength $pin]} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+          }
+        }
+      }
+      if {$slew <= $partition_output_slew} {
+        continue
+      }
+      set worst [expr {max($worst, $slew)}]
+
+      # Step 2 um out of the partition's edge nearest the pin, into the channel
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "no location for [$iterm getName /]"
+      }
+      set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] \
+        [expr {[$box yMax] - $y}]]
+      switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+        0 {set x [expr {[$box xMin] - $step}]}
+        1 {set x [expr {[$box xMax] + $step}]}
+        2 {set y [expr {[$box yMin] - $step}]}
+        3 {set y [expr {[$box yMax] + $step}]}
+      }
+      insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [$net getName]] \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name partition_output -net_name partition_output
+      incr count
+    }
+  }
+  puts [format "place: %d partition output nets over %.0f ps on the placement estimate buffered beside their pins, worst %.1f ps" \
+    $count $partition_output_slew $worst]
 }
 
 if {[info commands repair_design] ne ""} {
-  trace add execution repair_design leave repair_placed_setup
+  trace add execution repair_design enter buffer_partition_outputs
 }
 
 # Legalize with a wider window when cells lie over a partition

@@ -34,6 +34,9 @@ set grt_slew_margin 10
 # Stitch four chains through the partition
 set scan_chains 4
 
+# Repair setup at placement too
+source $project_dir/flow/placed_setup.tcl
+
 # Time the placement stages at the slow corner
 set place_corners {SS}
 set place_density 0.66
