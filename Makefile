@@ -111,7 +111,8 @@ utilization:
 
 # Estimate each level's parasitics from its placement
 build/%/3_place_estimate.spef: build/%/3_place.odb scripts/estimate_parasitics.tcl flow/open.tcl
-	$(call run_stage,$*,3_estimate,$(OPENROAD_RUN) scripts/estimate_parasitics.tcl)
+	$(call run_stage,$*,3_estimate,THREADS=$(THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+		scripts/estimate_parasitics.tcl)
 
 # Run a check on its bad input and expect the failure that the input plants
 define expect_failure

@@ -53,11 +53,14 @@ image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$
 
 # Threads of each level's stages, the counts of the recorded runs, since the placer and the routers repeat a run
 # exactly only at one count; THREADS on make's command line sets every level
-THREADS_tru_slice := 5
-THREADS_tru_filter := 10
+# The stages take their count from THREADS in their environment (flow/open.tcl), which until the seventh pass
+# was make's default of 4 whatever the level's count: the slice's and the filter's recorded runs of that pass
+# used 4 threads, and so did every stage run without THREADS on make's command line before it.
+THREADS_tru_slice := 4
+THREADS_tru_filter := 4
 THREADS_tru := 14
 level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
-OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
+OPENROAD_RUN = THREADS=$(call level_threads,$(1)) $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
 
 # Extra inputs of each level's floorplan: the partitions' outlines and views
 floorplan_extra_tru_slice :=
