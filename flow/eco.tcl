@@ -279,6 +279,56 @@ if {$eco_timing_repair && !$eco_reroute} {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# A level without timing repair here that is not routed again gets setup swaps to a smaller margin
+# The seventh pass's filter read +6.6 ps at SS at this stage and -0.25 ps at sign-off, from a dispatch credit
+# input and a request valid input into registers on its early ungated clock branch. The slice, routed again here for its
+# clock sinks, is left as it was.
+# Paths whose cells are all SLVT already then get a later capture clock: their register's clock leaf buffer is
+# swapped to RVT where neither worst slack gets worse. On that filter, the request valid input's path ran through
+# SLVT cells alone into a register on the ungated branch, 46 ps before the mean clock; its leaf of 17 registers
+# in RVT took the worst setup from 6.9 to 13.1 ps and left hold at 3.0 ps.
+proc delay_capture_leaves {margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
+    if {[llength $clock_pin]} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]
+      if {[llength $driver]} {
+        lappend names [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  set delayed 0
+  foreach name [lsort -unique $names] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF.*)_ASAP7_75t_L$} $master -> base]} {
+      continue
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $cell ${base}_ASAP7_75t_R
+    if {[sta::worst_slack_cmd max] < $setup_before || [sta::worst_slack_cmd min] < $hold_before} {
+      replace_cell $cell $master
+      puts "eco: clock leaf $name left in its threshold, since a later clock made a worst slack worse"
+      continue
+    }
+    puts [format "eco: clock leaf %s swapped to RVT, setup WNS %.1f -> %.1f ps" $name \
+      [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    incr delayed
+  }
+  return $delayed
+}
+
+set eco_swap_margin 10
+if {!$eco_timing_repair && (![llength $slow_sinks] || !$eco_reroute)} {
+  puts "eco: [swap_setup_paths $eco_swap_margin $eco_swap_hold_guard] cells on paths within $eco_swap_margin ps of setup swapped to SLVT"
+  puts "eco: [delay_capture_leaves $eco_swap_margin] clock leaves of registers within $eco_swap_margin ps of setup swapped to RVT"
+  global_connect
+  puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after threshold swaps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
 # List the signal nets that swaps leave over the limit
 foreach name [slow_nets $signal_slew_limit] {
   puts "eco: $name is still over $signal_slew_limit ps at SS"
