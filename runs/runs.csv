@@ -51,3 +51,7 @@ pass6-cts,tru,3a512c6,cts,4.0,0.0,not run,not run,not run,28417,not counted,2202
 pass6-grt,tru,3a512c6,global route,-0.7,-0.7,not counted,0,not run,30875,not counted,three late port register leaves hung higher (97.4 -> 38.9 ps); 1196 hold buffers
 pass6,tru,3a512c6,final,20.3,0.0,1.0,0,0,26604,4868.5,detailed route 64 min on 14 threads; static drop 0.99%; sign-off FAIL 26 passed: ir and record stale; open: clocks (port skew 74.1 ps) and electrical (7 slew pins)
 pass6b,tru,00e78a8,final,20.3,0.0,1.0,0,0,26604,4868.5,same databases; sign-off OPEN 28 passed; open: clocks (port skew); electrical (7 slew pins)
+pass7-place,tru_filter,15bd832,place,-10.9,-22.1,not run,not run,not run,27997,4969.8,setup repair at placement (-50.6 ps before); minimum input delay 10 ps and output delay -3 ps from the earliest placed copy at FF; 4 threads
+pass7,tru_slice,15bd832,final,8.2,0.0,4.5,0,0,16379,2508.1,rebuilt on 4 threads (the stages' real count in pass 6 too); minimum output delay -3 ps; same figures as pass 6; sign-off PASS 28 passed
+pass7a,tru_filter,15bd832,final,-0.3,-0.4,not counted,0,0,29885,not counted,detailed route 3 h 34 min on 4 threads; sign-off run stopped after its slack check: setup -0.25 ps at dsp4_credit and -0.10 ps at req3_valid into the early ungated branch
+pass7,tru_filter,7a8668c,final,6.3,0.0,3.0,0,0,29885,5350.9,ECO stage: 30 SLVT swaps within 10 ps and one clock leaf in RVT (flow +6.6 -> +13.1 ps); sign-off PASS 27 passed

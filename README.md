@@ -16,22 +16,18 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. Both partitions are: `tru_slice` and `tru_filter` each read SIGNOFF PASS in a
-whole sign-off run (28 and 27 checks passed). The slice was rebuilt from its RTL in this pass, after the
-last RTL change, which made its registers match the RTL's for the rtl check. The top was rebuilt from
-synthesis on the partitions' new views, routed with no marker and streamed to GDS. Its whole sign-off run
-reads SIGNOFF FAIL with 26 checks passed: setup (+20.3 ps) and hold (+1.0 ps), the static drop (0.99%
-against 2%, 8.55% before), clock slew (58.4 ps), drc, lvs, equivalence, the rtl check, the gate-level bench,
-mutants and the levels check (both partitions PASS) pass, and the port register skew (74.1 ps at 5 of 277
-registers) and signal slew (7 pins, 369.2 ps) are open on the pending list. The ir and record checks failed
-only on the pending row of the old drop and on the recorded cell area (4,868.5 against 4,754.6 um²), both
-since updated. The second whole run on the same databases reads SIGNOFF OPEN with 28 checks passed, open
-only on clocks (port register skew) and electrical (signal slew). Flat timing on the final netlists meets
-setup and hold in func at SS and FF (+10.1 ps and +1.0 ps), and misses hold by 10.9 ps at FF in shift on two
-top scan outputs; the partitions' minimum-delay budgets still lie above the top's earliest arrivals. The RTL
-is frozen (`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²). Figures come from
-commit 3a512c6 (the slice's and the top's flow and every sign-off run of this pass; the filter's databases
-from 40ead89), as `runs/sixth-pass.rst` gives them.
+The design is not signed off. Both partitions are, in this pass's rebuild: `tru_slice` and `tru_filter`
+each read SIGNOFF PASS in a whole sign-off run (28 and 27 checks passed). The filter now repairs
+setup at placement (-10.9 ps at SS, -50.6 ps before), and both partitions' minimum-delay budgets come from
+the earliest placed copy at FF (filter inputs 10 ps, outputs of both -3 ps). The top is being rebuilt on the
+partitions' new views with its port register list aligned with the sign-off's (277 registers) and buffers
+beside the partitions' long output pins; until that run is recorded, the top's figures below are the sixth
+pass's (commit 3a512c6, on the partitions' earlier views), where its whole sign-off run read SIGNOFF OPEN
+with 28 checks passed, open only on the port register skew (74.1 ps at 5 of 277 registers) and signal slew
+(7 pins, 369.2 ps). The stages' thread counts were found to have been 4 wherever make was run without
+`THREADS` on its command line, whatever the level's count; they now follow it. The RTL is frozen
+(`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²). The partitions' figures come
+from commit 7a8668c and `runs/seventh-pass.rst`, the top's from 3a512c6 and `runs/sixth-pass.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,21 +37,21 @@ from 40ead89), as `runs/sixth-pass.rst` gives them.
 | sustained rate, grants on two lanes only | at least 4.0 | 4.00 (3.96 before the merge and ready changes of c090dc1) | bench `workload` |
 | sustained rate, grants on all four lanes | at least 4.0 | 4.00 | bench `workload` |
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 8.2 ps and 4.5 ps | `runs/sixth-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 10.1 ps and 2.8 ps | `runs/sixth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 8.2 ps and 4.5 ps | `runs/seventh-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 6.3 ps and 3.0 ps | `runs/seventh-pass.rst` |
 | setup and hold slack, both modes, SS and FF, `tru` (partitions by their derated views) | at least 0 | 20.3 ps and 1.0 ps | `runs/sixth-pass.rst` |
-| clock pin slew at TT | at most 60 ps | slice 43.3 ps, filter 40.8 ps, top 58.4 ps | `runs/sixth-pass.rst` |
-| signal slew at SS | at most 320 ps | slice 294.7 ps, filter 286.8 ps, top 369.2 ps at 7 pins (open) | `runs/sixth-pass.rst` |
-| port register skew | within 50 ps of the mean | slice 16.7 ps, filter 31.8 ps, top 74.1 ps at 5 of 277 (open; SS) | `runs/sixth-pass.rst` |
-| static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/sixth-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 43.3 ps, filter 44.2 ps (`runs/seventh-pass.rst`), top 58.4 ps (sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
+| signal slew at SS | at most 320 ps | slice 294.7 ps, filter 283.2 ps (`runs/seventh-pass.rst`), top 369.2 ps at 7 pins (open; sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
+| port register skew | within 50 ps of the mean | slice 16.7 ps, filter 32.4 ps (`runs/seventh-pass.rst`), top 74.1 ps at 5 of 277 (open; SS; sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
+| static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/seventh-pass.rst` |
 | static IR drop, whole die | at most 2% | 0.99% on VDD, 0.83% on VSS | `runs/sixth-pass.rst` |
 | DRC, LVS, equivalence, rtl check, gate-level bench | pass | pass at every level | `runs/sixth-pass.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
 | top global route | no overflow | 0 overflows | `runs/sixth-pass.rst` |
-| placement at SS, ideal clock | at least -50 ps | top -5.0 ps, slice -22.8 ps, filter -50.6 ps (open; its fifth-pass database) | `runs/sixth-pass.rst` |
-| top detailed route | no marker | 0 markers (64 min, 14 threads) | `runs/sixth-pass.rst` |
+| placement at SS, ideal clock | at least -50 ps | slice -22.8 ps, filter -10.9 ps (`runs/seventh-pass.rst`); top -5.0 ps (sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
+| top detailed route | no marker | 0 markers (64 min on 4 threads; the settings said 14, see `runs/seventh-pass.rst`) | `runs/sixth-pass.rst` |
 | idle standard-cell power | at most 15% of sustained | 9.3% (3.876 over 41.741 mW) on the final netlists | `runs/sixth-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/sixth-pass.rst` |
 | four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/sixth-pass.rst` |
@@ -69,7 +65,9 @@ Closed: the specification and review table, two Murphi models (no error found), 
 full-size RTL of every level (frozen), the bench (twelve runs, all passing at every level), mutants and
 coverage in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and
 hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, static drop and
-clock slew in the top's sign-off, the top's and the slice's placement bar, the top's detailed route, and the
+clock slew in the top's sign-off, the placement bar at every level (the filter's
+placement now repairs setup), minimum-delay budgets from the earliest placed copy at FF, the top's
+detailed route, and the
 project's own checks: SLVT share, channels and starting utilization, scan shift, four-state reset and the
 idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`). The views
 stage's derated checks and the top floorplan's pin-piece check were each seen to fail on a bad input
@@ -77,17 +75,15 @@ stage's derated checks and the top floorplan's pin-piece check were each seen to
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's port register skew (74.1 ps at 5 of 277 registers, `u_mgmt.underflow_q`), since the flow
-  balances 274 port registers and leaves these out, and its signal slew (7 pins, 369.2 ps), on long nets
-  from the top logic to the slices' pins along band channels that now carry 3,398 hold buffers; the ECO
-  stage, routing nothing again, cannot move either;
-- the partitions' minimum-delay budgets (20 ps in, 0 ps out), which lie above the top's earliest arrivals
-  (down to -11.8 ps into the filter) and below what the slices' outputs need (down to -66.6 ps); with
-  budgets from the top's arrivals the partitions would pad their own boundaries, and the top would need
-  fewer hold buffers in the channels (a rebuild of both partitions);
-- flat hold at FF in shift (-10.9 ps on two top scan outputs, `scan_out[0]` and `scan_out[1]`);
-- the filter's placed slack at SS (-50.6 ps against -50 ps in its fifth-pass database; its placement stage
-  repairs no setup, as the top's now does, and a rebuild of the filter takes about 3.5 hours);
+- the top's sign-off on this pass's flow and the partitions' new views (the run is under way); in the sixth
+  pass's run, the port register skew (74.1 ps at 5 of 277 registers, four of them chain ends that the flow's
+  list of 274 left out) and the signal slew (7 pins, 369.2 ps, on nets from slice output pins sized for a
+  4 fF load) were open;
+- the flat timing's budget items on the final netlists: the partitions' minimum budgets now follow the
+  earliest placed copy at FF, but the built trees' skew between the top's registers and each partition's
+  mean clock (the sixth pass's final netlists read -11.8 ps into the filter and outputs needing down to
+  -66.6 ps) is not in them;
+- flat hold at FF in shift (-10.9 ps on two top scan outputs, `scan_out[0]` and `scan_out[1]`, sixth pass);
 - the common partition insertion target of 365 ps, which costs both partitions about 100 ps of pad
   buffers;
 - a routed ECO that routes only the changed nets; three whole reroutes of the top ended worse than they
@@ -114,6 +110,6 @@ The Murphi models also need the Debian package `rumur`.
 | `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock and round-robin checks must catch |
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
-Each level's stages run on the thread count of its recorded runs (`tru_slice` 8, `tru_filter` 10, `tru` 14,
+Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 4, `tru` 14,
 in `flow/flow.mk`), since the placer and the routers repeat a run exactly only at one count; `THREADS` on
 make's command line sets every level.
