@@ -20,6 +20,23 @@ foreach object [concat [$block getNets] [$block getInsts]] {
 }
 puts "fill: $renamed nets and cells renamed without backslashes"
 
+# Give a net that has a cell's name a name of its own
+# The top's placement stage names each partition output buffer and its new net alike, and a SPEF node
+# "name:N" of such a net reads as a pin of the cell, so sign-off found 417 nets without parasitics on the
+# seventh pass's top. No partition has such a net.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $cells [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "fill: $renamed nets that had a cell's name renamed"
+
 fill_rows
 check_placement -verbose
 write_db $build/5_3_fill.odb
