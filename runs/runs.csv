@@ -55,3 +55,8 @@ pass7-place,tru_filter,15bd832,place,-10.9,-22.1,not run,not run,not run,27997,4
 pass7,tru_slice,15bd832,final,8.2,0.0,4.5,0,0,16379,2508.1,rebuilt on 4 threads (the stages' real count in pass 6 too); minimum output delay -3 ps; same figures as pass 6; sign-off PASS 28 passed
 pass7a,tru_filter,15bd832,final,-0.3,-0.4,not counted,0,0,29885,not counted,detailed route 3 h 34 min on 4 threads; sign-off run stopped after its slack check: setup -0.25 ps at dsp4_credit and -0.10 ps at req3_valid into the early ungated branch
 pass7,tru_filter,7a8668c,final,6.3,0.0,3.0,0,0,29885,5350.9,ECO stage: 30 SLVT swaps within 10 ps and one clock leaf in RVT (flow +6.6 -> +13.1 ps); sign-off PASS 27 passed
+pass7-place,tru,af3b262,place,-16.6,-16.6,not run,not run,not run,25451,not counted,438 partition output nets buffered beside their pins; setup repair at placement; 14 threads
+pass7-cts,tru,af3b262,cts,7.3,0.0,not run,not run,not run,28631,not counted,819 hold buffers on the partitions' new views; 277 port registers 34.2 ps from their mean
+pass7-grt,tru,af3b262,global route,0.0,0.0,not counted,0,not run,30826,not counted,port registers balanced in two rounds (73.5 -> 38.4 -> 33.8 ps); 240 hold buffers
+pass7a,tru,03fb9ba,final,not counted,not counted,not counted,0,0,26555,not counted,detailed route 17.6 min on 14 threads; sign-off run stopped after parasitics failed on 417 nets named like their buffers
+pass7,tru,af3b262,final,10.8,0.0,2.7,0,0,26555,4865.3,fill stage renames 160 escaped and 417 doubled names; sign-off OPEN 28 passed: port skew 48.4 ps passes; open: clocks (65.3 ps at 1 pin) and electrical (2 slew pins)

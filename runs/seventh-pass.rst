@@ -182,7 +182,8 @@ The top on this pass's flow
 ---------------------------
 
 The top was rebuilt from synthesis on the partitions' new views, on 14 threads (the first top run on the
-count its settings give). Its tree and global-route stages so far:
+count its settings give): detailed routing took 17.6 min with 2 h 59 min of CPU, against 60 min on 4
+threads in the sixth pass.
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +200,72 @@ count its settings give). Its tree and global-route stages so far:
    * - port registers on the global routes
      - 97.4 ps, three leaves hung higher, then 38.9 ps (274 registers)
      - 73.5 ps, then 38.4 and 33.8 ps in two rounds (277 registers)
+   * - global route
+     - -0.7 ps, 0 overflows, 1,196 more hold buffers
+     - 0.0 ps, 0 overflows, 240 more hold buffers
+   * - detailed route
+     - 0 markers, 64 min (4 threads)
+     - 0 markers, 17.6 min (14 threads)
+   * - after the threshold-swap ECO stage (flow's figures)
+     - +31.6 ps, -4.2 ps hold, 196 pins over 320 ps
+     - +23.5 ps, -1.6 ps hold, 95 pins over 320 ps; clock slew 65.3 ps at one sink
 
-The top's detailed route, ECO stage and sign-off on these databases were under way when this record was
-first written; the top's figures in the README stay the sixth pass's until they are recorded here.
+The flow's hold figure comes from its three corners at once, and its slew count includes the partitions'
+input pins, which the sign-off does not judge; the sign-off's figures are below. The one slow clock sink,
+``u_mgmt.filter_ready_q[1]_reg``, lies 20 um west of the other registers on ``clkbuf_leaf_41``; a trial
+on the final database read 63.0 ps with that leaf buffer in SLVT and 58.7 ps with a BUFx12f, which would
+need routing again.
+
+Two names stopped the tools on the way, and the fill stage now mends both, ahead of its extraction:
+
+- The tree stage names a padded port register's clock buffer and net after the register, whose escaped
+  brackets became an escaped underscore, on which the SPEF reader stopped in the ECO stage::
+
+      [ERROR STA-1670] build/tru/5_3_fill.spef line 24674, syntax error
+
+  The fill stage takes the backslashes out of such names (160 nets and cells).
+- The placement stage named each partition output buffer and its new net alike (``partition_outputN``),
+  and a SPEF node ``partition_outputN:17`` of such a net read as a pin of the cell. The first whole
+  sign-off run of the top found 417 nets without parasitics, and flat timing stopped on 7,707 warnings::
+
+      fail SS: 417 of 28822 loaded nets have no or partial parasitics (unrouted or open?): partition_output6203, ...
+
+  That run was stopped; the fill stage now gives such nets a name of their own (417 nets). Neither
+  partition has a name of either kind, and their fill stages were not run again (their input records
+  were refreshed by hand).
+
+The second whole sign-off run of the top (12 jobs, drc 22 min) reads::
+
+    PASS  slack        30 of 30 items passed, 124 s
+    OPEN  clocks       8 of 10 items passed, 410 s
+            fail slew/func/TT: 65.349 ps (at most 60), u_mgmt.filter_ready_q[1]_reg/CLK; 1 of 7420 pins over
+            port_skew/func/SS/clk 0.048365 ns (at most 0.05), u_context.free_requested[1]_reg/CLK at 0.5194,
+            mean 0.471; 0 of 277 port registers over
+    OPEN  electrical   11 of 13 items passed, 122 s
+            fail slew/func/SS: 2 pins over; worst _26585_/A 0.3358 ns (at most 0.32), _26577_/A 0.3351 ns
+    PASS  ir           2 of 2 items passed, 560 s
+    PASS  drc          3 of 3 items passed, 1349 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF OPEN tru (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +10.8 ps and hold +2.7 ps, the port register skew 48.4 ps at SS (74.1 ps before, and every one of
+the 277 registers within the limit), the drop 1.20% on VDD and 1.07% on VSS, and the levels check passes on
+both partitions' runs of this pass. The two open items are the clock pin above and two top nets of 148 and
+176 um from placement repeaters (BUFx3, swapped to SLVT by the ECO stage) in the middle band to inverters at
+the west edge; each needs a repeater or a nearer leaf, and so the top routed again. The pending rows for
+both were rewritten with these figures after the run had read the old ones (same names).
+
+.. image:: images/tru_final.png
+   :alt: routed top: filter west of the middle band, four slices around it, top logic in the band
+
+Flat timing on the final netlists of every level (``make flat-timing``) meets setup and hold in both
+modes at SS and FF: setup +13.1 ps at SS in func, hold +2.7 ps at FF in func and shift, where the sixth
+pass missed hold in shift by 10.9 ps on two top scan outputs. 26 budget items fail: the built trees put
+the top's registers up to 53.7 ps after a slice's mean clock (``u_slice2``, ``tot_data`` needs a minimum
+output delay of -53.7 ps at SS against -3), and the filter's request inputs arrive at -15.0 ps at SS
+against its 10 ps. The budgets follow the placed copies as planned; the skew of the built trees is not in
+them.
 
 Sign-off of the partitions
 --------------------------
@@ -238,4 +302,7 @@ Not run or not checked
   global routing, on the sixth-pass views; it was not routed.
 - Which of the filter's 293 more hold buffers in the tree stage come from its new minimum input delay was
   not counted.
-- Flat timing on the final netlists was not run on this pass's partitions until the top is rebuilt on them.
+- The top's ECO stage does not route, so its one slow clock pin and two slow nets stay open; no routed ECO
+  was tried in this pass.
+- The scan-shift, reset and SLVT checks ran on this pass's final netlists (27,119 flops in 24 chains; 0 of
+  99 outputs unknown; SLVT 0.9%, 1.5% and 2.5%); the idle-power ratio was not run again on them.

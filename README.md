@@ -16,18 +16,20 @@ and the test that covers each one.
 
 ## Status
 
-The design is not signed off. Both partitions are, in this pass's rebuild: `tru_slice` and `tru_filter`
-each read SIGNOFF PASS in a whole sign-off run (28 and 27 checks passed). The filter now repairs
-setup at placement (-10.9 ps at SS, -50.6 ps before), and both partitions' minimum-delay budgets come from
-the earliest placed copy at FF (filter inputs 10 ps, outputs of both -3 ps). The top is being rebuilt on the
-partitions' new views with its port register list aligned with the sign-off's (277 registers) and buffers
-beside the partitions' long output pins; until that run is recorded, the top's figures below are the sixth
-pass's (commit 3a512c6, on the partitions' earlier views), where its whole sign-off run read SIGNOFF OPEN
-with 28 checks passed, open only on the port register skew (74.1 ps at 5 of 277 registers) and signal slew
-(7 pins, 369.2 ps). The stages' thread counts were found to have been 4 wherever make was run without
-`THREADS` on its command line, whatever the level's count; they now follow it. The RTL is frozen
-(`runs/sixth-pass.rst`), and the outline is 309.528 x 216.54 um (67,025 um²). The partitions' figures come
-from commit 7a8668c and `runs/seventh-pass.rst`, the top's from 3a512c6 and `runs/sixth-pass.rst`.
+The design is not signed off. Both partitions are: `tru_slice` and `tru_filter` each read SIGNOFF PASS in a
+whole sign-off run of this pass (28 and 27 checks passed). The filter now repairs setup at placement
+(-10.9 ps at SS, -50.6 ps before), and both partitions' minimum-delay budgets come from the earliest placed
+copy at FF (filter inputs 10 ps, outputs of both -3 ps). The top was rebuilt on their new views, with its
+port register list aligned with the sign-off's (277 registers), balanced in rounds on the global routes,
+and buffers beside the partitions' long output pins. Its whole sign-off run reads SIGNOFF OPEN with 28 checks passed: setup
+(+10.8 ps), hold (+2.7 ps), the port register skew (48.4 ps at SS; 74.1 ps before), the static drop, drc, lvs,
+equivalence, the rtl check, the gate-level bench, mutants and the levels check pass; open are the clock
+slew at one clock pin (65.3 ps at TT against 60) and the signal slew at two pins (335.8 ps at SS against
+320; seven pins and 369.2 ps before), each of which needs the top routed again. Flat timing on the final
+netlists now meets setup and hold in both modes (+13.1 ps and +2.7 ps); only its budget items fail. The
+stages' thread counts were found to have been 4 wherever make ran without `THREADS` on its command line,
+whatever the level's count; they now follow it. The RTL is frozen (`runs/sixth-pass.rst`), and the outline
+is 309.528 x 216.54 um (67,025 um²). Figures come from commit af3b262 and `runs/seventh-pass.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -39,51 +41,48 @@ from commit 7a8668c and `runs/seventh-pass.rst`, the top's from 3a512c6 and `run
 | shootdowns in flight in the sustained run | 8 | 6 (open: `CONTEXTS` = 6) | `runs/contexts.rst` |
 | setup and hold slack, both modes, SS and FF, `tru_slice` | at least 0 | 8.2 ps and 4.5 ps | `runs/seventh-pass.rst` |
 | setup and hold slack, both modes, SS and FF, `tru_filter` | at least 0 | 6.3 ps and 3.0 ps | `runs/seventh-pass.rst` |
-| setup and hold slack, both modes, SS and FF, `tru` (partitions by their derated views) | at least 0 | 20.3 ps and 1.0 ps | `runs/sixth-pass.rst` |
-| clock pin slew at TT | at most 60 ps | slice 43.3 ps, filter 44.2 ps (`runs/seventh-pass.rst`), top 58.4 ps (sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
-| signal slew at SS | at most 320 ps | slice 294.7 ps, filter 283.2 ps (`runs/seventh-pass.rst`), top 369.2 ps at 7 pins (open; sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
-| port register skew | within 50 ps of the mean | slice 16.7 ps, filter 32.4 ps (`runs/seventh-pass.rst`), top 74.1 ps at 5 of 277 (open; SS; sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
+| setup and hold slack, both modes, SS and FF, `tru` (partitions by their derated views) | at least 0 | 10.8 ps and 2.7 ps | `runs/seventh-pass.rst` |
+| clock pin slew at TT | at most 60 ps | slice 43.3 ps, filter 44.2 ps, top 65.3 ps at 1 of 7,420 pins (open) | `runs/seventh-pass.rst` |
+| signal slew at SS | at most 320 ps | slice 294.7 ps, filter 283.2 ps, top 335.8 ps at 2 pins (open; 369.2 ps at 7 before) | `runs/seventh-pass.rst` |
+| port register skew | within 50 ps of the mean | slice 16.7 ps, filter 32.4 ps, top 48.4 ps at SS (277 registers; 74.1 ps before) | `runs/seventh-pass.rst` |
 | static IR drop inside a partition | at most 1.0% | slice 0.89%, filter 0.32% | `runs/seventh-pass.rst` |
-| static IR drop, whole die | at most 2% | 0.99% on VDD, 0.83% on VSS | `runs/sixth-pass.rst` |
-| DRC, LVS, equivalence, rtl check, gate-level bench | pass | pass at every level | `runs/sixth-pass.rst` |
+| static IR drop, whole die | at most 2% | 1.20% on VDD, 1.07% on VSS | `runs/seventh-pass.rst` |
+| DRC, LVS, equivalence, rtl check, gate-level bench | pass | pass at every level | `runs/seventh-pass.rst` |
 | partition insertion delay at SS | one target (365 ps) | slice 373.7 ps, filter 362.3 ps | `runs/second-pass.rst` |
 | SRAM clock lead at FF (R9) | about 40 ps | 21.0 to 37.9 ps | `runs/second-pass.rst` |
 | top registers against partition registers (tree stage) | balanced | +6.6 ps at FF, +48.8 ps at SS | `runs/second-pass.rst` |
-| top global route | no overflow | 0 overflows | `runs/sixth-pass.rst` |
-| placement at SS, ideal clock | at least -50 ps | slice -22.8 ps, filter -10.9 ps (`runs/seventh-pass.rst`); top -5.0 ps (sixth pass) | `runs/seventh-pass.rst`, `runs/sixth-pass.rst` |
-| top detailed route | no marker | 0 markers (64 min on 4 threads; the settings said 14, see `runs/seventh-pass.rst`) | `runs/sixth-pass.rst` |
+| top global route | no overflow | 0 overflows | `runs/seventh-pass.rst` |
+| placement at SS, ideal clock | at least -50 ps | top -16.6 ps, slice -22.8 ps, filter -10.9 ps | `runs/seventh-pass.rst` |
+| top detailed route | no marker | 0 markers (17.6 min on 14 threads) | `runs/seventh-pass.rst` |
 | idle standard-cell power | at most 15% of sustained | 9.3% (3.876 over 41.741 mW) on the final netlists | `runs/sixth-pass.rst` |
-| scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/sixth-pass.rst` |
-| four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/sixth-pass.rst` |
-| flat timing across the levels | 0 | final netlists: +10.1 ps setup, +1.0 ps hold at FF in func, -10.9 ps in shift at two top scan outputs (open) | `runs/sixth-pass.rst` |
-| SLVT share | at most 28% per level | slice 0.9%, filter 0.8%, top 1.6% (final) | `runs/sixth-pass.rst` |
-| channels between partitions | at most 12 um | 11.32, 11.63, 11.88 and 11.88 um | `runs/sixth-pass.rst` |
+| scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/seventh-pass.rst` |
+| four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/seventh-pass.rst` |
+| flat timing across the levels | 0 | final netlists: +13.1 ps setup at SS, +2.7 ps hold at FF, in func and shift; 26 budget items (open) | `runs/seventh-pass.rst` |
+| SLVT share | at most 28% per level | slice 0.9%, filter 1.5%, top 2.5% (final) | `runs/seventh-pass.rst` |
+| channels between partitions | at most 12 um | 11.32, 11.63, 11.88 and 11.88 um | `runs/seventh-pass.rst` |
 | line and branch coverage | at least 90% per level | 100/100 at every level | `runs/second-pass.rst` |
 | mutants | 26 of 30 and 14 of 20 | slice 26/18, filter 28/16, top 30/20 | `runs/sixth-pass.rst`, `runs/mutants.rst` |
 
 Closed: the specification and review table, two Murphi models (no error found), the reference model,
 full-size RTL of every level (frozen), the bench (twelve runs, all passing at every level), mutants and
 coverage in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and
-hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, static drop and
-clock slew in the top's sign-off, the placement bar at every level (the filter's
+hand-off views at every level, the sign-off of both partitions (SIGNOFF PASS), setup, hold, port register
+skew, static drop, drc and lvs in the top's sign-off, the placement bar at every level (the filter's
 placement now repairs setup), minimum-delay budgets from the earliest placed copy at FF, the top's
-detailed route, and the
-project's own checks: SLVT share, channels and starting utilization, scan shift, four-state reset and the
-idle-power ratio, each seen to fail on a bad input (`make physical-cases`, `make sim-cases`). The views
-stage's derated checks and the top floorplan's pin-piece check were each seen to fail on a bad input
-(`runs/sixth-pass.rst`).
+detailed route, flat setup and hold in both modes, and the project's own checks: SLVT share, channels and
+starting utilization, scan shift, four-state reset and the idle-power ratio, each seen to fail on a bad
+input (`make physical-cases`, `make sim-cases`). The views stage's derated checks and the top floorplan's
+pin-piece check were each seen to fail on a bad input (`runs/sixth-pass.rst`).
 
 Open, each with its reason in `signoff/pending` or the run records:
 
-- the top's sign-off on this pass's flow and the partitions' new views (the run is under way); in the sixth
-  pass's run, the port register skew (74.1 ps at 5 of 277 registers, four of them chain ends that the flow's
-  list of 274 left out) and the signal slew (7 pins, 369.2 ps, on nets from slice output pins sized for a
-  4 fF load) were open;
-- the flat timing's budget items on the final netlists: the partitions' minimum budgets now follow the
-  earliest placed copy at FF, but the built trees' skew between the top's registers and each partition's
-  mean clock (the sixth pass's final netlists read -11.8 ps into the filter and outputs needing down to
-  -66.6 ps) is not in them;
-- flat hold at FF in shift (-10.9 ps on two top scan outputs, `scan_out[0]` and `scan_out[1]`, sixth pass);
+- the top's clock slew at one clock pin (65.3 ps at TT against 60, `u_mgmt.filter_ready_q[1]_reg`, 20 um
+  from the rest of its leaf) and its signal slew at two pins (335.8 ps at SS against 320, at the far end of
+  148 and 176 um nets from placement repeaters); each needs the top routed again, which its ECO stage does
+  not do;
+- flat timing's budget items on the final netlists (26): the budgets follow the earliest placed copy at FF,
+  and the built trees' skew between the top's registers and each partition's mean clock is not in them
+  (outputs that need down to -53.7 ps, the filter's request inputs at -15.0 ps against 10);
 - the common partition insertion target of 365 ps, which costs both partitions about 100 ps of pad
   buffers;
 - a routed ECO that routes only the changed nets; three whole reroutes of the top ended worse than they
