@@ -304,5 +304,6 @@ Not run or not checked
   not counted.
 - The top's ECO stage does not route, so its one slow clock pin and two slow nets stay open; no routed ECO
   was tried in this pass.
-- The scan-shift, reset and SLVT checks ran on this pass's final netlists (27,119 flops in 24 chains; 0 of
-  99 outputs unknown; SLVT 0.9%, 1.5% and 2.5%); the idle-power ratio was not run again on them.
+- The project's own checks ran on this pass's final netlists after the top's sign-off run: scan shift
+  (27,119 flops in 24 chains), four-state reset (0 of 99 outputs unknown), SLVT share (0.9%, 1.5% and
+  2.5%), channels, starting utilization and the idle-power ratio (4.163 over 42.044 mW, 9.9%); all pass.

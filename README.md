@@ -54,7 +54,7 @@ is 309.528 x 216.54 um (67,025 um²). Figures come from commit af3b262 and `runs
 | top global route | no overflow | 0 overflows | `runs/seventh-pass.rst` |
 | placement at SS, ideal clock | at least -50 ps | top -16.6 ps, slice -22.8 ps, filter -10.9 ps | `runs/seventh-pass.rst` |
 | top detailed route | no marker | 0 markers (17.6 min on 14 threads) | `runs/seventh-pass.rst` |
-| idle standard-cell power | at most 15% of sustained | 9.3% (3.876 over 41.741 mW) on the final netlists | `runs/sixth-pass.rst` |
+| idle standard-cell power | at most 15% of sustained | 9.9% (4.163 over 42.044 mW) on the final netlists | `runs/seventh-pass.rst` |
 | scan shift through every chain | every chain | 24 chains, 27,119 flops, by level and flat (final netlists) | `runs/seventh-pass.rst` |
 | four-state reset, control outputs | none unknown | none of 99 unknown (RTL and the final netlists) | `runs/seventh-pass.rst` |
 | flat timing across the levels | 0 | final netlists: +13.1 ps setup at SS, +2.7 ps hold at FF, in func and shift; 26 budget items (open) | `runs/seventh-pass.rst` |
