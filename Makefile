@@ -37,7 +37,7 @@ STAGE ?= 6_final
 SIM_THREADS ?= 3
 
 # The project's own checks that make signoff runs besides the sign-off command
-SIGNOFF_EXTRA := flat-timing slvt channels utilization scan-sim reset-sim idle-power
+SIGNOFF_EXTRA := flat-timing slvt outline channels utilization scan-sim reset-sim idle-power
 
 .PHONY: signoff-extra $(SIGNOFF_EXTRA) sim-cases bench-cases
 
@@ -95,13 +95,16 @@ bench-cases:
 # Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python
 flat_parasitics := $(if $(filter 6_final,$(STAGE)),,$(foreach level,$(LEVELS),build/$(level)/$(STAGE)_estimate.spef))
-.PHONY: flat-timing slvt channels utilization physical-cases
+.PHONY: flat-timing slvt outline channels utilization physical-cases
 
 flat-timing: $(flat_parasitics)
 	python3 scripts/flat_timing.py --stage $(STAGE) --jobs $(THREADS)
 
 slvt:
 	$(OPENROAD_PYTHON) scripts/check_slvt.py --stage $(STAGE)
+
+outline:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only outline --odb build/tru/$(STAGE).odb
 
 channels:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only channels --odb build/tru/$(STAGE).odb
@@ -134,6 +137,9 @@ physical-cases: build/tru/3_place_estimate.spef build/tru_slice/3_place_estimate
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_wide_channel.tcl
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only channels \
 		--odb build/cases/tru_wide_channel.odb,channels/u_filter_u_slice0,build/cases/wide_channel.log)
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_tall_die.tcl
+	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru --only outline \
+		--odb build/cases/tru_tall_die.odb,outline/aspect,build/cases/tall_die.log)
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_padded_slice.tcl
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru_slice --only utilization \
 		--start-odb build/cases/tru_slice_padded.odb,utilization/start,build/cases/padded_slice.log)

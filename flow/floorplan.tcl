@@ -39,17 +39,71 @@ foreach inst [$block getInsts] {
 }
 puts [format "area: cells %.1f um2, macros and partitions %.1f um2" $cell_area $macro_area]
 
+# The area of a synthesized netlist's cells, each flop as its scan twin, and its macros
+proc netlist_area {path} {
+  global scan_twin
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set area 0.0
+  set count 0
+  foreach {line master} [regexp -all -inline -line {^\s*(\w+)\s+\S+\s*\($} $text] {
+    if {[dict exists $scan_twin $master]} {
+      set master [dict get $scan_twin $master]
+    }
+    set handle [[ord::get_db] findMaster $master]
+    if {$handle eq "NULL"} {
+      error "netlist_area: $path instantiates $master, which no library holds"
+    }
+    set area [expr {$area + [microns [$handle getWidth]] * [microns [$handle getHeight]]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "netlist_area: no instance read from $path"
+  }
+  return [list $area $count]
+}
+
+# Solve the outline equation for the partitions' core width (flow/outline.tcl)
+# The narrowest width in steps of four sites whose die, placed as the top's floorplan places it, holds the
+# filter in its middle band with channels of at most channel_max and keeps the aspect within its tolerance.
+proc solve_outline {slice_core_area filter_core_area} {
+  global site_width row_height core_margin port_strip column_channel band_channel channel_max aspect \
+    aspect_tolerance
+  set pair [expr {2 * $row_height}]
+  for {set sites 1600} {$sites <= 4000} {incr sites 4} {
+    set width [expr {$sites * $site_width}]
+    set slice_height [expr {[snap [expr {$slice_core_area / $width}] $pair] + 2 * $core_margin}]
+    set filter_height [expr {[snap [expr {$filter_core_area / $width}] $pair] + 2 * $core_margin}]
+    set slice_width [expr {$width + 2 * $core_margin}]
+    set west_x [expr {ceil(($core_margin + $port_strip) / $site_width) * $site_width}]
+    set east_x [expr {floor(($west_x + $slice_width + $column_channel) / $site_width) * $site_width}]
+    set top_core_width [expr {ceil(($east_x + $slice_width - $core_margin) / (4 * $site_width)) * 4 * $site_width}]
+    set top_die_width [expr {$top_core_width + 2 * $core_margin}]
+    set top_core_height [snap [expr {$top_die_width / $aspect - 2 * $core_margin}] $pair]
+    set top_die_height [expr {$top_core_height + 2 * $core_margin}]
+    set band_height [expr {$top_core_height - $port_strip - 2 * $slice_height - 2 * $band_channel}]
+    set spare [expr {$band_height - $filter_height}]
+    set ratio [expr {$top_die_width / $top_die_height}]
+    if {$spare >= 0 && $band_channel + $spare / 2 <= $channel_max && abs($ratio - $aspect) <= $aspect_tolerance} {
+      puts [format "outline: partitions %.3f um wide, slice %.3f and filter %.3f um high; die %.3f x %.3f um,\
+        %.0f um2, aspect %.4f, band channels %.2f um" $slice_width $slice_height $filter_height \
+        $top_die_width $top_die_height [expr {$top_die_width * $top_die_height}] $ratio \
+        [expr {$band_channel + $spare / 2}]]
+      return $width
+    }
+  }
+  error "outline: no partition width up to 4000 sites solves the outline equation"
+}
+
 # Size the outline
-if {$design eq "tru_slice" && [info exists frozen_die]} {
-  lassign $frozen_die die_width die_height
-  set core_width [expr {$die_width - 2 * $core_margin}]
-  set core_height [expr {$die_height - 2 * $core_margin}]
-  puts [format "outline: frozen, starting utilization %.1f%%" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-} elseif {$design eq "tru_slice"} {
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set core_height [snap [expr {sqrt($core_area / $aspect)}] [expr {2 * $row_height}]]
-  set core_width [snap [expr {$core_area / $core_height}] [expr {4 * $site_width}]]
+if {$design eq "tru_slice"} {
+  set slice_core_area [expr {($cell_area + $macro_area) / $utilization}]
+  lassign [netlist_area $project_dir/build/$width_with/1_synth.v] filter_area filter_count
+  puts [format "area: %s netlist %.1f um2 in %d instances" $width_with $filter_area $filter_count]
+  set filter_core_area [expr {$filter_area / [dict get $partition_utilization $width_with]}]
+  set core_width [solve_outline $slice_core_area $filter_core_area]
+  set core_height [snap [expr {$slice_core_area / $core_width}] [expr {2 * $row_height}]]
 } elseif {$design eq "tru_filter"} {
   set handle [open $project_dir/build/$width_from/outline.txt]
   lassign [gets $handle] slice_die_width
@@ -67,7 +121,7 @@ if {$design eq "tru_slice" && [info exists frozen_die]} {
   set west_x [expr {ceil(($core_margin + $port_strip) / $site_width) * $site_width}]
   set east_x [expr {floor(($west_x + $slice_width + $column_channel) / $site_width) * $site_width}]
   set core_width [expr {ceil(($east_x + $slice_width - $core_margin) / (4 * $site_width)) * 4 * $site_width}]
-  set core_height [snap [expr {$core_width / $aspect}] [expr {2 * $row_height}]]
+  set core_height [snap [expr {($core_width + 2 * $core_margin) / $aspect - 2 * $core_margin}] [expr {2 * $row_height}]]
   set band_height [expr {$core_height - $port_strip - 2 * $slice_height - 2 * $band_channel}]
   if {$band_height < $filter_height} {
     error [format "middle band of %.2f um is lower than the filter (%.2f um): widen the slice" $band_height $filter_height]

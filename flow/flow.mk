@@ -12,7 +12,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 
-COMMON_TCL := flow/platform.tcl flow/open.tcl
+COMMON_TCL := flow/platform.tcl flow/open.tcl flow/outline.tcl
 # The sources that each level elaborates, package first; the elaborator needs the partitions' whole sources
 # at the top too, though it keeps them as black boxes
 rtl_tru_slice := rtl/tru_pkg.sv rtl/tru_slice.sv rtl/tru_slice_pipe.sv rtl/tru_slice_context.sv \
@@ -56,14 +56,15 @@ image_lefs_tru := $(abspath $(foreach level,$(PARTITIONS),build/$(level)/views/$
 # The stages take their count from THREADS in their environment (flow/open.tcl), which until the seventh pass
 # was make's default of 4 whatever the level's count: the slice's and the filter's recorded runs of that pass
 # used 4 threads, and so did every stage run without THREADS on make's command line before it.
+# The slice (4) and the filter (10) run side by side on this machine's 15 cores, and the top after them on 14.
 THREADS_tru_slice := 4
-THREADS_tru_filter := 4
+THREADS_tru_filter := 10
 THREADS_tru := 14
 level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
 OPENROAD_RUN = THREADS=$(call level_threads,$(1)) $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
 
 # Extra inputs of each level's floorplan: the partitions' outlines and views
-floorplan_extra_tru_slice :=
+floorplan_extra_tru_slice := build/tru_filter/1_synth.v
 floorplan_extra_tru_filter := build/tru_slice/outline.txt
 floorplan_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_SS.lib)
 

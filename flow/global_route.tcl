@@ -18,6 +18,12 @@ foreach pattern $dont_use {
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
+if {[info exists level_route_adjustments]} {
+  foreach {layer adjustment} $level_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  puts "route: layer reserves $level_route_adjustments"
+}
 pin_access
 global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $build/5_1_congestion.rpt -verbose

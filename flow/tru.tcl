@@ -10,10 +10,8 @@ set partitions {
 }
 set top_blackboxes {tru_slice tru_filter}
 
-# Arrange the partitions around the middle band
-# The die is 1.435:1, not 1.5:1, because the band channels are 11.3 and 11.6 um: the top has only M6 and M7 over a
-# slice and M7 over the filter, and with 6 um channels its global route ended with 102,856 overflows.
-set aspect 1.435
+# Arrange the partitions around the middle band, in the outline that the slice solved
+source $project_dir/flow/outline.tcl
 set orientation {
   u_slice0 R0
   u_slice1 MY
@@ -21,12 +19,7 @@ set orientation {
   u_slice3 R180
   u_filter R0
 }
-set port_strip 6.0
-# Leave 0.1 um for the shift that puts the mirrored copies' pins on tracks
-set column_channel 11.9
-set band_channel 10.8
 set block_halo 1.0
-set core_margin 1.08
 
 # Route signals on M2 to M7, with M8 and M9 for power only
 set min_layer M2

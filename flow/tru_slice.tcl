@@ -4,16 +4,12 @@ set design tru_slice
 set partitions {}
 set top_blackboxes {}
 
-# Size the outline from the synthesized area
-# The slice is wide and low, so that the filter (as wide as a slice) fits in the middle band of a 1.5:1 die.
-set utilization 0.54
-set aspect 2.40
-set core_margin 1.08
-
-# Keep the outline that the slice had at RTL freeze
-# The last RTL change took 27 um2 of cells out, which would have made the slice 145.152 x 61.56 um and the filter,
-# which takes the slice's width, wider with it.
-set frozen_die {144.72 62.10}
+# Size the outline from the synthesized areas of the slice and the filter
+# The slice is wide and low, so that the filter (as wide as a slice) fits in the middle band of a 1.5:1 die: its
+# width solves the outline equation (flow/outline.tcl), and its height follows from its area.
+source $project_dir/flow/outline.tcl
+set utilization [dict get $partition_utilization tru_slice]
+set width_with tru_filter
 
 # Route signals on M2 to M5 and keep M6 for the grid pins
 set min_layer M2

@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 
 # Starting utilization of each partition (requirements, Outline)
 UTILIZATION = {"tru_slice": 0.54, "tru_filter": 0.58}
+# Shared outline settings, which each level's settings read first
+OUTLINE_SETTINGS = ROOT / "flow/outline.tcl"
 # Utilization may rise this far above the start through taps, port buffers and repair
 GROWTH = 0.10
 # The outline is snapped to rows and sites, which moves the start by a few tenths of a point
@@ -23,6 +25,8 @@ PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP
 PHYSICAL_NAMES = ("TAPCELL", "FILLER", "DECAP")
 # Top outline (requirements, Outline and Layers)
 ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
+DIE_AREA_MAX = 67700.0
 CHANNEL_MAX = 12.0
 # Two between the slice columns and two between the slice rows and the filter
 CHANNELS = 4
@@ -164,7 +168,11 @@ def check_utilization(check, level, settings, block, start_block):
     measured = core_share(block)
     if level in UTILIZATION:
         target = UTILIZATION[level]
-        setting = float(settings["utilization"])
+        setting = settings["utilization"]
+        if setting.startswith("[dict get $partition_utilization"):
+            pairs = settings["partition_utilization"]
+            setting = dict(zip(pairs[0::2], pairs[1::2]))[level]
+        setting = float(setting)
         check.expect("utilization/setting", abs(setting - target) < 1e-6,
                      f"flow sizes the core at {setting:.2f}, the start is {target:.2f}")
         start = core_share(start_block, physical=False)
@@ -335,7 +343,10 @@ def check_top_blocks(check, settings, block):
     unit = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
-    check.expect("outline/aspect", abs(aspect - ASPECT) <= 0.01 * ASPECT, f"die {die.dx() / unit:.2f} x {die.dy() / unit:.2f} um, aspect {aspect:.3f}")
+    check.expect("outline/aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                 f"die {die.dx() / unit:.3f} x {die.dy() / unit:.3f} um, aspect {aspect:.4f}, limit {ASPECT:g} +- {ASPECT_TOLERANCE:g}")
+    area = die.dx() * die.dy() / unit / unit
+    check.expect("outline/area", area <= DIE_AREA_MAX, f"die {area:.0f} um2, limit {DIE_AREA_MAX:.0f}")
     orientation = dict(zip(settings["orientation"][0::2], settings["orientation"][1::2]))
     boxes, faults = {}, []
     for name, wanted in orientation.items():
@@ -519,7 +530,8 @@ def main():
     odb_path = options.odb or ROOT / f"build/{level}/3_place.odb"
     start_path = options.start_odb or ROOT / f"build/{level}/3_1_global.odb"
     print(f"checking {odb_path} against {settings_path}: {', '.join(groups)}", flush=True)
-    settings = parse_settings(settings_path)
+    settings = parse_settings(OUTLINE_SETTINGS)
+    settings.update(parse_settings(settings_path))
     block = read_block(odb_path)
 
     check = Check()

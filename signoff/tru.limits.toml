@@ -56,3 +56,16 @@ max = 11
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: slices at 54% and the filter at 58% starting utilization,
+# channels between partitions of at most 12 um, aspect 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 67700
+
+# outline aspect 1.5:1, width to height
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
