@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/cts_settings.tcl
 
-read_db $build/5_4_eco.odb
+read_db $build/5_5_patch.odb
 write_db $build/6_final.odb
 write_def $build/6_final.def
 

@@ -184,10 +184,18 @@ build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow
 		flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
-build/$(1)/5_4_eco.odb: build/$(1)/5_4_eco.inputs
+build/$(1)/5_4_eco.odb build/$(1)/5_4_eco.spef &: build/$(1)/5_4_eco.inputs
 	$$(call run_stage,$(1),5_4_eco,$(OPENROAD_RUN) flow/eco.tcl)
 
-build/$(1)/6_final.inputs: build/$(1)/5_4_eco.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+build/$(1)/5_5_patch.inputs: build/$(1)/5_4_eco.odb build/$(1)/5_4_eco.spef flow/patch.tcl flow/clock_repair.tcl \
+		flow/route_settings.tcl flow/cts_settings.tcl flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl \
+		constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
+	$$(record_inputs)
+
+build/$(1)/5_5_patch.odb: build/$(1)/5_5_patch.inputs
+	$$(call run_stage,$(1),5_5_patch,$(OPENROAD_RUN) flow/patch.tcl)
+
+build/$(1)/6_final.inputs: build/$(1)/5_5_patch.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
 		$(COMMON_TCL) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 

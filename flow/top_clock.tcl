@@ -84,6 +84,60 @@ proc pad_branch_at {driver_name target corner} {
 # Split the leaves that the tree builder spread too wide, before the top's registers are padded
 source $project_dir/flow/clock_repair.tcl
 split_wide_leaves $cts_cluster_diameter tree_split
+
+# Give each sink that lies far from the rest of its leaf a copy of the leaf buffer beside it
+# The seventh pass's routed top read 65.3 ps of clock slew at TT on one register 18 um west of the nearest of
+# the 17 other sinks of its leaf, which the tree builder's clustering had kept within its 25 um diameter.
+proc split_outlying_sinks {gap_um prefix} {
+  set block [ord::get_db_block]
+  set gap [expr {round($gap_um * [$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] && ![string match ICG* [$master getName]]} {
+        set sinks {}
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {[llength $sinks] < 3} {
+      continue
+    }
+    foreach sink $sinks {
+      lassign $sink x y
+      set nearest ""
+      foreach other $sinks {
+        if {$other eq $sink} {
+          continue
+        }
+        lassign $other other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest > $gap} {
+        copy_leaf $net $driver [list $sink] ${prefix}_$added
+        incr added
+      }
+    }
+  }
+  return $added
+}
+puts "clock: [split_outlying_sinks $cts_outlier_gap tree_outlier] outlying sinks given a leaf buffer of their own"
 estimate_parasitics -placement
 
 set balance_corner FF

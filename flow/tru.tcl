@@ -55,6 +55,9 @@ set eco_reroute 0
 set level_hold_margin 10
 set grt_slew_margin 20
 
+# Give a clock sink farther than this from every other sink of its leaf a leaf buffer of its own
+set cts_outlier_gap 12
+
 # Stitch four chains through the top logic
 set scan_chains 4
 
@@ -272,10 +275,11 @@ if {[info commands global_route] ne ""} {
 # leaf, beside its pins at the west edge 150 um from its branch, is 26 ps after their mean; routed, it arrived
 # 96.4 ps after it. Once the first incremental global route is open, the leaves of late port registers are hung
 # higher up their trees, and the repairs that follow time the new clock nets on their global routes. The
-# routed ECO stage, which has its own balancing, is left alone.
+# routed stages after it are left alone.
 proc balance_ports_on_routes {command args} {
   global project_dir balanced_on_routes
-  if {[info exists balanced_on_routes] || [info exists ::eco_corners] || [lsearch -exact $command -start_incremental] < 0} {
+  if {[info exists balanced_on_routes] || [file tail [info script]] ne "global_route.tcl" ||
+      [lsearch -exact $command -start_incremental] < 0} {
     return
   }
   set balanced_on_routes 1
@@ -382,6 +386,26 @@ proc insert_partition_output_buffers {} {
 
 if {[info commands repair_design] ne ""} {
   trace add execution repair_design enter buffer_partition_outputs
+}
+
+# Split long nets after each slew repair
+# The seventh pass's routed top read 335.8 ps at SS against 320 ps on two nets of 148 and 176 um, from
+# placement's repeaters at the filter's east edge along the band channel to inverters at the west edge, which the
+# global-route stage's repair, with its 20% margin, had read as fast enough.
+set top_max_wire_length 130
+proc bound_wire_length {args} {
+  global top_max_wire_length
+  set traces [trace info execution repair_design]
+  foreach entry $traces {
+    trace remove execution repair_design {*}$entry
+  }
+  repair_design -max_wire_length $top_max_wire_length
+  foreach entry [lreverse $traces] {
+    trace add execution repair_design {*}$entry
+  }
+}
+if {[info commands repair_design] ne ""} {
+  trace add execution repair_design leave bound_wire_length
 }
 
 # Legalize with a wider window when cells lie over a partition
