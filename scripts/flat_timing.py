@@ -33,11 +33,41 @@ def say(text):
 class Check:
     def __init__(self):
         self.failed = []
+        self.lines = []
 
     def expect(self, name, passed, detail):
-        say(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        line = f"{'PASS' if passed else 'FAIL'} {name}: {detail}"
+        say(line)
+        self.lines.append(line)
         if not passed:
             self.failed.append(name)
+
+
+class Table:
+    """The figure, limit and verdict of every item of one mode and corner."""
+
+    def __init__(self, check):
+        self.check = check
+        self.rows = []
+
+    def expect(self, name, figure, bound, limit, detail, where="-"):
+        passed = figure is not None and (figure <= limit if bound == "max" else figure >= limit)
+        self.check.expect(name, passed, detail)
+        if figure is None:
+            shown, unit = "-", "ps"
+        elif isinstance(figure, int):
+            shown, unit = str(figure), "count"
+        else:
+            shown, unit = f"{figure:.1f}", "ps"
+        sign = "<=" if bound == "max" else ">="
+        self.rows.append((name, shown, f"{sign} {limit:g}", unit, "PASS" if passed else "FAIL", where))
+
+    def write(self, path):
+        header = ("item", "figure", "limit", "unit", "result", "worst at")
+        rows = [header, *self.rows]
+        widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
+        lines = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+        path.write_text("\n".join(lines) + "\n")
 
 
 def budgets(level, mode):
@@ -152,14 +182,15 @@ def parse_result(line, results):
 
 def judge(check, mode, corner, results, out):
     label = f"{mode}/{corner}"
+    table = Table(check)
     count, names = results["unannotated"]
-    check.expect(f"parasitics/{label}", count == 0, f"{count} loaded drivers without parasitics"
-                 + (f", such as {names}" if count else ""))
+    table.expect(f"parasitics/{label}", count, "max", 0, f"{count} loaded drivers without parasitics"
+                 + (f", such as {names}" if count else ""), names.split()[0] if count and names else "-")
     count, _ = results["unconstrained"]
-    check.expect(f"constrained/{label}", count == 0, f"{count} unconstrained endpoints or unclocked registers")
+    table.expect(f"constrained/{label}", count, "max", 0, f"{count} unconstrained endpoints or unclocked registers")
     for kind in ("setup", "hold"):
         wns, tns = results[kind]
-        check.expect(f"{kind}/{label}", wns >= 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps")
+        table.expect(f"{kind}/{label}", wns, "min", 0, f"WNS {wns:.1f} ps, TNS {tns:.1f} ps", f"{kind}.rpt")
 
     # Turn each bus into the delays that its copy's constraints would need, and keep the worst of each
     rows = ["copy bus direction max_delay_ps min_delay_ps"]
@@ -184,16 +215,18 @@ def judge(check, mode, corner, results, out):
         for name, wording in (("input_max", "latest input"), ("input_min", "earliest input"),
                               ("output_max", "outputs leave at most"),
                               ("output_min", "outputs need a minimum output delay of at most")):
+            bound = "max" if name.endswith("max") else "min"
             if worst[name] is None:
-                check.expect(f"budget/{label}/{copy}/{name}", False, "no timed port")
+                table.expect(f"budget/{label}/{copy}/{name}", None, bound, budget[name], "no timed port")
                 continue
             value, bus = worst[name]
-            passed = value <= budget[name] if name.endswith("max") else value >= budget[name]
-            check.expect(f"budget/{label}/{copy}/{name}", passed,
-                         f"{wording} {value:.1f} ps ({bus}), the partition's constraints give {budget[name]:g}")
+            table.expect(f"budget/{label}/{copy}/{name}", value, bound, budget[name],
+                         f"{wording} {value:.1f} ps ({bus}), the partition's constraints give {budget[name]:g}",
+                         f"{copy}/{bus}")
         say(f"     {copy}: mean clock {figures['mean']:.1f} ps, boundary setup slack {figures['setup_slack']:.1f} ps,"
             f" hold slack {figures['hold_slack']:.1f} ps, {figures['ports']} ports, {figures['untimed']} untimed")
     (out / "boundary.txt").write_text("\n".join(rows) + "\n")
+    table.write(out / "budget.txt")
     for kind in ("setup", "hold"):
         for slack, start, end in results["crossing"][kind]:
             say(f"     crossing {kind} {slack:8.1f} ps  {start} -> {end}")
@@ -232,7 +265,9 @@ def main():
         judge(check, mode, corner, future.result(), out / f"{mode}_{corner}")
 
     say(f"{len(sessions)} sessions in {time.time() - start:.0f} s")
-    say(f"{len(check.failed)} flat timing checks failed" if check.failed else "flat timing passed")
+    verdict = f"{len(check.failed)} flat timing checks failed" if check.failed else "flat timing passed"
+    say(verdict)
+    (out / "summary.txt").write_text("\n".join(check.lines + [verdict]) + "\n")
     sys.exit(1 if check.failed else 0)
 
 
