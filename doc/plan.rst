@@ -594,6 +594,10 @@ the top derates only a view's delay arcs, never its setup and hold checks. Each 
 therefore timed again with the derate when the views are written, and written over the model's
 values. Without this the top read hold on the filter's request pins 11 ps better than flat timing.
 
+The top's own abstract and timing views, which chip integration receives, are written in the same
+way, one corner a session. Its abstract blocks every layer over the whole die and carries the supplies
+as pins on the M9 straps.
+
 Clocking
 ========
 
