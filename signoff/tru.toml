@@ -90,3 +90,12 @@ from = ["scan_in"]
 to = ["u_filter.scan_in", "u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan_in reaches each partition's chains only through scan flops whose scan_en is held at 0 in the functional mode, so it never changes a register there; the partitions' timing views cannot show that case analysis"
+
+# hand-off views committed for chip integration, from make commit-views
+[[rebuilt]]
+committed = "views/tru.lef"
+built = "build/tru/handoff/tru.lef"
+
+[[rebuilt]]
+committed = "views/tru_??.lib"
+built = "build/tru/handoff/tru_??.lib"

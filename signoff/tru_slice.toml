@@ -50,3 +50,12 @@ reason = "a slice answers a grant with ACCEPT, CEILING or PARITY only, so status
 what = "unread_input"
 names = ["cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]"]
 reason = "cfg_data carries the whole configuration to every partition; a slice uses only the count ceiling (bits 14:0), and the page limit (bits 29:15) is checked in the filter"
+
+# hand-off views committed for chip integration, from make commit-views
+[[rebuilt]]
+committed = "views/tru_slice.lef"
+built = "build/tru_slice/handoff/tru_slice.lef"
+
+[[rebuilt]]
+committed = "views/tru_slice_*.lib"
+built = "build/tru_slice/handoff/tru_slice_*.lib"
