@@ -146,3 +146,15 @@ physical-cases: build/tru/3_place_estimate.spef build/tru_slice/3_place_estimate
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/check_floorplan_scan_fork.tcl
 	$(call expect_failure,$(OPENROAD_PYTHON) scripts/check_floorplan.py tru_slice --only scan \
 		--odb build/cases/tru_slice_scan_fork.odb,scan/inputs,build/cases/scan_fork.log)
+
+# Layout picture of the assembled top for the README, from the build folder that README_BUILD names
+README_BUILD ?= build
+README_IMAGE := runs/images/tru_top_assembled.png
+readme_defs := $(foreach level,$(PARTITIONS),$(README_BUILD)/$(level)/6_final.def)
+readme_lefs := $(foreach level,$(PARTITIONS),$(README_BUILD)/$(level)/views/$(level).lef)
+.PHONY: readme-image
+readme-image: $(README_IMAGE)
+
+$(README_IMAGE): $(README_BUILD)/tru/6_final.def $(readme_defs) $(readme_lefs) flow/readme_image.py
+	$(KLAYOUT) -zz -r flow/readme_image.py -rd def_file=$< -rd png_file=$@ -rd partition_defs="$(readme_defs)" \
+		-rd lefs="$(IMAGE_LEFS) $(abspath $(readme_lefs))"
