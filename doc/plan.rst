@@ -25,40 +25,91 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 40 14 10
+   :widths: 14 18 36 12 10 10
 
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells (plan)
+     - Cells (synthesized)
      - Macros
    * - ``tru``
      - top
      - response merge, counting tree, context states, management registers, reset register,
        root clock gates, port buffers
      - 10,000 of its own
+     - 18,862
      - none
    * - ``tru_filter``
      - ``u_filter``
      - lane decode, page limit and kill-range compares, context allocation, eight dispatch
        queues, per-lane response queues, configuration registers
      - 20,000
+     - 26,802
      - none
    * - ``tru_slice``
      - ``u_slice0`` to ``u_slice3``
      - page counts, two pipelines, scans, per-context partial totals
      - 20,000 each
+     - 15,409 each
      - 8 x ``fakeregfile_128x64``
 
 The number of shootdown contexts, ``tru_pkg::CONTEXTS``, moves the size most. It may lie anywhere
-from 4 to 16. It is a package constant and never a parameter override, because a hardened block is
-instantiated without overrides. It was set once, after the first synthesis of all three levels, to
-the value that brings the total nearest 110,000 placed cells, and that value is 6. The first
-synthesis gave 93,204 cells at 4 contexts, 105,693 at 6 and 117,142 at 8, before taps and repair
-buffers (run record *Choice of the context count*). Because the sustained workload of the
-requirements names eight shootdowns in flight, the workload now runs with six, and that item is
-listed as a miss. The cell estimates in the table above are the plan's, and the measured counts
-stand in the run records.
+from 4 to 16, and the requirements then accept as many concurrent shootdowns. It is a package
+constant and never a parameter override, because a hardened block is instantiated without
+overrides. It was set once, after the first synthesis of all three levels, to the value that brings
+the total nearest 110,000 placed cells, and that value is 6. The first synthesis gave 93,204 cells
+at 4 contexts, 105,693 at 6 and 117,142 at 8, before taps and repair buffers (run record *Choice of
+the context count*). Because the sustained workload of the requirements names eight shootdowns in
+flight, the workload runs with six, and that item is listed as a miss.
+
+Measured size
+-------------
+
+The planned 110,000 cells are not what was built. The synthesized netlists of the frozen RTL hold
+107,300 cells with the four slices counted four times, and the sign-off, which leaves buffers and
+tie cells out, counts @@PLACED_TOTAL@@ cells at all levels (99,629 in the sixth pass). The total
+lies close to the plan, but its shares do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Difference
+     - Flip-flops
+   * - top logic
+     - 10,000
+     - 18,862
+     - +8,862
+     - 7,420
+   * - ``tru_filter``
+     - 20,000
+     - 26,802
+     - +6,802
+     - 7,507
+   * - ``tru_slice``, each
+     - 20,000
+     - 15,409
+     - -4,591
+     - 3,048
+   * - four slices
+     - 80,000
+     - 61,636
+     - -18,364
+     - 12,192
+   * - total
+     - 110,000
+     - 107,300
+     - -2,700
+     - 27,119
+
+The top logic and the filter are larger than planned and the slices smaller, by about as much. The
+top logic holds almost as many flip-flops as the filter, because the response merge keeps 36
+queues (one for each slice pipe and lane, and one for each lane's filter responses). A slice holds
+its counts in its macros. The floorplan below is sized from the synthesized areas, not from the
+plan's estimates.
 
 How a message flows
 ===================
@@ -270,130 +321,101 @@ Floorplan
 =========
 
 The die is a rectangle of aspect 1.5:1, width to height. Utilization here means standard-cell area
-(with scan) plus macro area, over the region's area. The mean cell area of 0.13 um² is an estimate
-until the first synthesis.
+(with scan) plus macro area, over the core area of a region.
 
 .. code-block:: text
 
     west: fabric lanes                                                              east
     +-----+------------------------------------+------+--------------------------------+ north
     | rsp | u_slice0 (R0)                      |      | u_slice1 (MY)                  |
-    |     | macros along the north edge        | 12   | macros along the north edge    |
+    |     | macros along the north edge        | 11.9 | macros along the north edge    |
     |     | ports on its south edge            | um   | ports on its south edge        |
-    +---------------------------------- 6 um channel ----------------------------------+
+    +---------------------------------- 11 um channel ---------------------------------+
     | req | u_filter: lanes in at west,        | root | top logic: merge, tree,        |
     |     | dispatch north and south           | gates| contexts, management           |
-    +---------------------------------- 6 um channel ----------------------------------+
+    +---------------------------------- 11 um channel ---------------------------------+
     | rsp | u_slice2 (MX)                      |      | u_slice3 (R180)                |
     |     | ports on its north edge            |      |                                |
     |     | macros along the south edge        |      | macros along the south edge    |
     +-----+------------------------------------+------+--------------------------------+ south
     south port strip: management, completion, clk (at the centre channel), rst_n, scan
 
-Region sizes
-------------
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 68
-
-   * - Region
-     - Size (um)
-     - Derivation
-   * - slice
-     - 132 x 68
-     - 20,000 x 0.13 = 2,600 um² of cells and 8 x 280.9 = 2,247 um² of macros (8.36 x 33.6 um
-       each). At 54% this needs 4,847 / 0.54 = 8,976 um², which is 132 x 68.
-   * - filter
-     - 132 x 34
-     - 2,600 um² at 58% needs 4,483 um². As wide as the west slice column, it is 34 um high.
-   * - top logic
-     - 132 x 34
-     - 10,000 x 0.13 = 1,300 um² in 4,488 um² is 29%, which leaves room for repeaters and port
-       buffers under 40%.
-   * - centre channel
-     - 12 wide
-     - between the slice columns. It carries ``clk`` up from the south edge and holds the root
-       gates in the band.
-   * - row channels
-     - 6 high
-     - between each slice row and the band.
-   * - port strips
-     - 6 wide
-     - along the west and south edges, one buffer per port.
-
-With the west strip and the centre channel the width is 6 + 132 + 12 + 132 = 282 um. With the
-south strip, two slice rows, two row channels and the band the height is 6 + 68 + 6 + 34 + 6 + 68
-= 188 um. The outline is 282 x 188 um (53,016 um²), exactly 1.5:1, and the whole die is at 44%
-(14,300 um² of cells and 8,989 um² of macros).
-
-The outline is recomputed from the first synthesis and fixed at RTL freeze, when it joins the
-limits. To recompute it, take the cell area of each level from its synthesis report (with scan),
-and let *A_s* be a slice's area at 54% and *A_f* the filter's at 58%. The column width *w* then
-solves
+The slices and the filter share one width, and the outline of every level follows from it. The
+slice's floorplan solves that width once, from the synthesized areas of the slice and the filter,
+with every flip-flop counted as its scan twin. Each partition's core height is its area at its
+starting utilization (slice 54%, filter 58%) over the shared core width. The floorplan tries core
+widths from narrow to wide in steps of four sites (0.216 um) and takes the first whose die, placed
+as the top's floorplan places the partitions, holds the filter in the middle band with channels of
+at most 12 um and has an aspect within 0.002 of 1.5.
 
 .. code-block:: text
 
-    18 + 2w = 1.5 x (18 + (2 A_s + A_f) / w)
+    partition width = core width + 2 x 1.08
+    slice height    = snap(A_slice / core width) + 2 x 1.08
+    filter height   = snap(A_filter / core width) + 2 x 1.08
+    die width       = 2 x 1.08 + 6 + 2 x partition width + 11.9      (snapped to sites)
+    die height      = snap(die width / 1.5)
+    die height     >= 2 x 1.08 + 6 + 2 x slice height + 2 x 10.8 + filter height
 
-which gives 2w² - 9w - (3 A_s + 1.5 A_f) = 0. With today's estimates *w* = 132.0 um. The slice
-height is *A_s / w* and the band height *A_f / w*. Check that the top logic stays under 40% in the
-band's east half, and widen the band if it does not.
-
-Outline as built
-----------------
-
-The floorplan script derives every outline from the synthesized areas, with scan flops counted at
-their scan size, and rounds widths to four sites (0.216 um) and heights to two rows (0.54 um). The
-margin between core and die is 1.08 um on every side. The slice's outline is frozen in its settings
-(``frozen_die``): the last RTL change took 27.3 um² of cells out of the slice, which would have made it
-145.152 x 61.56 um and the filter, which takes the slice's width, wider with it. The slice therefore
-starts at 53.7% instead of 54%.
+Here 1.08 um is the margin between each die and its core, 6 um the west and south port strips,
+11.9 um the column channel and 10.8 um the least band channel. *A* is a partition's synthesized
+area over its starting utilization, and ``snap`` rounds a height to row pairs of 0.54 um. Whatever
+the band holds above the filter's height is split between its two channels.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 34 30 20
 
-   * - Level
-     - Area (um²)
-     - Rule
+   * - Region
+     - Area and rule
      - Core (um)
      - Die (um)
    * - ``tru_slice``
-     - 2,341.9 cells, 2,247.2 macros
-     - frozen: 4,616.4 / 0.54 = 8,548.9 um² at an aspect of 2.4 from the RTL before its last change
-     - 142.56 x 59.94
-     - 144.72 x 62.10
+     - 2,341.9 um² of cells and 2,247.2 um² of macros (4,589.1 um²) at 54% need 8,498.3 um²
+     - 145.584 x 58.32
+     - 147.744 x 60.48
    * - ``tru_filter``
-     - 4,850.7 cells
-     - 4,850.7 / 0.58 = 8,363.3 um² at the slice's width
-     - 142.56 x 58.86
-     - 144.72 x 61.02
+     - 4,850.7 um² of cells at 58% need 8,363.3 um², at the slice's width
+     - 145.584 x 57.24
+     - 147.744 x 59.40
    * - ``tru``
-     - five partitions
-     - port strip, two slice columns and the centre channel; height = width / 1.435
-     - 307.368 x 214.38
-     - 309.528 x 216.54
+     - port strip, two partition columns and the column channel, height = width / 1.5
+     - 313.416 x 208.44
+     - 315.576 x 210.60
+   * - column channel
+     - between the slice columns, snapped to sites
+     - 11.88 wide
+     -
+   * - band channels
+     - between each slice row and the band, 59.88 um of band for the filter's 59.40 um
+     - about 11.04 high
+     -
 
-The top's west column starts at 7.152 um (margin and port strip), and the east column at
-163.752 um, which leaves an 11.88 um centre channel. The die is 309.528 x 216.54 um (67,025 um²,
-aspect 1.429). The band between the slice rows holds the filter's 61.02 um with channels of 11.32
-and 11.63 um to the slice rows (channel check on the top's floorplan of this outline).
+The die is 315.576 x 210.60 um (66,460 um², aspect 1.4985), inside the specification's limits of
+67,700 um² and an aspect of 1.495 to 1.505. The west column starts at 7.128 um, beside the margin
+and the port strip, and the east column at 166.752 um. Because heights are rounded to row pairs,
+the slice starts at 54.05% and the filter at 58.21%. The top logic fills the band east of the
+column channel, beside the root gates.
 
-The plan's 1.5:1 die left 6 um band channels. Over a slice the top can route only on M6 and M7,
-and over the filter only on M7, so every top net between the band, the south edge and the logic
-east of the filter runs along those channels or on M6 over a slice. The top's global route with 6
-um channels ended with 102,856 overflows, and a trial with 11.9 um channels and the south pins
-east of the centre had 29,607. The channels are therefore as wide as the 12 um limit allows, and
-the die is 1.435:1. The RTL is frozen, and this outline (309.528 x 216.54 um, 67,025 um²) is the
-one to add to the limits.
+The channels are wider than the plan's first 6 um. Over a slice the top can route only on M6 and
+M7, and over the filter only on M7, so every top net between the band, the south edge and the logic
+east of the filter runs along those channels or on M6 over a slice. The top's global route with 6 um
+channels ended with 102,856 overflows, and a trial with 11.9 um channels and the south pins east of
+the centre had 29,607. The previous outline, 309.528 x 216.54 um (aspect 1.429), widened the
+channels without solving for the aspect again, and the specification does not allow that aspect.
+Solved with the channels as built, the partitions come out 3.0 um wider and 1.6 um lower, which
+gives the height that the channels take.
 
 Pins
 ----
 
-The 520 ``reqN_`` pins sit on the band's 34 um stretch of the west edge, on M2, M4 and M6, facing
-the filter's west edge across the port strip. With one free track between pins the three layers
-hold 472 + 354 + 265 = 1,091 pins there (pitches 36, 48 and 64 nm). The lanes use 48% of the
-stretch. The 264 ``rspN_`` pins sit on the west edge just north and south of the band. The
+The 520 ``reqN_`` pins sit on the band's 59.67 um stretch of the west edge, on M2, M4 and M6,
+facing the filter's west edge across the port strip. With one free track between pins the three
+layers hold 828 + 621 + 466 = 1,915 pins there (pitches 36, 48 and 64 nm). The lanes use 27% of
+the stretch. The 264 ``rspN_`` pins sit on the west edge just north and south of the band. The
 management, completion, reset and scan pins (196 of them) and ``clk`` are on the south edge, with
 ``clk`` at the centre channel.
 
@@ -405,10 +427,10 @@ edges. No dispatch route is longer than about 200 um.
 Inside a slice
 --------------
 
-The eight macros sit along the slice's outer long edge in four bays of 33 um. A bay is two macros
-with their pin edges (M4, on the left in R0) facing a shared logic column of about 16 um, the left
+The eight macros sit along the slice's outer long edge in four bays of 36.4 um. A bay is two macros
+with their pin edges (M4, on the left in R0) facing a shared logic column of about 18.5 um, the left
 macro in MY and the right one in R0. Pipe 0 owns the two west bays and pipe 1 the two east bays.
-The macros fill 33.6 um of the slice's 68 um height, and the pipeline logic fills the half next to
+The macros fill 33.6 um of the slice's 60.48 um height, and the pipeline logic fills the half next to
 the band, with the boundary registers along that edge.
 
 Layers
