@@ -31,7 +31,7 @@ The run records are in `runs/`.
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 with 8 shootdowns in flight | 4.00 with 6 in flight (open: `CONTEXTS` = 6) | bench `workload` |
 | sustained rate, grants on two lanes only and on all four | at least 4.0 | 4.00 and 4.00 | bench `workload` |
 | shootdown contexts | 8 planned, 4 to 16 accepted | 6 | `runs/contexts.rst` |
-| placed size, all levels | about 110,000 cells | @@PLACED_TOTAL@@ (sign-off count, buffers and ties aside; 107,300 synthesized) | levels check of `tru` |
+| placed size, all levels | about 110,000 cells | @@PLACED_TOTAL@@ by the sign-off's count without buffers and ties (107,300 synthesized) | levels check of `tru` |
 | SRAM macros | 32 | 32 | `tru_slice` macros check |
 | die area | at most 67,700 um² | 66,460 um² (315.576 x 210.60 um) | `tru` goals |
 | die aspect, width to height | 1.495 to 1.505 | 1.4985 | `tru` goals |
@@ -71,7 +71,7 @@ utilization, scan shift, four-state reset, idle power, flat timing), each seen t
 Open:
 
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
-  planned size, which the requirements accept (4 to 16 with as many shootdowns);
+  planned size, which the requirements accept (4 to 16 with as many shootdowns).
 - @@OPEN_ITEMS@@
 
 ## Using the repository
@@ -96,5 +96,5 @@ The Murphi models also need the Debian package `rumur`.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
 Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 10, `tru` 14,
-in `flow/flow.mk`), since the placer and the routers repeat a run exactly only at one count; `THREADS` on
+in `flow/flow.mk`), since the placer and the routers repeat a run exactly only at one count. `THREADS` on
 make's command line sets every level.
