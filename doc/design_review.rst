@@ -170,3 +170,71 @@ In the last column, ``+test=NAME`` is a run of the top-level testbench.
      - ``+test=workload`` (figures ``split_updates_per_cycle`` and
        ``grants_updates_per_cycle``). With six contexts the two-lane case measures 3.96, below
        the required 4.0, and stays open.
+
+Reshaped floorplan
+==================
+
+The floorplan was reviewed again when the die was solved as 1.5:1 with the channels as built, with
+only the requirements and the plan to hand. The review recomputed the outline and found the die,
+its aspect and its channels within their limits, the dispatch and boundary routes within the top's
+450 ps, the slice clock corners equally far from the root gates, and room for the pins, the port
+strips, the macro row and the top logic. It raised the points below. In the last column, a stage
+or a check of the flow shows each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Case
+     - Severity
+     - Action
+     - Covered by
+   * - F1
+     - Partition heights are snapped to whole row pairs, so the starting utilization lands slightly
+       off its target (filter 58.21% against 58%, slice 54.05% against 54%).
+     - low
+     - Accepted. The floorplan check holds the start within one point of its target.
+     - ``make utilization``
+   * - F2
+     - The outline is solved again from the synthesized netlist on every build. A netlist a few
+       cells smaller moves the slice by a row pair and every offset with it.
+     - medium
+     - Accepted while the RTL is frozen and synthesis repeats exactly. The floorplan log prints
+       the solved outline, and the top's sign-off holds the die's area and aspect.
+     - ``tru`` goals, ``make outline``
+   * - F3
+     - No minimum channel is stated. The solver takes the narrowest width that fits, so the band
+       channels sit close to their 10.8 um floor (11.04 um, 11.58 um before).
+     - medium
+     - The band channel is fixed at 10.8 um and the column channel at 11.9 um, the widths with
+       which the trial top's global route converged. The outline equation only widens them.
+     - the top's global route (no overflow)
+   * - F4
+     - The slices carry their grid pins on M6, so the top reaches them from M7, and M6 over a
+       slice holds the slice's straps.
+     - medium
+     - Kept. The slice abstract frees M6 apart from its straps, and the top routes over a slice
+       on M6 and M7.
+     - ``tru`` drop and levels checks, the top's global route
+   * - F5
+     - East-west nets of the west half (``rspN_``, the west slices' ``tot_`` and ``resP_``,
+       ``ctx_`` and ``cfg_``) have only the row channels and M6 over the slices, since the top
+       has only M7, which runs north-south, over the filter.
+     - medium
+     - Kept. The top's slew repairs bound each net to 130 um, and its global route must end
+       without overflow.
+     - the top's global route, ``tru`` slew check
+   * - F6
+     - Partition origins are not whole track pitches, so boundary pins can fall between the
+       top's tracks.
+     - medium
+     - The mirrored copies are shifted by up to 0.1 um so that their pins land on tracks.
+     - the top's detailed route (no marker) and ``tru`` drc
+   * - F7
+     - The filter is the densest and flattest partition (2.49:1), and its detailed route took
+       3 h 34 min on four threads on the old outline.
+     - medium
+     - Its global route reserves more of M2 and M3, so that routes rise to M5 and M6, and it
+       routes on ten threads.
+     - the filter's route stage (run record of the eighth pass)

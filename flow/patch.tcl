@@ -156,7 +156,7 @@ dict for {name loads} $nets {
   set x [expr {($driver_x + $load_x) / 2.0 / $unit}]
   set y [expr {($driver_y + $load_y) / 2.0 / $unit}]
   insert_buffer -buffer_cell $repeater_cell -net [get_nets $name] -load_pins $pins -location [list $x $y] \
-    -buffer_name patch_repeater -net_name patch_repeater
+    -buffer_name patch_repeater -net_name patch_repeater_net
   puts [format "patch: repeater on %s at (%.1f, %.1f), %d loads %.1f um from %s" $name $x $y [llength $pins] \
     $distance [$driver getName]]
   lappend touched $net

@@ -376,7 +376,7 @@ proc insert_partition_output_buffers {} {
       }
       insert_buffer -buffer_cell $partition_output_buffer -net [get_nets [$net getName]] \
         -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-        -buffer_name partition_output -net_name partition_output
+        -buffer_name partition_output -net_name partition_output_net
       incr count
     }
   }
