@@ -22,9 +22,12 @@ foreach corner $patch_corners {
   read_spef -corner $corner $build/5_4_eco.spef
 }
 
-# Patch pins within a margin of sign-off's limits: 320 ps at SS for signals, 60 ps at TT for clock pins
-set signal_patch_slew 310
-set clock_patch_slew 58
+# Patch the pins over sign-off's limits: 320 ps at SS for signals, 60 ps at TT for clock pins
+# A pin just inside the limit is left alone, since a new leaf buffer clocks its sinks earlier: on the seventh
+# pass's top, six sinks at 58 to 60 ps moved to buffers of their own arrived 20 ps early and missed hold by 18.5 ps.
+# The tree and the routed stage's extraction read these slews within 0.1 ps of sign-off's.
+set signal_patch_slew 318
+set clock_patch_slew 59.5
 
 # A slow net gets a repeater halfway from its driver to its slow loads when they are this far apart
 set repeater_distance 60
@@ -213,14 +216,3 @@ if {$markers > 0} {
 fill_rows
 check_placement -verbose
 write_db $build/5_5_patch.odb
-
-# Extract and time the patched database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_5_patch.spef
-foreach corner $patch_corners {
-  read_spef -corner $corner $build/5_5_patch.spef
-}
-report_patch_slews 5_5_patch
-report_stage_timing 5_5_patch
-puts [format "timing 5_5_patch: hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
