@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/clock.tcl
 source $project_dir/flow/cts_settings.tcl
+source $project_dir/flow/hold.tcl
 
 read_db $build/3_place.odb
 read_views $repair_corners
@@ -75,6 +76,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+mend_hold_loads $hold_margin {estimate_parasitics -placement}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

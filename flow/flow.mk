@@ -124,7 +124,8 @@ build/$(1)/3_place.inputs: build/$(1)/2_floorplan.odb flow/place.tcl flow/scan.t
 build/$(1)/3_place.odb: build/$(1)/3_place.inputs
 	$$(call run_stage,$(1),3_place,$(OPENROAD_RUN) flow/place.tcl)
 
-build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock.tcl flow/cts_settings.tcl $(COMMON_TCL) flow/$(1).tcl \
+build/$(1)/4_cts.inputs: build/$(1)/3_place.odb flow/cts.tcl flow/clock.tcl flow/cts_settings.tcl flow/hold.tcl \
+		$(COMMON_TCL) flow/$(1).tcl \
 		constraints/$(1).func.sdc $(route_extra_$(1)) $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
@@ -214,6 +215,7 @@ define route_rules
 route-$(1): build/$(1)/6_final.gds
 
 build/$(1)/5_1_grt.inputs: build/$(1)/4_cts.odb flow/global_route.tcl flow/route_settings.tcl flow/cts_settings.tcl \
+		flow/hold.tcl \
 		$(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(route_extra_$(1)) $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 

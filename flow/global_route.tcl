@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $project_dir/flow/cts_settings.tcl
 source $project_dir/flow/route_settings.tcl
+source $project_dir/flow/hold.tcl
 
 read_db $build/4_cts.odb
 read_views $repair_corners
@@ -42,6 +43,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 20
+mend_hold_loads $hold_margin refresh_hold_routes
 repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repaired.rpt
@@ -55,6 +57,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5
+mend_hold_loads $hold_margin refresh_hold_routes
 repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_final.rpt

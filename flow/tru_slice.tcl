@@ -28,6 +28,11 @@ set pin_layers_horizontal_edge {M5}
 set pin_layers_vertical_edge {M4}
 set clock_pin_place {bottom east}
 
+# Strap M5 at half the usual pitch
+# On the 147.744 um outline the first M5 strap of a logic column fell 4.9 um inside it, beside the macro halo, and
+# the two SRAM clock buffers at the column's north end read 1.65% of drop at sign-off (0.89% on the old outline).
+set core_m5_pitch 2.7
+
 # Put the eight macros along the north edge, pin edges facing a column
 set macro_halo 0.6
 set macro_bays 4
