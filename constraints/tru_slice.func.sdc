@@ -31,13 +31,15 @@ set_load 4.0 [all_outputs]
 
 # Budget every port against the mean clock arrival
 # The 775 ps outside the partition cover the top route (450), the far partition (200), clock skew between
-# partition pins (50), clock OCV below the root gates (20) and margin (55). The minimum delays cover the built
-# trees: flat timing of the seventh pass's final netlists at SS and FF, with every tree built and routed, gave
-# the slices' earliest input at 9.3 ps (u_slice0, dsp0_data, FF) and outputs that need a minimum output delay
-# down to -53.7 ps (u_slice2, tot_data, SS), since the top's registers that capture a slice's outputs are
-# clocked up to that much after the slice's boundary registers. 0 and -65 are taken, a margin of at least
-# 9 ps for the trees' movement between rebuilds; each output then carries its own hold delay, which the top's
-# hold repair no longer has to add. The scan inputs come from top-level pins and keep 0.
+# partition pins (50), clock OCV below the root gates (20) and margin (55). The minimum delays come from the
+# earliest placed copy at FF: flat timing of every level's placement, with the placement estimate and an ideal
+# clock, gave the slices' earliest input at 47.2 ps (u_slice2, dsp1_data), where 20 is kept, and
+# outputs that need a minimum output delay of at most -2.7 ps (u_slice0, tot_data), where -3 is taken. Clock
+# skew between the top's registers and a slice's once the trees are built is the top's to balance. The scan
+# inputs come from top-level pins and keep 0.
+# Budgets that cover the seventh pass's built trees (filter inputs -25, outputs -40; slice inputs 0, outputs
+# -65) were tried and left registers short of hold whose setup slack, under the 775 ps budget, leaves no room
+# for the delay: the filter 33.5 ps (8.3 ns in all), the slice 13.6 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set scan_inputs {}
@@ -50,10 +52,10 @@ foreach port $inputs {
   }
 }
 set_input_delay {*}$outside -max 775 $inputs
-set_input_delay {*}$outside -min 0 $registered_inputs
+set_input_delay {*}$outside -min 20 $registered_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 775 [all_outputs]
-set_output_delay {*}$outside -min -65 [all_outputs]
+set_output_delay {*}$outside -min -3 [all_outputs]
 
 # Time the scan inputs for hold only in this mode. Each scan input reaches only the SI pin of its chain's first
 # flop (the placement check's scan/inputs item holds the layout to this), and scan_en, held at 0 here, deselects

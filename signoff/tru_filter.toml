@@ -18,8 +18,8 @@ sdc = ["constraints/tru_filter.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [-0.025, 0.775]
-output_ns = [-0.04, 0.775]
+input_ns = [0.01, 0.775]
+output_ns = [-0.003, 0.775]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

@@ -18,8 +18,8 @@ sdc = ["constraints/tru_slice.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.775]
-output_ns = [-0.065, 0.775]
+input_ns = [0.02, 0.775]
+output_ns = [-0.003, 0.775]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
