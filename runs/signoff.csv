@@ -56,15 +56,15 @@ tru_slice,bench_split_updates_per_cycle,4
 tru_slice,bench_updates_per_cycle,4
 tru_slice,bench_workload_end_ns,1766.5
 tru_slice,bench_workload_start_ns,516.5
-tru_slice,cell_area_um2,2508.07
-tru_slice,core_area_um2,8545.05
-tru_slice,die_area_um2,8987.11
+tru_slice,cell_area_um2,2507.26
+tru_slice,core_area_um2,8490.46
+tru_slice,die_area_um2,8935.56
 tru_slice,excepted_endpoints,4
 tru_slice,exceptions,3
-tru_slice,hold_slack_ns,0.004507
+tru_slice,hold_slack_ns,0.003388
 tru_slice,period_ns,1
-tru_slice,power_mw,73.4959
-tru_slice,setup_slack_ns,0.008154
+tru_slice,power_mw,73.499
+tru_slice,setup_slack_ns,0.012785
 tru_slice,synth_cells,15409
 tru_slice,timed_endpoints,15096
-tru_slice,wire_length_um,110888
+tru_slice,wire_length_um,109867
