@@ -271,48 +271,25 @@ pins, 20 ps of clock OCV below the root gates and 55 ps of margin.
      - Scan inputs, min
    * - ``tru_slice``
      - 775 ps
-     - 0 ps
-     - -65 ps
+     - 20 ps
+     - -3 ps
      - 0 ps
    * - ``tru_filter``
      - 775 ps
-     - -25 ps
-     - -40 ps
+     - 10 ps
+     - -3 ps
      - 0 ps
 
-The minimum delays come from flat timing of the seventh pass's final netlists, with every tree
-built and routed, each set at least 9 ps beyond the measured figure to allow for the trees' movement
-between rebuilds.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 15 15
-
-   * - Budget
-     - Seventh pass, flat timing
-     - Set
-     - Margin
-   * - slice minimum input delay
-     - 9.3 ps (``u_slice0``, ``dsp0_data``, FF)
-     - 0 ps
-     - 9.3 ps
-   * - slice minimum output delay
-     - -53.7 ps needed (``u_slice2``, ``tot_data``, SS)
-     - -65 ps
-     - 11.3 ps
-   * - filter minimum input delay
-     - -15.0 ps (``req3_msg``, SS)
-     - -25 ps
-     - 10.0 ps
-   * - filter minimum output delay
-     - -29.0 ps needed (``sts_busy``, SS)
-     - -40 ps
-     - 11.0 ps
-
-The slices' outputs need a negative minimum because the top registers that capture them are
-clocked up to 54 ps after the slice's boundary registers. The filter's request inputs arrive early
-because the top's request registers at the west edge are clocked ahead of the filter's mean. Flat
-timing of the rebuild checks these budgets again (@@FLAT_BUDGET_ITEMS@@).
+The minimum delays come from the earliest placed copy at FF (flat timing of every level's placement
+with an ideal clock): the slices' earliest input arrived at 47.2 ps, the filter's at 10.8 ps, and the
+outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture a slice's
+outputs are clocked up to 54 ps after the slice's boundary registers, and the top's request registers
+at the west edge ahead of the filter's mean, so flat timing on the final netlists finds budget items
+that these figures do not cover (@@FLAT_BUDGET_ITEMS@@). Budgets that cover the built trees (slice
+inputs 0 and outputs -65 ps, filter inputs -25 and outputs -40 ps) were tried and could not be met
+inside the partitions, whose registers behind those ports keep too little setup slack under the
+775 ps budget for the extra hold delay. Until the top balances those registers to the partitions'
+boundary registers, treat the minimum budgets as open.
 
 Scan
 ====

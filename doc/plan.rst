@@ -543,9 +543,9 @@ A path between two partitions has one 1,000 ps cycle at SS with 5% OCV, shared a
 
 Each partition SDC therefore sets 0.775 ns of input and output delay (450 + 200 + 50 + 20 + 55
 outside the partition) with the 25 ps uncertainty, one set per partition type for every placed
-copy. The minimum delays for hold come from flat timing of the built and routed
-trees over all four slice placements, with at least 9 ps of margin (*Translation retirement unit:
-integration notes*, section Partition budgets). The top route of 450 ps covers the longest dispatch route of about 200 um with repeaters
+copy. The minimum delays for hold come from the earliest placed copy at FF (slice inputs 20 ps,
+filter inputs 10 ps, outputs -3 ps), and the built trees do not yet hold them everywhere
+(*Translation retirement unit: integration notes*, section Partition budgets). The top route of 450 ps covers the longest dispatch route of about 200 um with repeaters
 (estimate). Flat timing with extracted parasitics across both levels must meet the same targets.
 
 Top-level ports
