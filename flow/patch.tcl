@@ -74,6 +74,77 @@ proc report_patch_slews {stage} {
 }
 
 report_patch_slews 5_4_eco
+
+# Clock the registers that launch setup misses earlier, by their clock leaf buffer in SLVT
+# The eighth pass's filter ended its ECO stage at -9.3 ps at SS, from cfg_data[29]_reg to its output port: the
+# register's BUFx8 leaf of 20 sinks took 67.8 ps and clocked it 60 ps after the mean. A threshold swap keeps the
+# layout, so nothing is routed again. A swap stays only if the worst setup slack gets better and the worst hold
+# slack does not get worse.
+proc hasten_launch_leaves {margin} {
+  set starts {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend starts [get_full_name [get_property $path_end startpoint]]
+  }
+  set names {}
+  foreach start [lsort -unique $starts] {
+    set pin [get_pins -quiet $start]
+    if {![llength $pin]} {
+      continue
+    }
+    set pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {![llength $pin]} {
+      continue
+    }
+    # Take the leaf buffer, then the buffer that drives it
+    for {set level 0} {$level < 2} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {![llength $driver]} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      lappend names [get_full_name $cell]
+      set pin [get_pins -quiet [get_full_name $cell]/A]
+      if {![llength $pin]} {
+        break
+      }
+    }
+  }
+  set swapped 0
+  foreach name [lsort -unique $names] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF.*)_ASAP7_75t_(L|R)$} $master -> base]} {
+      continue
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    if {[sta::worst_slack_cmd max] <= $setup_before || [sta::worst_slack_cmd min] < $hold_before} {
+      replace_cell $cell $master
+      continue
+    }
+    puts [format "patch: clock leaf %s swapped to SLVT, setup WNS %.1f -> %.1f ps, hold WNS %.1f -> %.1f ps" $name \
+      [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+      [sta::time_sta_ui $hold_before] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    incr swapped
+  }
+  return $swapped
+}
+# Swap within 10 ps of setup, since the seventh pass's filter read +6.6 ps here and -0.25 ps at sign-off
+set patch_setup_margin 10
+set hastened 0
+for {set round 1} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $patch_setup_margin} {incr round} {
+  set count [hasten_launch_leaves $patch_setup_margin]
+  if {!$count} {
+    break
+  }
+  incr hastened $count
+}
+if {$hastened} {
+  global_connect
+}
+puts [format "patch: %d clock leaves swapped to SLVT, setup WNS %.1f ps, hold WNS %.1f ps" $hastened \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set slow_signals [pins_over [cell_pins] SS $signal_patch_slew]
 set slow_clocks [pins_over [clock_sinks] TT $clock_patch_slew]
 set block [ord::get_db_block]
@@ -81,7 +152,7 @@ set unit [$block getDbUnitsPerMicron]
 
 # Pass the ECO stage's database on unchanged when nothing is slow
 if {![llength $slow_signals] && ![llength $slow_clocks]} {
-  puts "patch: no pin within the margins, the database is unchanged"
+  puts "patch: no pin over the slew limits, nothing routed again"
   write_db $build/5_5_patch.odb
   exit
 }
