@@ -388,13 +388,18 @@ if {[info commands repair_design] ne ""} {
   trace add execution repair_design enter buffer_partition_outputs
 }
 
-# Split long nets after each slew repair
+# Split long nets after the placement and tree stages' slew repairs
 # The seventh pass's routed top read 335.8 ps at SS against 320 ps on two nets of 148 and 176 um, from
 # placement's repeaters at the filter's east edge along the band channel to inverters at the west edge, which the
-# global-route stage's repair, with its 20% margin, had read as fast enough.
+# global-route stage's repair, with its 20% margin, had read as fast enough. The global-route stage is left out:
+# there the resizer legalizes its own buffers within 27 um, and 7 of the 358 repeaters that the bound put on the
+# long nets over the slices found no row (DPL-0036).
 set top_max_wire_length 130
 proc bound_wire_length {args} {
   global top_max_wire_length
+  if {[file tail [info script]] eq "global_route.tcl"} {
+    return
+  }
   set traces [trace info execution repair_design]
   foreach entry $traces {
     trace remove execution repair_design {*}$entry
