@@ -311,6 +311,19 @@ if {[info commands global_route] ne ""} {
   trace add execution global_route leave balance_ports_on_routes
 }
 
+# Leave long wires to the slew repair in the global-route stage
+# There the resizer legalizes its own buffers within 27 um, and on the 315.576 x 210.6 um outline its long-wire
+# repair put 358 buffers on 293 routed nets, 7 of them over the slices beyond any row (DPL-0036).
+if {[info commands repair_design] ne "" && [info commands flow_repair_design] eq ""} {
+  rename repair_design flow_repair_design
+  proc repair_design {args} {
+    if {[file tail [info script]] eq "global_route.tcl" && [lsearch -exact $args -max_wire_length] < 0} {
+      lappend args -max_wire_length 1000
+    }
+    flow_repair_design {*}$args
+  }
+}
+
 # Repair setup at placement too
 source $project_dir/flow/placed_setup.tcl
 
