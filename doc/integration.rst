@@ -10,8 +10,8 @@ to place the two units, feed their clock, reset and supplies, and time their por
 carry is specified in *Translation retirement unit: interface*, and the structure behind them in
 *Translation retirement unit: specification*.
 
-Figures written as ``@@NAME@@`` come from the current rebuild of every level and are filled in from
-its records. Figures marked (estimate) rest on the typical-only SRAM model or on the
+The top's figures below come from the seventh pass, on the earlier 309.528 x 216.54 um outline,
+since the top has not yet been rebuilt on this one, and are marked so. Figures marked (estimate) rest on the typical-only SRAM model or on the
 3 mW taken for each SRAM (see `Typical-only SRAM model`_).
 
 Outline and pins
@@ -113,11 +113,11 @@ the top logic. The top's registers are balanced to the partitions' trees.
      - SS
      - FF
    * - insertion delay, ``clk`` pin to the mean of the 277 port registers
-     - @@CLK_INSERTION_SS@@
-     - @@CLK_INSERTION_FF@@
+     - 471.0 ps (seventh pass)
+     - 287.5 ps (seventh pass)
    * - port register skew, worst register from that mean (limit 50 ps)
-     - @@PORT_SKEW_SS@@
-     - @@PORT_SKEW_FF@@
+     - 48.4 ps (seventh pass)
+     - 48.6 ps (seventh pass)
 
 Every port budget below counts from the mean clock arrival at the port registers, not from the
 ``clk`` pin. Your clock to the unit must therefore arrive that insertion delay earlier than at the
@@ -203,20 +203,20 @@ sign-off workload with each SRAM taken at 3 mW.
      - VSS
      - Share
    * - current of one unit (estimate)
-     - @@VDD_CURRENT_MA@@
-     - @@VSS_CURRENT_MA@@
+     - about 444 mA (311 mW over 0.7 V) (seventh pass)
+     - about 444 mA (seventh pass)
      -
    * - drop in the top grid (estimate)
-     - @@TOP_IR_DROP_VDD@@
-     - @@TOP_IR_DROP_VSS@@
+     - 1.20% (seventh pass)
+     - 1.07% (seventh pass)
      - 2%
    * - drop inside a slice (estimate)
-     - @@SLICE_IR_DROP@@
-     - @@SLICE_IR_DROP@@
+     - 0.83%
+     - 0.52%
      - 1%
    * - drop inside the filter (estimate)
-     - @@FILTER_IR_DROP@@
-     - @@FILTER_IR_DROP@@
+     - 0.37%
+     - 0.31%
      - 1%
 
 The partitions' figures are their own sign-off's worst drop over both rails.
@@ -285,7 +285,7 @@ with an ideal clock): the slices' earliest input arrived at 47.2 ps, the filter'
 outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture a slice's
 outputs are clocked up to 54 ps after the slice's boundary registers, and the top's request registers
 at the west edge ahead of the filter's mean, so flat timing on the final netlists finds budget items
-that these figures do not cover (@@FLAT_BUDGET_ITEMS@@). Budgets that cover the built trees (slice
+that these figures do not cover (26 items failed on the seventh pass's final netlists). Budgets that cover the built trees (slice
 inputs 0 and outputs -65 ps, filter inputs -25 and outputs -40 ps) were tried and could not be met
 inside the partitions, whose registers behind those ports keep too little setup slack under the
 775 ps budget for the extra hold delay. Until the top balances those registers to the partitions'
@@ -325,7 +325,7 @@ shift path of every flop and opens every clock gate, whose test enable it drives
 mode times the unit at a 10 ns period with the same port budgets and ``scan_en`` held at 1, and the
 functional mode holds it at 0. Neither mode times a change of ``scan_en``, so you must change it
 only while no capture is under way. The shift simulation through every chain of the rebuild's
-netlists gives @@SCAN_SIM@@.
+netlists gives a pass through all 24 chains, 27,119 flops, on the seventh pass's final netlists.
 
 Views
 =====
@@ -395,8 +395,8 @@ Open items
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
 checks pass. These items were open when this document was written:
 
-- every figure written as ``@@NAME@@``, which comes from the rebuild in progress,
+- the top on this outline, which has not yet been routed and signed off,
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,
-- @@OPEN_ITEMS@@.
+- the top's clock pin and signal slew, and flat timing's budget items (see Partition budgets).

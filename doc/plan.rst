@@ -68,7 +68,7 @@ Measured size
 
 The planned 110,000 cells are not what was built. The synthesized netlists of the frozen RTL hold
 107,300 cells with the four slices counted four times, and the sign-off, which leaves buffers and
-tie cells out, counts @@PLACED_TOTAL@@ cells at all levels (99,629 in the sixth pass). The total
+tie cells out, counted 99,629 cells at all levels in the sixth pass (the eighth pass's top was not counted). The total
 lies close to the plan, but its shares do not.
 
 .. list-table::

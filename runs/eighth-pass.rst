@@ -77,7 +77,8 @@ violations (19,085, 4,501 and 4,057 before), on 2 h 18 min, 3 h 24 min and 2 h 5
 4 h 6 min and 3 h 24 min before). Most of the gain is the thread count: the end-of-line keep-outs on M2,
 which come from the pins' access at 64% utilization, are still the largest group (4,929 in the first pass).
 
-@@FILTER_ROUTE@@
+The rebuild's filter (below) routed in 1 h 19 min on 10 threads with 11 h 45 min of CPU (13 h 57 min
+before), over nine passes: 15,942, 3,212, 2,528, 104, 16, 3, 2, 2 and 0 violations.
 
 Minimum budgets that cover the built trees
 ------------------------------------------
@@ -107,8 +108,9 @@ buffer. Its worst endpoint, ``u_pipe0.input_op[36]_reg/D``, shares its input por
 every load or none. After each hold repair, ``mend_hold_loads`` (``flow/hold.tcl``) now puts a buffer
 in front of each short register pin, or in front of the buffer that drives a short output, where the
 pin's own setup slack allows, one a round until the margin is met. On that slice's final database it
-took hold from -41.3 to +3.2 ps on the placement estimate. On this pass's rebuild it added
-@@HOLD_LOADS@@.
+took hold from -41.3 to +3.2 ps on the placement estimate. On this pass's rebuild, with the seventh
+pass's budgets, the resizer met the 5 ps margin nearly everywhere, and the step added 3 buffers in the
+filter's tree stage and none elsewhere in the partitions.
 
 The top's slow pins at their cause
 ----------------------------------
@@ -146,7 +148,102 @@ to 60 ps to buffers of their own, which clocked them 20 ps early. The stage now 
 the limits and groups a leaf's slow sinks onto one buffer. In that trial, the stage's own report after
 routing read the old wires, so the final stage's extraction now judges the patch.
 
-@@TOP_PATCH@@
+Partitions
+----------
+
+Both partitions were rebuilt from placement on this pass's flow (commit ea30124 and the constraints of
+490fbda), the slice on 4 threads beside the filter on 10, and the filter's patch stage was run again on
+ce8341a's, which swaps launch leaves (below). Each whole sign-off run used ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``tru_slice``
+     - ``tru_filter``
+   * - placed, SS, ideal clock (wall time)
+     - -20.8 ps (57 s)
+     - -4.0 ps (148 s)
+   * - tree stage
+     - -0.2 ps, 272 hold buffers (80 s)
+     - -6.7 ps, 1,506 hold buffers and 3 at single loads (272 s)
+   * - global route
+     - +3.8 ps, 33 more hold buffers (273 s)
+     - -20.6 ps, 240 more hold buffers (592 s)
+   * - detailed route
+     - 0 markers, 34 min on 4 threads
+     - 0 markers, 1 h 21 min on 10 threads
+   * - ECO stage (flow)
+     - +13.2 ps, hold +3.4 ps
+     - -9.3 ps, hold +1.5 ps
+   * - patch stage (flow)
+     - unchanged
+     - +6.9 ps, 3 clock buffers in SLVT
+   * - sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 27 passed
+   * - setup at SS, both modes
+     - +12.8 ps (``dsp1_data[37]`` to ``u_pipe1.read_enable[0]_reg``)
+     - +0.46 ps (``cfg_data[29]_reg`` to its output port)
+   * - hold, worst corner
+     - +3.4 ps at FF
+     - +1.5 ps at FF
+   * - port register skew at SS
+     - 14.3 ps (430 registers)
+     - 32.1 ps (997 registers)
+   * - clock slew at TT, signal slew at SS
+     - 20.5 ps, 271.1 ps
+     - 34.9 ps, 299.5 ps
+   * - static drop, VDD and VSS
+     - 0.83%, 0.52%
+     - 0.37%, 0.31%
+   * - starting and placed utilization
+     - 53.9%, 55.0%
+     - 57.7%, 59.6%
+
+The filter's ECO stage ended at -9.3 ps, from ``cfg_data[29]_reg`` to its output port: the register's
+BUFx8 leaf of 20 sinks took 67.8 ps behind a BUFx12f driving 11 leaves with 55.9 ps of slew, and clocked
+it 60 ps after the mean, against the output's 200 ps inside the budget. The threshold swaps of the ECO
+stage found no capture leaf to delay on a path to a port. The patch stage now swaps the leaf buffers, and
+the buffers that drive them, of the registers that launch paths within 10 ps of setup to SLVT, where the
+worst setup slack gets better and the worst hold slack does not get worse::
+
+    patch: clock leaf clkbuf_1_0__f_clk_buffered_regs swapped to SLVT, setup WNS -9.3 -> -1.6 ps, hold WNS 1.5 -> 1.5 ps
+    patch: clock leaf clkbuf_leaf_0_clk_buffered_regs swapped to SLVT, setup WNS -1.6 -> 6.9 ps, hold WNS 1.5 -> 1.5 ps
+
+Sign-off read the same path 6.4 ps slower than the flow's extraction, at +0.46 ps. The filter meets
+setup with no margin to spare on this path (the seventh pass's filter read 6.9 ps slower at sign-off
+too), which a later pass should take back at placement.
+
+Insertion delay
+---------------
+
+Each partition's tree is padded at its root to the common 365 ps insertion target at SS, which the
+filter's gated branches set. On this pass's placed slice, a scratch tree stage without the target
+(the same flow, ``cts_insertion_target`` unset) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tru_slice`` tree stage
+     - with the target (this pass)
+     - without it (scratch)
+   * - registers' mean arrival at SS, FF
+     - 360.0 ps, 221.2 ps
+     - 240.1 ps, 151.1 ps
+   * - pad buffers at the root
+     - 5
+     - 0
+   * - hold buffers from the resizer
+     - 272
+     - 147
+
+Without the target, the top must still bring each slice's registers to the filter's and its own
+registers' arrival, so the 120 ps would move from the slice's root to the top's slice branches, where
+it is as little shared with the other partitions' paths as it is now. The 125 hold buffers a slice
+would save (500 over four slices) are the measured gain; the clock power of either tree was not
+measured (the scratch run's power report stopped on a corner that the stage does not load). The
+target stays for this pass, and a top that balances to each view's own latency is left open.
 
 Hand-off views
 --------------
@@ -158,4 +255,45 @@ corner loaded and an SDC without ``set_driving_cell``), the final netlist and SP
 level's sign-off compares them in its ``rebuilt`` check. ``make flat-timing`` writes the budget table
 (``budget.txt``) beside the worst paths.
 
-@@RESULTS@@
+The top
+-------
+
+The top was rebuilt on the partitions' new views on 14 threads. Its floorplan holds the outline goals
+(``make outline`` on the floorplan: 315.576 x 210.600 um, aspect 1.4985, 66,460 um²) and its channels
+(10.73, 11.14, 11.88 and 11.88 um). Placement read -6.5 ps at SS after 451 partition output nets were
+buffered beside their pins, and the tree stage +3.9 ps, with 23 outlying sinks on leaf buffers of their
+own, 276 port registers 41.3 ps from their mean after balancing, and 2,394 hold buffers (819 in the
+seventh pass).
+
+Its global-route stage did not finish. On its first run the resizer's long-wire repair put 358 buffers
+on 293 routed nets, and 7 of them, over the slices, found no row within its own legalizing window::
+
+    [INFO RSZ-0037] Found 293 long wires.
+    [ERROR DPL-0036] Detailed placement failed.
+
+With long wires left to the slew repair in that stage, the stage went on to fail in its second hold
+repair, after setup had fallen from -118.3 ps on the first routes to -225.8 ps after the first repairs::
+
+    timing 5_1_repaired: WNS -225.8 ps, TNS -11934.8 ps
+    [INFO RSZ-0032] Inserted 1571 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst path is launched by five ``u_tree.g_slice[2]`` registers that the tree stage split off their
+gated leaf (``clknet_leaf_12__17643_``, whose sinks spread from the west edge at x = 6 um to 98 um) onto a
+copy of its buffer at the west edge: on the global routes that buffer takes 255.7 ps, and the
+registers are clocked at 877.8 ps at SS, against a mean of about 505 ps at the top's port registers. The split leaf, and the 2,394 hold buffers of the tree
+stage, are where the next pass starts; the top's tree on the new outline was not seen routed. The
+top was not signed off on this pass, and no figure of the top's routed layout, flat timing, scan shift,
+reset simulation or idle power comes from it.
+
+Not run
+-------
+
+- The top's stages from global routing on, its views and its sign-off, and every project check that
+  reads the top's final netlist (flat timing, scan shift, four-state reset, idle power, SLVT share,
+  channels of the routed top).
+- ``make signoff`` from an empty build folder: each stage ran when its inputs' content changed, from
+  the seventh pass's build.
+- A build without the common insertion target beyond the slice's tree stage.
+- The top's committed views (``views/tru*``) are still the seventh pass's, on the old outline; the
+  partitions' are this pass's.

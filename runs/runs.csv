@@ -60,3 +60,11 @@ pass7-cts,tru,af3b262,cts,7.3,0.0,not run,not run,not run,28631,not counted,819 
 pass7-grt,tru,af3b262,global route,0.0,0.0,not counted,0,not run,30826,not counted,port registers balanced in two rounds (73.5 -> 38.4 -> 33.8 ps); 240 hold buffers
 pass7a,tru,03fb9ba,final,not counted,not counted,not counted,0,0,26555,not counted,detailed route 17.6 min on 14 threads; sign-off run stopped after parasitics failed on 417 nets named like their buffers
 pass7,tru,af3b262,final,10.8,0.0,2.7,0,0,26555,4865.3,fill stage renames 160 escaped and 417 doubled names; sign-off OPEN 28 passed: port skew 48.4 ps passes; open: clocks (65.3 ps at 1 pin) and electrical (2 slew pins)
+pass8-place,tru_slice,490fbda,place,-20.8,-41.1,not run,not run,not run,not counted,not counted,1.5:1 outline (147.744 x 60.48 um); 4 threads
+pass8,tru_slice,490fbda,final,12.8,0.0,3.4,0,0,16351,2507.3,sign-off PASS 28 passed; drop 0.83% with M5 straps at 2.7 um; route 34 min on 4 threads
+pass8-place,tru_filter,490fbda,place,-4.0,-4.0,not run,not run,not run,not counted,not counted,1.5:1 outline (147.744 x 59.40 um); 10 threads
+pass8,tru_filter,ce8341a,final,0.5,0.0,1.5,0,0,29790,5358.6,sign-off PASS 27 passed; route 1 h 21 min on 10 threads (3 h 34 min on 4 before); patch stage swapped 3 clock buffers to SLVT (-9.3 -> +6.9 ps flow)
+pass8-place,tru,84db67f,place,-6.5,-6.9,not run,not run,not run,not counted,not counted,315.576 x 210.600 um die (aspect 1.4985); 451 partition output nets buffered; 14 threads
+pass8-cts,tru,84db67f,cts,3.9,0.0,not run,not run,not run,not counted,not counted,23 outlying sinks on own leaf buffers; 2394 hold buffers
+pass8a-grt,tru,a16ea85,global route,not counted,not counted,not run,0,not run,not counted,not counted,stopped: DPL-0036 on 7 of 358 long-wire buffers over the slices
+pass8-grt,tru,84db67f,global route,-225.8,-11934.8,not run,0,not run,not counted,not counted,stopped: RSZ-0060 in the second hold repair (1571 hold buffers)

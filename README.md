@@ -12,7 +12,9 @@ eight `fakeregfile_128x64` SRAMs each) and the top logic (`tru`).
 
 The picture is the routed top with its partitions drawn as their outlines and SRAMs, fill and decap
 left out (`make readme-image`). The top's routes are green on M2 and M3, red on M4 and M5 and purple
-on M6 and M7. It was drawn from the seventh pass's top, on its 309.528 x 216.54 um outline.
+on M6 and M7. It was drawn from the seventh pass's routed top, on its 309.528 x 216.54 um outline,
+since the eighth pass's top was not routed. Its placement on the new outline is in
+`runs/images/tru_place.png`.
 
 The specification (*Translation retirement unit: specification*), the interface
 (*Translation retirement unit: interface*), the integration notes and the design review are in `doc/`.
@@ -20,9 +22,9 @@ The run records are in `runs/`.
 
 ## Status
 
-@@SIGNOFF_STATUS@@ The RTL is frozen. The outline is solved for 1.5:1 with the channels as built, at
-315.576 x 210.60 um. The figures below come from commit @@FIGURES_COMMIT@@ and the run record
-@@RUN_RECORD@@, except for the bench's, which do not change with the layout.
+The design is not signed off. The eighth pass rebuilt every level on the 1.5:1 outline: `tru_slice` and `tru_filter` read SIGNOFF PASS (28 and 27 checks passed), and the top's global-route stage stopped (RSZ-0060, after setup fell to -225.8 ps), so the top was not signed off on this pass. The RTL is frozen. The outline is solved for 1.5:1 with the channels as built, at
+315.576 x 210.60 um. The figures below come from commit ce8341a (the partitions, eighth pass) and af3b262 (the top, flat timing and the project's checks on the final netlists, seventh pass, on the old 309.528 x 216.54 um outline, marked below) and the run record
+`runs/eighth-pass.rst` (and `runs/seventh-pass.rst`), except for the bench's, which do not change with the layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,31 +33,31 @@ The run records are in `runs/`.
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 with 8 shootdowns in flight | 4.00 with 6 in flight (open: `CONTEXTS` = 6) | bench `workload` |
 | sustained rate, grants on two lanes only and on all four | at least 4.0 | 4.00 and 4.00 | bench `workload` |
 | shootdown contexts | 8 planned, 4 to 16 accepted | 6 | `runs/contexts.rst` |
-| placed size, all levels | about 110,000 cells | @@PLACED_TOTAL@@ by the sign-off's count without buffers and ties (107,300 synthesized) | levels check of `tru` |
+| placed size, all levels | about 110,000 cells | not counted on the eighth pass; 99,629 in the sixth pass by the sign-off's count without buffers and ties (107,300 synthesized) | levels check of `tru` |
 | SRAM macros | 32 | 32 | `tru_slice` macros check |
 | die area | at most 67,700 um² | 66,460 um² (315.576 x 210.60 um) | `tru` goals |
 | die aspect, width to height | 1.495 to 1.505 | 1.4985 | `tru` goals |
-| starting utilization | slices 54%, filter 58% | @@SLICE_START_UTIL@@, @@FILTER_START_UTIL@@ | `make utilization` |
-| channels between partitions | at most 12 um | @@CHANNELS@@ | `make channels` |
-| setup at SS with 5% OCV, both modes | at least 0 | slice @@SLICE_SETUP@@, filter @@FILTER_SETUP@@, top @@TOP_SETUP@@ | sign-off of each level |
-| hold at SS and FF, both modes | at least 0 | slice @@SLICE_HOLD@@, filter @@FILTER_HOLD@@, top @@TOP_HOLD@@ | sign-off of each level |
+| starting utilization | slices 54%, filter 58% | 53.9%, 57.7% | `make utilization` |
+| channels between partitions | at most 12 um | 10.73, 11.14, 11.88 and 11.88 um (the top's floorplan, eighth pass) | `make channels` |
+| setup at SS with 5% OCV, both modes | at least 0 | slice +12.8 ps, filter +0.46 ps, top +10.8 ps (seventh pass, old outline) | sign-off of each level |
+| hold at SS and FF, both modes | at least 0 | slice +3.4 ps, filter +1.5 ps, top +2.7 ps (seventh pass, old outline) | sign-off of each level |
 | port budgets, 400 ps west and 550 ps south | met | in the top's setup and hold above | `tru` slack check |
-| port register skew at SS | within 50 ps of the mean | slice @@SLICE_PORT_SKEW@@, filter @@FILTER_PORT_SKEW@@, top @@PORT_SKEW_SS@@ | sign-off of each level |
-| clock pin slew at TT | at most 60 ps | slice @@SLICE_CLOCK_SLEW@@, filter @@FILTER_CLOCK_SLEW@@, top @@TOP_CLOCK_SLEW@@ | sign-off of each level |
-| signal slew at SS | at most 320 ps | slice @@SLICE_SIGNAL_SLEW@@, filter @@FILTER_SIGNAL_SLEW@@, top @@TOP_SIGNAL_SLEW@@ | sign-off of each level |
-| signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | @@ROUTING_LAYERS@@ | routing check of each level |
-| SLVT share | at most 28% per level | @@SLVT_SHARE@@ | `make slvt` |
-| static IR drop inside a partition (estimate) | at most 1% | slice @@SLICE_IR_DROP@@, filter @@FILTER_IR_DROP@@ | sign-off of each partition |
-| static IR drop in the top grid (estimate) | at most 2% | VDD @@TOP_IR_DROP_VDD@@, VSS @@TOP_IR_DROP_VSS@@ | `tru` ir check |
-| idle standard-cell power | at most 15% of sustained | @@IDLE_POWER_RATIO@@ | `make idle-power` |
-| flat timing across the levels, both modes | at least 0 | setup @@FLAT_SETUP@@ at SS, hold @@FLAT_HOLD@@ at FF | `make flat-timing` |
-| partition budgets in every placed copy | every item met | @@FLAT_BUDGET_ITEMS@@ | `make flat-timing` |
-| scan shift through every chain | every chain | @@SCAN_SIM@@ | `make scan-sim` |
-| four-state reset, control outputs | none unknown | @@RESET_SIM@@ | `make reset-sim` |
-| DRC, LVS, equivalence, gate-level bench | pass | @@LAYOUT_CHECKS@@ | sign-off of each level |
+| port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 48.4 ps (seventh pass, old outline) | sign-off of each level |
+| clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 65.3 ps at 1 pin (seventh pass, old outline), open | sign-off of each level |
+| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 335.8 ps at 2 pins (seventh pass, old outline), open | sign-off of each level |
+| signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | pass at the slice and the filter, and at the top (seventh pass, old outline) | routing check of each level |
+| SLVT share | at most 28% per level | 0.9%, 1.5% and 2.5% (seventh pass, old outline); not run on the eighth pass | `make slvt` |
+| static IR drop inside a partition (estimate) | at most 1% | slice 0.83%, filter 0.37% | sign-off of each partition |
+| static IR drop in the top grid (estimate) | at most 2% | VDD 1.20% (seventh pass, old outline), VSS 1.07% (seventh pass, old outline) | `tru` ir check |
+| idle standard-cell power | at most 15% of sustained | 9.9% (4.163 over 42.044 mW) (seventh pass, old outline) | `make idle-power` |
+| flat timing across the levels, both modes | at least 0 | setup +13.1 ps at SS, hold +2.7 ps (seventh pass, old outline) at FF | `make flat-timing` |
+| partition budgets in every placed copy | every item met | 26 items fail (seventh pass, old outline), open | `make flat-timing` |
+| scan shift through every chain | every chain | pass, 27,119 flops on 24 chains (seventh pass, old outline) | `make scan-sim` |
+| four-state reset, control outputs | none unknown | none of 99 unknown (seventh pass, old outline) | `make reset-sim` |
+| DRC, LVS, equivalence, gate-level bench | pass | pass at the slice and the filter, and at the top (seventh pass, old outline) | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | `runs/coverage.rst` |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | `runs/mutants.rst` |
-| sign-off verdict, one rebuild | SIGNOFF PASS at every level | slice @@SLICE_VERDICT@@, filter @@FILTER_VERDICT@@, top @@TOP_VERDICT@@ | `make signoff` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level | slice PASS, filter PASS, top not run (its global-route stage stopped) | `make signoff` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -63,8 +65,8 @@ with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are es
 Closed: the specification and the review table, two Murphi models (no error found), the reference
 model, full-size RTL of every level (frozen), the bench (twelve runs, all passing), mutants and coverage
 in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and the
-hand-off views at every level, the outline at 1.5:1 inside the specification's area, the partitions'
-minimum budgets set from the built trees, and the project's own checks (SLVT share, channels and starting
+hand-off views at every level, the outline at 1.5:1 inside the specification's area (in the floorplan),
+both partitions signed off on it, and the project's own checks (SLVT share, channels and starting
 utilization, scan shift, four-state reset, idle power, flat timing), each seen to fail on a bad input
 (`make physical-cases`, `make sim-cases`).
 
@@ -72,7 +74,19 @@ Open:
 
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
   planned size, which the requirements accept (4 to 16 with as many shootdowns).
-- @@OPEN_ITEMS@@
+- the top on the new outline: its global-route stage stopped on the eighth pass (RSZ-0060 in its second
+  hold repair, after setup fell to -225.8 ps from registers that the tree stage split off a gated leaf onto
+  a buffer at the west edge), so the top is not signed off, and its figures above are the seventh pass's.
+- the top's clock pin slew and signal slew (seventh pass: 65.3 ps at 1 pin, 335.8 ps at 2 pins); the tree
+  stage, the wire-length bound and the routed patch stage that address them have not yet been seen on a
+  routed top.
+- flat timing's budget items: the top's registers are balanced to the partitions' mean clock, not to the
+  boundary registers they talk to; budgets that cover the built trees could not be met inside the
+  partitions (`runs/eighth-pass.rst`).
+- the filter's setup margin: +0.46 ps at sign-off on `cfg_data[29]` to its output port.
+- the common 365 ps insertion target: a slice without it needs 125 fewer hold buffers, but the top does not
+  yet balance to each partition's own latency.
+- one `make signoff` from an empty build folder, and release 1.0.
 
 ## Using the repository
 
