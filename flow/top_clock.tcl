@@ -81,9 +81,13 @@ proc pad_branch_at {driver_name target corner} {
     $count $driver_name $mean $corner $target]
 }
 
-# Split the leaves that the tree builder spread too wide, before the top's registers are padded
+# Leave the tree builder's wide leaves whole
+# Splitting a leaf whose sinks spread over twice the cluster diameter put copies of its buffer at the far groups'
+# centres, driven from the leaf's input net. On the eighth pass's top one such copy sat at the west edge, 150 um
+# from its driver: on the global routes it took 255.7 ps, the global-route stage fell to -225.8 ps and its hold
+# repair ran out of buffers (RSZ-0060). A trial tree and global route without the split ended at +21.6 ps with
+# hold met. Sinks that stay slow after routing are moved by the patch stage.
 source $project_dir/flow/clock_repair.tcl
-split_wide_leaves $cts_cluster_diameter tree_split
 
 # Give each sink that lies far from the rest of its leaf a copy of the leaf buffer beside it
 # The seventh pass's routed top read 65.3 ps of clock slew at TT on one register 18 um west of the nearest of

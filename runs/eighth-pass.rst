@@ -281,8 +281,15 @@ repair, after setup had fallen from -118.3 ps on the first routes to -225.8 ps a
 The worst path is launched by five ``u_tree.g_slice[2]`` registers that the tree stage split off their
 gated leaf (``clknet_leaf_12__17643_``, whose sinks spread from the west edge at x = 6 um to 98 um) onto a
 copy of its buffer at the west edge: on the global routes that buffer takes 255.7 ps, and the
-registers are clocked at 877.8 ps at SS, against a mean of about 505 ps at the top's port registers. The split leaf, and the 2,394 hold buffers of the tree
-stage, are where the next pass starts; the top's tree on the new outline was not seen routed. The
+registers are clocked at 877.8 ps at SS, against a mean of about 505 ps at the top's port registers. A trial in a scratch build, from the same placement on 14 threads, ran the tree and global-route
+stages without the split of wide leaves::
+
+    timing 4_cts: WNS 4.1 ps, TNS 0.0 ps        (2,401 hold buffers)
+    timing 5_1_repaired: WNS 14.8 ps, TNS 0.0 ps
+    timing 5_1_grt: WNS 21.6 ps, TNS 0.0 ps     (hold met at its 10 ps margin)
+
+The top's tree stage no longer splits wide leaves; sinks that stay slow after routing are the patch
+stage's. The top was not rebuilt on that change within this pass. The
 top was not signed off on this pass, and no figure of the top's routed layout, flat timing, scan shift,
 reset simulation or idle power comes from it.
 
