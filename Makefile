@@ -19,15 +19,39 @@ include model/model.mk
 test:
 	bash scripts/ci_checks.sh
 
-# Rebuild every level to GDS and its views, then sign off each level, partitions first, and run the
-# project's own checks
-signoff: views
+# Rebuild every level to GDS and its views, sign off each level once its views are built, and run the
+# project's own checks once every level is built
+# Each level's exit status is kept in build/signoff/LEVEL.status, so that a partition that fails still lets
+# the top and the checks run, and make signoff fails at the end.
+SIGNOFF_LEVELS := $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff-levels signoff-checks $(SIGNOFF_LEVELS)
+
+signoff:
+	@rm -f $(foreach level,$(LEVELS),build/signoff/$(level).status)
 	@status=0; \
-	for level in tru_slice tru_filter tru; do \
-		signoff run signoff/$$level.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-levels signoff-checks || status=1; \
+	for level in $(LEVELS); do \
+		result=$$(cat build/signoff/$$level.status 2>/dev/null); \
+		echo "signoff $$level: exit $${result:-missing}"; \
+		[ "$$result" = 0 ] || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k signoff-extra THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+signoff-levels: $(SIGNOFF_LEVELS)
+
+signoff-tru_slice: $(call handoff_files,tru_slice)
+signoff-tru_filter: $(call handoff_files,tru_filter)
+signoff-tru: $(call handoff_files,tru) signoff-tru_slice signoff-tru_filter
+
+$(SIGNOFF_LEVELS):
+	@mkdir -p build/signoff
+	@echo "running signoff for $(@:signoff-%=%)"
+	@start=$$(date +%s); signoff run signoff/$(@:signoff-%=%).toml -j $(THREADS); status=$$?; \
+	echo $$status > build/signoff/$(@:signoff-%=%).status; \
+	echo "signoff $$(( $$(date +%s) - start )) s, exit $$status" >> build/$(@:signoff-%=%)/runtimes.txt
+
+signoff-checks: views
+	$(MAKE) --no-print-directory -k signoff-extra THREADS=$(THREADS)
 
 clean:
 	rm -rf build/*

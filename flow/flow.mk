@@ -52,8 +52,13 @@ define run_stage
 	LEVEL=$(1) BUILD_DIR=build/$(1) $(3) > build/$(1)/$(2).log 2>&1; status=$$?; \
 	echo "$(2) $$(( $$(date +%s) - start )) s, exit $$status" >> build/$(1)/runtimes.txt; \
 	if [ $$status -ne 0 ]; then tail -20 build/$(1)/$(2).log; echo "$(2) failed for $(1)"; exit 1; fi
-	@if grep -q '^\[ERROR' build/$(1)/$(2).log; then grep '^\[ERROR' build/$(1)/$(2).log | head; exit 1; fi
+	@if grep '^\[ERROR' build/$(1)/$(2).log | grep -q -v -e '^$$' $(foreach code,$(handled_errors_$(2)),-e '$(code)'); then \
+	  grep '^\[ERROR' build/$(1)/$(2).log | head; exit 1; fi
 endef
+
+# Errors that a stage logs and then handles itself: the patch stage routes again when the router stops on a
+# pin without access
+handled_errors_5_5_patch := DRT-1231
 
 IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
