@@ -72,7 +72,7 @@ sim-cases: bench-cases
 		python3 scripts/scan_sim.py --netlist tests/cases/scan_broken_chain.v --top scan_case)
 	$(call expect_sim_failure,reset-sim,rsp0_valid unknown after rising edge,\
 		python3 scripts/reset_sim.py --sources rtl \
-		--replace rtl/tru_merge_queue.sv=tests/cases/reset_merge_queue_unreset.sv)
+		--patch rtl/tru_merge_queue.sv=tests/cases/reset_merge_queue_unreset.diff)
 	$(call expect_sim_failure,idle-power,idle power ratio 30.0% exceeds 15%,\
 		python3 scripts/idle_power.py --reports tests/cases/idle_power_high_idle/workload.json \
 		tests/cases/idle_power_high_idle/workload_macros.json tests/cases/idle_power_high_idle/idle.json \
@@ -84,13 +84,13 @@ bench-cases:
 	python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions
 	$(call expect_sim_failure,bench-wake-without-valid,slice 0 clock ran in cycle,\
 		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=idle \
-		--replace rtl/tru_clock_control.sv=tests/cases/clock_control_wake_without_valid.sv --expect "slice 0 clock ran in cycle")
+		--patch rtl/tru_clock_control.sv=tests/cases/clock_control_wake_without_valid.diff --expect "slice 0 clock ran in cycle")
 	$(call expect_sim_failure,bench-slice2-open,slice 2 clock ran in cycle,\
 		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=idle \
-		--replace rtl/tru_clock_control.sv=tests/cases/clock_control_slice2_open.sv --expect "slice 2 clock ran in cycle")
+		--patch rtl/tru_clock_control.sv=tests/cases/clock_control_slice2_open.diff --expect "slice 2 clock ran in cycle")
 	$(call expect_sim_failure,bench-arbiter-wrap-repeat,follows source,\
 		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
-		--replace rtl/tru_arbiter.sv=tests/cases/arbiter_wrap_repeat.sv --expect "follows source")
+		--patch rtl/tru_arbiter.sv=tests/cases/arbiter_wrap_repeat.diff --expect "follows source")
 
 # Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python

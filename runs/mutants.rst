@@ -139,15 +139,17 @@ The bench cannot probe the filter's clock, because the filter holds no macro and
 not reach inside the unit. The run prints that this check is skipped, and the filter's gate is
 judged only through ``reqN_ready``, which is low while it is closed.
 
-Two of the three are kept as bad inputs, ``tests/cases/clock_control_wake_without_valid.sv`` and
-``tests/cases/clock_control_slice2_open.sv``. Each replaces ``rtl/tru_clock_control.sv`` in a
-Verilator build of the bench, and ``+test=idle`` then ends in ``BENCH FAIL``. Each differs from
-the RTL only in its planted line and its title. ``make bench-cases`` runs both with ``scripts/bench_case.py``,
-which builds the bench from the design's file list with one file replaced and exits 1 only when
-the run ends in ``BENCH FAIL`` with the expected error, 0 when it passes and 2 when it cannot be
-judged. The same target first runs ``+test=idle`` and ``+test=collisions`` on the unchanged RTL,
-which must pass, and then ``+test=collisions`` with ``tests/cases/arbiter_wrap_repeat.sv`` in place
-of ``rtl/tru_arbiter.sv``, which must fail the round-robin check. At 4d9a1f9 the first errors read:
+Two of the three are kept as bad inputs, ``tests/cases/clock_control_wake_without_valid.diff`` and
+``tests/cases/clock_control_slice2_open.diff``. Each is a unified diff of ``rtl/tru_clock_control.sv``
+that changes only its planted line and its title. ``make bench-cases`` runs both with
+``scripts/bench_case.py --patch``, which writes the patched copy into the case's own build folder,
+builds the bench from the design's file list with that copy in place of the RTL file, and exits 1
+only when the run ends in ``BENCH FAIL`` with the expected error, 0 when it passes and 2 when it
+cannot be judged. A hunk that does not match the RTL line for line is such a case, so a stale diff
+stops the target instead of passing as a caught fault. The same target first runs ``+test=idle``
+and ``+test=collisions`` on the unchanged RTL, which must pass, and then ``+test=collisions`` with
+``rtl/tru_arbiter.sv`` patched by ``tests/cases/arbiter_wrap_repeat.diff``, which must fail the
+round-robin check. At 4d9a1f9 the first errors read:
 
 .. code-block:: text
 

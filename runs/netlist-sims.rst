@@ -180,7 +180,9 @@ What was not run
 
 Each script fails on its bad input in ``tests/cases`` (``make sim-cases``): a chain whose middle
 flop has its scan enable tied low, a merge queue whose count misses the reset, and power reports
-with idle at 30% of the workload.
+with idle at 30% of the workload. The merge queue is a diff of ``rtl/tru_merge_queue.sv``, which
+``scripts/reset_sim.py --patch`` applies to a copy in the case's build folder. A diff that no longer
+applies exits with status 2, which the target does not take for the expected failure.
 
 Idle power after gating the top's capture registers
 ---------------------------------------------------

@@ -28,6 +28,10 @@ class Failure(Exception):
     pass
 
 
+class CannotRun(Failure):
+    """A case that cannot be built, so it must not count as its bad input caught."""
+
+
 def say(tag, text):
     print(f"{tag}: {text}", flush=True)
 
@@ -43,6 +47,96 @@ def netlist_path(level, stage):
     if stage not in STAGES:
         raise Failure(f"unknown stage {stage}, expected one of {', '.join(STAGES)}")
     return need(ROOT / "build" / level / f"{stage}.v")
+
+
+HUNK = re.compile(r"^@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@")
+
+
+def patch_options(entries):
+    """Pairs of design file and diff from --patch DESIGN_FILE=DIFF options."""
+    pairs = []
+    for entry in entries:
+        design, _, diff = entry.partition("=")
+        if not design or not diff:
+            raise CannotRun(f"--patch {entry} is not DESIGN_FILE=DIFF")
+        pairs.append((ROOT / design, ROOT / diff))
+    return pairs
+
+
+def patched_text(original, diff):
+    """A design file with a unified diff applied. Every hunk must match exactly at its own lines,
+    because a hunk that moved or changed would no longer plant the fault that its case names."""
+    name = original.relative_to(ROOT).as_posix()
+    if not original.is_file() or not diff.is_file():
+        raise CannotRun(f"missing file {original if not original.is_file() else diff}")
+    lines = original.read_text().splitlines()
+    patch = diff.read_text().splitlines()
+
+    # Check the file header
+    headers = [index for index, line in enumerate(patch) if line.startswith("+++ ")]
+    if len(headers) != 1 or headers[0] == 0 or not patch[headers[0] - 1].startswith("--- "):
+        raise CannotRun(f"{diff.name} is not a unified diff of one file")
+    target = patch[headers[0]].split()[1]
+    if target.partition("/")[2] != name:
+        raise CannotRun(f"{diff.name} patches {target}, not {name}")
+
+    # Apply the hunks in order
+    result = []
+    position = 0
+    index = headers[0] + 1
+    count = 0
+    while index < len(patch):
+        match = HUNK.match(patch[index])
+        if not match:
+            raise CannotRun(f"{diff.name} line {index + 1}: expected a hunk header, found '{patch[index]}'")
+        count += 1
+        start = int(match.group(1))
+        old_length = int(match.group(2) or 1)
+        new_length = int(match.group(4) or 1)
+        old, new = [], []
+        index += 1
+        while (len(old) < old_length or len(new) < new_length) and index < len(patch):
+            line = patch[index]
+            kind, body = (line[0], line[1:]) if line else (" ", "")
+            if kind not in " -+":
+                raise CannotRun(f"{diff.name} line {index + 1}: unexpected line in hunk {count}: '{line}'")
+            if kind != "+":
+                old.append(body)
+            if kind != "-":
+                new.append(body)
+            index += 1
+        if len(old) != old_length or len(new) != new_length:
+            raise CannotRun(f"{diff.name}: hunk {count} is cut short")
+
+        first = start - 1 if old_length else start
+        if first < position:
+            raise CannotRun(f"{diff.name}: hunk {count} overlaps the hunk before it")
+        if lines[first:first + old_length] != old:
+            found = lines[first:first + old_length]
+            differ = next((k for k, line in enumerate(old) if k >= len(found) or found[k] != line), 0)
+            seen = f"'{found[differ]}'" if differ < len(found) else "the end of the file"
+            raise CannotRun(f"{diff.name} does not apply to {name}: hunk {count} expects "
+                            f"'{old[differ]}' at line {first + differ + 1}, where the file holds {seen}")
+        result += lines[position:first] + new
+        position = first + old_length
+    if not count:
+        raise CannotRun(f"{diff.name} holds no hunk")
+    return "\n".join(result + lines[position:]) + "\n"
+
+
+def patch_design(files, patches, folder):
+    """The design's files, with each patched one swapped for its patched copy in folder."""
+    files = list(files)
+    for original, diff in patches:
+        if original not in files:
+            raise CannotRun(f"--patch names {original.relative_to(ROOT)}, which is not a design file")
+        copy = folder / "rtl" / original.name
+        text = patched_text(original, diff)
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        if not copy.is_file() or copy.read_text() != text:
+            copy.write_text(text)
+        files[files.index(original)] = copy
+    return files
 
 
 def run(tag, command, log, timeout, on_line=None, cwd=None, env=None):
@@ -424,6 +518,9 @@ def check_models(tag, modules, models_text, extra_modules=()):
 def main_guard(tag, function):
     try:
         function()
+    except CannotRun as error:
+        say(tag, f"cannot run: {error}")
+        sys.exit(2)
     except Failure as error:
         say(tag, f"FAIL: {error}")
         sys.exit(1)

@@ -153,18 +153,14 @@ endmodule
 """)
 
 
-def sources(source, stage, replace, build):
+def sources(source, stage, patches, build):
     models = netsim.cell_models(netsim.ROOT / "build" / "sim")
     if source == "rtl":
         design = json.loads(netsim.need(netsim.ROOT / "designs/tru.json").read_text())
-        files = [netsim.ROOT / f for f in design["files"]]
-        for old, new in replace:
-            if old not in files:
-                raise Failure(f"--replace names {old.relative_to(netsim.ROOT)}, which is not a design file")
-            files[files.index(old)] = netsim.need(new)
-        return netsim.MACRO_MODEL + files + [models]
-    if replace:
-        raise Failure("--replace applies to the RTL only")
+        files = netsim.patch_design([netsim.ROOT / f for f in design["files"]], patches, build)
+        return netsim.MACRO_MODEL + [netsim.need(f) for f in files] + [models]
+    if patches:
+        raise netsim.CannotRun("--patch applies to the RTL only")
     paths = [netsim.netlist_path(level, stage) for level in ("tru", "tru_filter", "tru_slice")]
     modules = {}
     for path in paths:
@@ -177,16 +173,16 @@ def sources(source, stage, replace, build):
     return result
 
 
-def simulate(source, stage, replace, timeout):
+def simulate(source, stage, patches, timeout):
     label = "rtl" if source == "rtl" else f"netlist {stage}"
     build = netsim.ROOT / "build" / "sim" / "reset" / ("rtl" if source == "rtl" else stage)
-    if replace:
-        build = build.with_name(build.name + "-case")
+    if patches:
+        build = build.with_name("-".join(diff.stem for _, diff in patches))
     build.mkdir(parents=True, exist_ok=True)
     signals = probes()
     say(TAG, f"{label}: {len(signals)} control ports probed, reset {RESET_CYCLES} cycles from an unknown start")
     write_bench(build / "reset_bench.v", signals)
-    files = sources(source, stage, replace, build)
+    files = sources(source, stage, patches, build)
     netsim.run(TAG, ["iverilog", "-g2012", "-o", str(build / "reset.vvp"), "-s", "reset_bench",
                      str(build / "reset_bench.v")] + [str(f) for f in files], build / "iverilog.log", timeout)
     stray = netsim.unexpected((build / "iverilog.log").read_text().splitlines(), netsim.ICARUS_ALLOWED, [])
@@ -286,21 +282,21 @@ def main():
     parser = argparse.ArgumentParser(description="Reset from an unknown state and look for unknown control ports")
     parser.add_argument("--stage", default="6_final", choices=netsim.STAGES)
     parser.add_argument("--sources", default="rtl,netlist", help="rtl, netlist or both")
-    parser.add_argument("--replace", action="append", default=[], metavar="DESIGN_FILE=CASE_FILE",
-                        help="simulate the RTL with one design file replaced")
+    parser.add_argument("--patch", action="append", default=[], metavar="DESIGN_FILE=DIFF",
+                        help="simulate the RTL with a patched copy of one design file")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    replace = []
-    for entry in args.replace:
-        old, _, new = entry.partition("=")
-        replace.append((netsim.ROOT / old, netsim.ROOT / new))
+    patches = netsim.patch_options(args.patch)
     failed = []
     for source in args.sources.split(","):
         if source not in ("rtl", "netlist"):
             raise Failure(f"unknown source {source}")
         label = "rtl" if source == "rtl" else f"netlist {args.stage}"
+        # Stop on a case that cannot be built, so that it never reads as a reset fault
         try:
-            faults = simulate(source, args.stage, replace, args.timeout)
+            faults = simulate(source, args.stage, patches, args.timeout)
+        except netsim.CannotRun:
+            raise
         except Failure as error:
             faults = [str(error)]
         for fault in faults[:40]:
