@@ -276,69 +276,33 @@ foreach net $touched {
 puts "patch: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/5_5_congestion.rpt
 
-# Pins that the router found without an access point, from this stage's log
-proc pins_without_access {} {
-  global build
-  set path $build/5_5_patch.log
-  if {![file readable $path]} {
-    error "patch: the router stopped and its log $path can't be read for the pins it found without access"
-  }
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# Route the changed nets around the kept wires
-# A new cell can take every access point of an unchanged neighbour's pin. On the eighth pass's top, the router
-# stopped without a result on the scan enable of the register beside a new repeater (DRT-1231). The nets of
-# such pins then lose their wires as well and the route runs again, and after a second stop every net is routed
-# again on its guides.
-for {set attempt 1} {1} {incr attempt} {
-  set stopped [catch {
-    detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-    set markers [detailed_route_num_drvs]
-  } message]
-  if {!$stopped} {
-    break
-  }
-  if {$attempt == 3} {
-    error "patch: the router stopped on every attempt: $message"
-  }
-  set pins [pins_without_access]
-  set nets {}
-  if {$attempt == 1} {
-    foreach pin $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "patch: the router found $pin without access, which is no connected pin of the block"
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {![llength $nets]} {
-      error "patch: the router stopped ($message) and its log names no pin without access"
-    }
-  } else {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-  }
+# Route the changed nets around the kept wires, once
+# On the eighth pass's top this failed twice. The router stopped without a result on the scan enable of the
+# register beside a new repeater (DRT-1231), and with that net unrouted as well it left 120 shorts between the
+# rerouted clock nets and kept wires after 64 passes, and again after the nets of every marker were routed
+# once more. So the nets are routed once here, without the route stage's marker rounds, and where the router
+# stops or leaves markers, every wire is removed and the whole block is routed again on its guides, as the
+# ECO stage does.
+set ::reroute_active 1
+set stopped [catch {
+  detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+  set markers [detailed_route_num_drvs]
+} message]
+unset ::reroute_active
+if {$stopped || $markers > 0} {
+  puts "patch: the route of the changed nets [expr {$stopped ? "stopped ($message)" : "left $markers markers"}],\
+    every net routed again on its guides"
   set count 0
-  foreach net $nets {
+  foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr count
     }
   }
-  puts "patch: router stopped on [llength $pins] pins without access; attempt [expr {$attempt + 1}] with\
-    $count more nets unrouted"
+  puts "patch: $count wires removed"
+  detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+  set markers [detailed_route_num_drvs]
 }
 puts "patch: $markers markers after detailed routing"
 if {$markers > 0} {
