@@ -147,6 +147,15 @@ puts [format "patch: %d clock leaves swapped to SLVT, setup WNS %.1f ps, hold WN
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set slow_signals [pins_over [cell_pins] SS $signal_patch_slew]
 set slow_clocks [pins_over [clock_sinks] TT $clock_patch_slew]
+
+# Leave the top's slow clock sinks on their leaves
+# On the eighth pass's top, the copies of three leaf buffers for 14 sinks at 77 to 86 ps left 120 shorts between
+# their input clock nets and kept wires along the band's south rows. The router ended on the same 120 after a
+# round on the markers' nets and after a route of every net on its guides.
+if {$design eq "tru" && [llength $slow_clocks]} {
+  puts "patch: [llength $slow_clocks] slow clock sinks left on their leaves at the top"
+  set slow_clocks {}
+}
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
@@ -276,18 +285,55 @@ foreach net $touched {
 puts "patch: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/5_5_congestion.rpt
 
-# Route the changed nets around the kept wires, once
-# On the eighth pass's top this failed twice. The router stopped without a result on the scan enable of the
-# register beside a new repeater (DRT-1231), and with that net unrouted as well it left 120 shorts between the
-# rerouted clock nets and kept wires after 64 passes, and again after the nets of every marker were routed
-# once more. So the nets are routed once here, without the route stage's marker rounds, and where the router
-# stops or leaves markers, every wire is removed and the whole block is routed again on its guides, as the
-# ECO stage does.
+# Pins that the router found without an access point, from this stage's log
+proc pins_without_access {} {
+  global build
+  set path $build/5_5_patch.log
+  if {![file readable $path]} {
+    error "patch: the router stopped and its log $path can't be read for the pins it found without access"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# Route the changed nets around the kept wires
+# A new cell can take every access point of an unchanged neighbour's pin. On the eighth pass's top, the router
+# stopped without a result on the scan enable of the register beside a new repeater (DRT-1231), so the nets of
+# such pins lose their wires as well and the route runs again. Where it stops again or leaves markers, every
+# wire is removed and the block is routed again on its guides, as the ECO stage does. The route stage's
+# marker rounds are left out here.
 set ::reroute_active 1
-set stopped [catch {
-  detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-  set markers [detailed_route_num_drvs]
-} message]
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set stopped [catch {
+    detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
+    set markers [detailed_route_num_drvs]
+  } message]
+  if {!$stopped || $attempt == 2} {
+    break
+  }
+  set count 0
+  foreach pin [pins_without_access] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "patch: the router found $pin without access, which is no connected pin of the block"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  if {!$count} {
+    break
+  }
+  puts "patch: the router stopped ($message), $count nets of pins without access unrouted as well"
+}
 unset ::reroute_active
 if {$stopped || $markers > 0} {
   puts "patch: the route of the changed nets [expr {$stopped ? "stopped ($message)" : "left $markers markers"}],\
