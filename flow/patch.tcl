@@ -148,12 +148,15 @@ puts [format "patch: %d clock leaves swapped to SLVT, setup WNS %.1f ps, hold WN
 set slow_signals [pins_over [cell_pins] SS $signal_patch_slew]
 set slow_clocks [pins_over [clock_sinks] TT $clock_patch_slew]
 
-# Leave the top's slow clock sinks on their leaves
-# On the eighth pass's top, the copies of three leaf buffers for 14 sinks at 77 to 86 ps left 120 shorts between
-# their input clock nets and kept wires along the band's south rows. The router ended on the same 120 after a
-# round on the markers' nets and after a route of every net on its guides.
-if {$design eq "tru" && [llength $slow_clocks]} {
-  puts "patch: [llength $slow_clocks] slow clock sinks left on their leaves at the top"
+# Leave the top unpatched
+# On the eighth pass's top the routes of the patch's nets ran over kept wires and the router could not clear
+# them. Copies of three leaf buffers for 14 sinks at 77 to 86 ps left 120 shorts between their input clock
+# nets and kept wires, from the first pass to the 64th, after a round on the markers' nets, and after a route of
+# every net on its guides. A repeater on one 160 um net alone left 24, all between its two nets and kept M2
+# wires along the same tracks.
+if {$design eq "tru" && ([llength $slow_signals] || [llength $slow_clocks])} {
+  puts "patch: [llength $slow_signals] slow pins and [llength $slow_clocks] slow clock sinks left as they are at the top"
+  set slow_signals {}
   set slow_clocks {}
 }
 set block [ord::get_db_block]
@@ -161,7 +164,7 @@ set unit [$block getDbUnitsPerMicron]
 
 # Pass the ECO stage's database on unchanged when nothing is slow
 if {![llength $slow_signals] && ![llength $slow_clocks]} {
-  puts "patch: no pin over the slew limits, nothing routed again"
+  puts "patch: no pin to patch, nothing routed again"
   write_db $build/5_5_patch.odb
   exit
 }
