@@ -10,9 +10,10 @@ to place the two units, feed their clock, reset and supplies, and time their por
 carry is specified in *Translation retirement unit: interface*, and the structure behind them in
 *Translation retirement unit: specification*.
 
-The top's figures below come from the seventh pass, on the earlier 309.528 x 216.54 um outline,
-since the top has not yet been rebuilt on this one, and are marked so. Figures marked (estimate) rest on the typical-only SRAM model or on the
-3 mW taken for each SRAM (see `Typical-only SRAM model`_).
+The figures below come from the ninth pass's build: the top of commit cbbd10b and the partitions of
+commit ce8341a, which that commit's flow rebuilds unchanged. They do not yet come from one release run.
+Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW taken for each SRAM (see
+`Typical-only SRAM model`_).
 
 Outline and pins
 ================
@@ -112,12 +113,12 @@ the top logic. The top's registers are balanced to the partitions' trees.
    * - Figure, functional mode
      - SS
      - FF
-   * - insertion delay, ``clk`` pin to the mean of the 277 port registers
-     - 471.0 ps (seventh pass)
-     - 287.5 ps (seventh pass)
+   * - insertion delay, ``clk`` pin to the mean of the 276 port registers
+     - 466.9 ps
+     - 286.9 ps
    * - port register skew, worst register from that mean (limit 50 ps)
-     - 48.4 ps (seventh pass)
-     - 48.6 ps (seventh pass)
+     - 42.8 ps
+     - 23.4 ps
 
 Every port budget below counts from the mean clock arrival at the port registers, not from the
 ``clk`` pin. Your clock to the unit must therefore arrive that insertion delay earlier than at the
@@ -203,12 +204,12 @@ sign-off workload with each SRAM taken at 3 mW.
      - VSS
      - Share
    * - current of one unit (estimate)
-     - about 444 mA (311 mW over 0.7 V) (seventh pass)
-     - about 444 mA (seventh pass)
+     - about 444 mA (311.0 mW over 0.7 V)
+     - about 444 mA
      -
    * - drop in the top grid (estimate)
-     - 1.20% (seventh pass)
-     - 1.07% (seventh pass)
+     - 1.20%
+     - 2.00% (1.998%)
      - 2%
    * - drop inside a slice (estimate)
      - 0.83%
@@ -285,7 +286,8 @@ with an ideal clock): the slices' earliest input arrived at 47.2 ps, the filter'
 outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture a slice's
 outputs are clocked up to 54 ps after the slice's boundary registers, and the top's request registers
 at the west edge ahead of the filter's mean, so flat timing on the final netlists finds budget items
-that these figures do not cover (26 items failed on the seventh pass's final netlists). Budgets that cover the built trees (slice
+that these figures do not cover (26 items failed on the ninth pass's final netlists, where the top clocks
+``u_slice2`` and ``u_slice3`` 24 ps before ``u_slice0`` and ``u_slice1``). Budgets that cover the built trees (slice
 inputs 0 and outputs -65 ps, filter inputs -25 and outputs -40 ps) were tried and could not be met
 inside the partitions, whose registers behind those ports keep too little setup slack under the
 775 ps budget for the extra hold delay. Until the top balances those registers to the partitions'
@@ -325,7 +327,7 @@ shift path of every flop and opens every clock gate, whose test enable it drives
 mode times the unit at a 10 ns period with the same port budgets and ``scan_en`` held at 1, and the
 functional mode holds it at 0. Neither mode times a change of ``scan_en``, so you must change it
 only while no capture is under way. The shift simulation through every chain of the rebuild's
-netlists gives a pass through all 24 chains, 27,119 flops, on the seventh pass's final netlists.
+netlists gives a pass through all 24 chains, 27,119 flops, on the ninth pass's final netlists.
 
 Views
 =====
@@ -395,8 +397,10 @@ Open items
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
 checks pass. These items were open when this document was written:
 
-- the top on this outline, which has not yet been routed and signed off,
+- one release run from an empty build folder, which has not yet run to the end,
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,
-- the top's clock pin and signal slew, and flat timing's budget items (see Partition budgets).
+- the top's clock pin slew (86.2 ps at 14 pins against 60 ps) and signal slew (376.9 ps at one pin
+  against 320 ps), and flat timing's budget items (see Partition budgets),
+- the top's hold at FF (+0.36 ps) and its grid's VSS drop (1.998% of the 2%), which leave no margin.

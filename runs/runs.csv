@@ -68,3 +68,10 @@ pass8-place,tru,84db67f,place,-6.5,-6.9,not run,not run,not run,not counted,not 
 pass8-cts,tru,84db67f,cts,3.9,0.0,not run,not run,not run,not counted,not counted,23 outlying sinks on own leaf buffers; 2394 hold buffers
 pass8a-grt,tru,a16ea85,global route,not counted,not counted,not run,0,not run,not counted,not counted,stopped: DPL-0036 on 7 of 358 long-wire buffers over the slices
 pass8-grt,tru,84db67f,global route,-225.8,-11934.8,not run,0,not run,not counted,not counted,stopped: RSZ-0060 in the second hold repair (1571 hold buffers)
+pass9-cts,tru,28cde89,cts,4.1,0.0,not run,not run,not run,not counted,not counted,25 outlying sinks on own leaf buffers; 2401 hold buffers; wide leaves no longer split
+pass9-grt,tru,28cde89,global route,21.6,0.0,not counted,0,not run,not counted,not counted,worst port register 102.4 -> 33.8 ps from the mean after leaves hung higher; 644 and 172 more hold buffers
+pass9-patch,tru,98747ac,patch,not counted,not counted,not counted,0,120,not counted,not counted,stopped: copies of 3 leaf buffers for 14 slow sinks left 120 shorts with kept wires after a route of every net on its guides
+pass9-patch,tru,cb16340,patch,not counted,not counted,not counted,0,24,not counted,not counted,stopped: one repeater left 24 shorts with kept M2 wires; the top is now left unpatched
+pass9,tru,cbbd10b,final,24.2,0.0,0.36,0,0,26905,4958.5,detailed route 27 min on 14 threads; sign-off OPEN 28 passed: open clocks (86.2 ps at 14 pins) and electrical (376.9 ps at 1 pin); VSS drop 1.998%; flat timing 26 budget items fail
+pass9,tru_slice,cbbd10b,final,12.8,0.0,3.4,0,0,16351,2507.3,the eighth pass's build signed off again by make signoff-tru_slice: PASS 29 passed (record check now compared)
+pass9,tru_filter,cbbd10b,final,0.5,0.0,1.5,0,0,29790,5358.6,the eighth pass's build signed off again by make signoff-tru_filter: PASS 28 passed

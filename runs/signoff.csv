@@ -10,18 +10,19 @@ tru,bench_split_updates_per_cycle,4
 tru,bench_updates_per_cycle,4
 tru,bench_workload_end_ns,1766.5
 tru,bench_workload_start_ns,516.5
-tru,cell_area_um2,4868.45
-tru,core_area_um2,65893.6
-tru,die_area_um2,67025.2
+tru,cell_area_um2,4958.5
+tru,core_area_um2,65328.4
+tru,die_area_um2,66460.3
+tru,die_aspect,1.49846
 tru,excepted_endpoints,24
 tru,exceptions,5
-tru,hold_slack_ns,0.001041
+tru,hold_slack_ns,0.000355
 tru,period_ns,1
-tru,power_mw,310.488
-tru,setup_slack_ns,0.020341
+tru,power_mw,311.032
+tru,setup_slack_ns,0.02418
 tru,synth_cells,18862
 tru,timed_endpoints,32492
-tru,wire_length_um,442851
+tru,wire_length_um,459136
 tru_filter,bench_completion_latency_cycles,12
 tru_filter,bench_cycles,3881
 tru_filter,bench_grant_latency_cycles,11

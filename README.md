@@ -10,11 +10,9 @@ eight `fakeregfile_128x64` SRAMs each) and the top logic (`tru`).
 
 ![assembled top: four count slices with their SRAMs in blue, the filter in orange west of the middle band, the top logic in grey east of it, and the top's routes in colour by layer pair](runs/images/tru_top_assembled.png)
 
-The picture is the routed top with its partitions drawn as their outlines and SRAMs, fill and decap
-left out (`make readme-image`). The top's routes are green on M2 and M3, red on M4 and M5 and purple
-on M6 and M7. It was drawn from the seventh pass's routed top, on its 309.528 x 216.54 um outline,
-since the eighth pass's top was not routed. Its placement on the new outline is in
-`runs/images/tru_place.png`.
+The picture is the ninth pass's routed top on its 315.576 x 210.60 um outline, with its partitions drawn as
+their outlines and SRAMs, fill and decap left out (`make readme-image`). The top's routes are green on M2
+and M3, red on M4 and M5 and purple on M6 and M7.
 
 The specification (*Translation retirement unit: specification*), the interface
 (*Translation retirement unit: interface*), the integration notes and the design review are in `doc/`.
@@ -22,9 +20,16 @@ The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The eighth pass rebuilt every level on the 1.5:1 outline: `tru_slice` and `tru_filter` read SIGNOFF PASS (28 and 27 checks passed), and the top's global-route stage stopped (RSZ-0060, after setup fell to -225.8 ps), so the top was not signed off on this pass. The RTL is frozen. The outline is solved for 1.5:1 with the channels as built, at
-315.576 x 210.60 um. The figures below come from commit ce8341a (the partitions, eighth pass) and af3b262 (the top, flat timing and the project's checks on the final netlists, seventh pass, on the old 309.528 x 216.54 um outline, marked below) and the run record
-`runs/eighth-pass.rst` (and `runs/seventh-pass.rst`), except for the bench's, which do not change with the layout.
+The design is not signed off, and release 1.0 has not been made. The ninth pass built the top on the
+1.5:1 outline (315.576 x 210.60 um) and signed it off: `tru` reads SIGNOFF OPEN, with 28 checks passed and
+its clock slew (86.2 ps at 14 pins) and signal slew (376.9 ps at one pin) open on the pending list.
+`tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed); their builds are the eighth
+pass's, which this pass's flow rebuilds unchanged, and they were signed off again on it. Flat timing passes setup and hold and fails 26 budget items. The release run (one
+`make signoff` from an empty build folder) was started three times and stopped each time, because the
+working build showed the top's patch stage failing, so no figure below comes from one rebuild. The figures
+come from commit cbbd10b (every level's sign-off, flat timing and the project's checks on the final
+netlists, `runs/ninth-pass.rst`, with the partitions' builds described in `runs/eighth-pass.rst`), except
+for the bench's, which do not change with the layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,31 +38,31 @@ The design is not signed off. The eighth pass rebuilt every level on the 1.5:1 o
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 with 8 shootdowns in flight | 4.00 with 6 in flight (open: `CONTEXTS` = 6) | bench `workload` |
 | sustained rate, grants on two lanes only and on all four | at least 4.0 | 4.00 and 4.00 | bench `workload` |
 | shootdown contexts | 8 planned, 4 to 16 accepted | 6 | `runs/contexts.rst` |
-| placed size, all levels | about 110,000 cells | not counted on the eighth pass; 99,629 in the sixth pass by the sign-off's count without buffers and ties (107,300 synthesized) | levels check of `tru` |
+| placed size, all levels | about 110,000 cells | 99,629 by the sign-off's count without buffers and ties (top 17,651, filter 23,886, four slices 14,523 each); 107,300 synthesized | levels check of `tru` |
 | SRAM macros | 32 | 32 | `tru_slice` macros check |
 | die area | at most 67,700 um² | 66,460 um² (315.576 x 210.60 um) | `tru` goals |
 | die aspect, width to height | 1.495 to 1.505 | 1.4985 | `tru` goals |
 | starting utilization | slices 54%, filter 58% | 53.9%, 57.7% | `make utilization` |
-| channels between partitions | at most 12 um | 10.73, 11.14, 11.88 and 11.88 um (the top's floorplan, eighth pass) | `make channels` |
-| setup at SS with 5% OCV, both modes | at least 0 | slice +12.8 ps, filter +0.46 ps, top +10.8 ps (seventh pass, old outline) | sign-off of each level |
-| hold at SS and FF, both modes | at least 0 | slice +3.4 ps, filter +1.5 ps, top +2.7 ps (seventh pass, old outline) | sign-off of each level |
+| channels between partitions | at most 12 um | 10.73, 11.14, 11.88 and 11.88 um (the routed top) | `make channels` |
+| setup at SS with 5% OCV, both modes | at least 0 | slice +12.8 ps, filter +0.46 ps, top +24.2 ps | sign-off of each level |
+| hold at SS and FF, both modes | at least 0 | slice +3.4 ps, filter +1.5 ps, top +0.36 ps (at FF) | sign-off of each level |
 | port budgets, 400 ps west and 550 ps south | met | in the top's setup and hold above | `tru` slack check |
-| port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 48.4 ps (seventh pass, old outline) | sign-off of each level |
-| clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 65.3 ps at 1 pin (seventh pass, old outline), open | sign-off of each level |
-| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 335.8 ps at 2 pins (seventh pass, old outline), open | sign-off of each level |
-| signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | pass at the slice and the filter, and at the top (seventh pass, old outline) | routing check of each level |
-| SLVT share | at most 28% per level | 0.9%, 1.5% and 2.5% (seventh pass, old outline); not run on the eighth pass | `make slvt` |
+| port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 42.8 ps | sign-off of each level |
+| clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 86.2 ps at 14 pins, open | sign-off of each level |
+| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 376.9 ps at 1 pin, open | sign-off of each level |
+| signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | pass at every level | routing check of each level |
+| SLVT share | at most 28% per level | slice 1.0%, filter 3.8%, top 1.7% | `make slvt` |
 | static IR drop inside a partition (estimate) | at most 1% | slice 0.83%, filter 0.37% | sign-off of each partition |
-| static IR drop in the top grid (estimate) | at most 2% | VDD 1.20% (seventh pass, old outline), VSS 1.07% (seventh pass, old outline) | `tru` ir check |
-| idle standard-cell power | at most 15% of sustained | 9.9% (4.163 over 42.044 mW) (seventh pass, old outline) | `make idle-power` |
-| flat timing across the levels, both modes | at least 0 | setup +13.1 ps at SS, hold +2.7 ps (seventh pass, old outline) at FF | `make flat-timing` |
-| partition budgets in every placed copy | every item met | 26 items fail (seventh pass, old outline), open | `make flat-timing` |
-| scan shift through every chain | every chain | pass, 27,119 flops on 24 chains (seventh pass, old outline) | `make scan-sim` |
-| four-state reset, control outputs | none unknown | none of 99 unknown (seventh pass, old outline) | `make reset-sim` |
-| DRC, LVS, equivalence, gate-level bench | pass | pass at the slice and the filter, and at the top (seventh pass, old outline) | sign-off of each level |
+| static IR drop in the top grid (estimate) | at most 2% | VDD 1.20%, VSS 2.00% (1.998%) | `tru` ir check |
+| idle standard-cell power | at most 15% of sustained | 10.1% (4.233 over 42.096 mW) | `make idle-power` |
+| flat timing across the levels, both modes | at least 0 | setup +17.0 ps at SS, hold +0.4 ps at FF | `make flat-timing` |
+| partition budgets in every placed copy | every item met | 26 items fail, open | `make flat-timing` |
+| scan shift through every chain | every chain | pass, 27,119 flops on 24 chains | `make scan-sim` |
+| four-state reset, control outputs | none unknown | none of 99 unknown | `make reset-sim` |
+| DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | `runs/coverage.rst` |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | `runs/mutants.rst` |
-| sign-off verdict, one rebuild | SIGNOFF PASS at every level | slice PASS, filter PASS, top not run (its global-route stage stopped) | `make signoff` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not run: the release run was stopped three times; separately, slice PASS, filter PASS, top OPEN | `make signoff` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -65,28 +70,29 @@ with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are es
 Closed: the specification and the review table, two Murphi models (no error found), the reference
 model, full-size RTL of every level (frozen), the bench (twelve runs, all passing), mutants and coverage
 in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and the
-hand-off views at every level, the outline at 1.5:1 inside the specification's area (in the floorplan),
-both partitions signed off on it, and the project's own checks (SLVT share, channels and starting
-utilization, scan shift, four-state reset, idle power, flat timing), each seen to fail on a bad input
-(`make physical-cases`, `make sim-cases`).
+hand-off views at every level, the outline at 1.5:1 inside the specification's area, both partitions
+signed off on it, the top routed on it with setup, hold, port skew, drop, DRC and LVS passing, and the
+project's own checks (SLVT share, channels and starting utilization, scan shift, four-state reset, idle
+power, flat setup and hold), each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open:
 
+- release 1.0: one `make signoff` from an empty build folder has not run to the end. A full run takes
+  about 3 h 45 min on this machine (partitions 1 h 50 min side by side, top 1 h 15 min, sign-off 30 min).
+- the top's clock pin slew: 14 `u_tree` registers at 86.2 ps at TT, 60 um from their three leaf buffers,
+  in groups that the tree stage's outlying-sink rule does not take. The routed patch stage's copies of their
+  leaf buffers left 120 shorts that the router could not clear, so the top is left unpatched.
+- the top's signal slew: one register input at 376.9 ps at SS on a 160 um net; the patch stage's repeater
+  on it left 24 shorts.
+- flat timing's budget items: the top's tree clocks `u_slice2` and `u_slice3` 24 ps before `u_slice0` and
+  `u_slice1`, whose outputs need 27 ps less of the budget, since it balances its registers to the
+  partitions' mean and not each partition to the registers that it talks to (`runs/ninth-pass.rst`).
+- thin margins: the filter's setup (+0.46 ps), the top's hold (+0.36 ps at FF) and the top grid's VSS drop
+  (1.998% against 2%).
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
   planned size, which the requirements accept (4 to 16 with as many shootdowns).
-- the top on the new outline: its global-route stage stopped on the eighth pass (RSZ-0060 in its second
-  hold repair, after setup fell to -225.8 ps from registers that the tree stage split off a gated leaf onto
-  a buffer at the west edge), so the top is not signed off, and its figures above are the seventh pass's.
-- the top's clock pin slew and signal slew (seventh pass: 65.3 ps at 1 pin, 335.8 ps at 2 pins); the tree
-  stage, the wire-length bound and the routed patch stage that address them have not yet been seen on a
-  routed top.
-- flat timing's budget items: the top's registers are balanced to the partitions' mean clock, not to the
-  boundary registers they talk to; budgets that cover the built trees could not be met inside the
-  partitions (`runs/eighth-pass.rst`).
-- the filter's setup margin: +0.46 ps at sign-off on `cfg_data[29]` to its output port.
 - the common 365 ps insertion target: a slice without it needs 125 fewer hold buffers, but the top does not
   yet balance to each partition's own latency.
-- one `make signoff` from an empty build folder, and release 1.0.
 
 ## Using the repository
 
