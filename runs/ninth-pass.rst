@@ -199,6 +199,47 @@ registers, not the partitions' neighbours). The next pass pads the southern slic
 northern ones and balances each partition's neighbouring top registers to that partition, before any
 budget is derived again.
 
+A tree stage that moves groups of sinks
+---------------------------------------
+
+After the top was signed off, a trial in a scratch build (same commit, 14 threads, from the top's
+placement) ran the tree stage with a wider rule for outlying sinks: the sinks of each leaf are grouped so
+that every sink lies within 12 um of another of its group, and every group other than the largest gets a
+copy of the leaf buffer at its centre, driven from the leaf's input net. The rule is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tru``
+     - this pass's flow
+     - trial
+   * - sinks given leaf buffers of their own in the tree stage
+     - 25 single sinks
+     - 119 sinks in 47 groups
+   * - tree stage: setup, hold buffers
+     - +4.1 ps, 2,401
+     - +4.1 ps, 2,408
+   * - global route after repair
+     - +21.6 ps
+     - -4.4 ps (36 and 19 more hold buffers)
+   * - detailed route
+     - 0 markers after 7 passes, 27 min
+     - 0 markers after 21 passes, 26 min
+   * - ECO stage (flow's extraction): setup, hold
+     - +24.2 ps, +0.4 ps
+     - +30.1 ps, +3.6 ps
+   * - clock slew at TT, worst and pins over 60 ps
+     - 86.2 ps, 14
+     - 43.9 ps, 0
+   * - port registers, worst from their mean at SS
+     - 29.3 ps (42.8 ps at sign-off)
+     - 66.5 ps (``run_q_reg``, limit 50)
+
+The rule takes every slow clock pin away, but the port registers' mean moved 10.7 ps later and
+``run_q_reg``, on an unsplit leaf of 19 sinks, ended 66.5 ps from it, which sign-off's port skew limit of
+50 ps would fail. The trial was not signed off, and the balance of the port registers after the group rule
+is left for the next pass.
+
 The release run
 ---------------
 
@@ -248,5 +289,6 @@ Not run
 -------
 
 - The release run, and so the figures of one rebuild from an empty build folder.
-- A fix of the top's slow clock sinks at the tree stage.
+- A fix of the top's slow clock sinks at the tree stage that also keeps the port registers' skew (the trial
+  above was not signed off).
 - The cause of the patch stage's shorts in the incremental global route's guides.

@@ -75,3 +75,4 @@ pass9-patch,tru,cb16340,patch,not counted,not counted,not counted,0,24,not count
 pass9,tru,cbbd10b,final,24.2,0.0,0.36,0,0,26905,4958.5,detailed route 27 min on 14 threads; sign-off OPEN 28 passed: open clocks (86.2 ps at 14 pins) and electrical (376.9 ps at 1 pin); VSS drop 1.998%; flat timing 26 budget items fail
 pass9,tru_slice,cbbd10b,final,12.8,0.0,3.4,0,0,16351,2507.3,the eighth pass's build signed off again by make signoff-tru_slice: PASS 29 passed (record check now compared)
 pass9,tru_filter,cbbd10b,final,0.5,0.0,1.5,0,0,29790,5358.6,the eighth pass's build signed off again by make signoff-tru_filter: PASS 28 passed
+pass9-trial,tru,cbbd10b,eco,30.1,0.0,3.6,0,0,not counted,not counted,scratch trial (not in the flow): sinks grouped within 12 um and every group but the largest on its own leaf buffer (119 sinks in 47 groups); clock slew 43.9 ps at TT; port register 66.5 ps from the mean; not signed off
