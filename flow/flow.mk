@@ -59,6 +59,11 @@ endef
 # Errors that a stage logs and then handles itself: the patch stage routes again when the router stops on a
 # pin without access
 handled_errors_5_5_patch := DRT-1231
+# the top's legalizing of cells over a partition, which flow/tru.tcl tries again within a wider window
+handled_errors_3_place := DPL-0036
+handled_errors_4_cts := DPL-0036
+handled_errors_5_1_grt := DPL-0036
+handled_errors_5_4_eco := DPL-0036
 
 IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)

@@ -453,16 +453,27 @@ proc cells_over_partitions {} {
   return $count
 }
 
+# Legalize again within a wider window where a cell over a partition finds no free site in the first
+# The release run's global-route stage stopped with DPL-0036 on 5 of the slew repair's buffers, with 58 cells
+# over the partitions; legalized again within 120 um across and 80 um up and down, that stage went on (a
+# scratch run on the release's tree database). A run that legalizes within the first window is unchanged.
 if {[info commands detailed_placement] ne "" && [info commands flow_detailed_placement] eq ""} {
   rename detailed_placement flow_detailed_placement
   proc detailed_placement {args} {
     set over [cells_over_partitions]
-    if {$over} {
-      puts "place: $over cells over the partitions, legalized within 60 um across and 40 um up and down"
-      flow_detailed_placement -max_displacement {60 40} {*}$args
-    } else {
+    if {!$over} {
       flow_detailed_placement {*}$args
+      return
     }
+    puts "place: $over cells over the partitions, legalized within 60 um across and 40 um up and down"
+    if {![catch {flow_detailed_placement -max_displacement {60 40} {*}$args} message]} {
+      return
+    }
+    if {![string match "*DPL-0036*" $message]} {
+      error $message
+    }
+    puts "place: legalizing failed ($message), again within 120 um across and 80 um up and down"
+    flow_detailed_placement -max_displacement {120 80} {*}$args
   }
 }
 
