@@ -11,7 +11,8 @@ carry is specified in *Translation retirement unit: interface*, and the structur
 *Translation retirement unit: specification*.
 
 The figures below come from the ninth pass's build: the top of commit cbbd10b and the partitions of
-commit ce8341a, which that commit's flow rebuilds unchanged. They do not yet come from one release run.
+commit ce8341a, which that commit's flow rebuilds unchanged (the release run at 5aab602 rebuilt them byte
+for byte). They do not yet come from one release run, since that run's top stopped before routing.
 Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW taken for each SRAM (see
 `Typical-only SRAM model`_).
 
@@ -397,7 +398,8 @@ Open items
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
 checks pass. These items were open when this document was written:
 
-- one release run from an empty build folder, which has not yet run to the end,
+- one release run from an empty build folder: the run at commit 5aab602 signed off both partitions and
+  stopped in the top's global-route stage, so the top's figures here are the ninth pass's,
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,

@@ -76,3 +76,11 @@ pass9,tru,cbbd10b,final,24.2,0.0,0.36,0,0,26905,4958.5,detailed route 27 min on 
 pass9,tru_slice,cbbd10b,final,12.8,0.0,3.4,0,0,16351,2507.3,the eighth pass's build signed off again by make signoff-tru_slice: PASS 29 passed (record check now compared)
 pass9,tru_filter,cbbd10b,final,0.5,0.0,1.5,0,0,29790,5358.6,the eighth pass's build signed off again by make signoff-tru_filter: PASS 28 passed
 pass9-trial,tru,cbbd10b,eco,30.1,0.0,3.6,0,0,not counted,not counted,scratch trial (not in the flow): sinks grouped within 12 um and every group but the largest on its own leaf buffer (119 sinks in 47 groups); clock slew 43.9 ps at TT; port register 66.5 ps from the mean; not signed off
+release-1.0,tru_slice,5aab602,final,12.8,0.0,3.4,0,0,16351,2507.3,release run from an empty build folder: SIGNOFF PASS 29 passed; committed views equal the rebuilt ones; detailed route 49 min 37 s on 4 threads
+release-1.0,tru_filter,5aab602,final,0.5,0.0,1.5,0,0,29790,5358.6,release run from an empty build folder: SIGNOFF PASS 28 passed; committed views equal the rebuilt ones; detailed route 1 h 42 min on 10 threads
+release-1.0,tru,5aab602,cts,4.3,0.0,not counted,not run,not run,29506,not counted,release run: 2401 hold buffers; the ninth pass's record reads +4.1 ps at the same inputs
+release-1.0,tru,5aab602,global route,-347.8,-10746.8,not counted,0,not run,not counted,not counted,release run stopped: DPL-0036 on 5 of the slew repair's buffers with 58 cells over the partitions; no verdict
+fallback-grt,tru,5aab602,global route,-36.6,-99.1,not counted,0,not run,not counted,not counted,scratch run on the release's tree database with the wider second legalizing window (120 x 80 um): the stage ended; setup not met at global route
+trial-3,tru,5aab602,cts,-2.7,-2.7,not counted,not run,not run,not counted,not counted,scratch trial (not in the flow): groups of sinks 40 um or more from their leaf buffer moved (43 sinks in 27 groups); u_slice2 and u_slice3 clock pins padded; wire bound 100 um; 2087 hold buffers
+trial-3,tru,5aab602,global route,16.0,0.0,not counted,0,not run,not counted,not counted,scratch trial: first routes -131.6 ps; 143 and 304 more hold buffers
+trial-3,tru,5aab602,eco,30.8,0.0,-4.3,0,0,not counted,not counted,scratch trial: clock slew 47.2 ps at TT with no pin over 60; slow register input 559.6 ps; sign-off fails hold (-15.8 ps at FF from scan_in[0]) and slew; flat timing hold -22.4 ps and 31 items fail; not adopted

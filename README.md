@@ -20,16 +20,21 @@ The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The ninth pass built the top on the
-1.5:1 outline (315.576 x 210.60 um) and signed it off: `tru` reads SIGNOFF OPEN, with 28 checks passed and
-its clock slew (86.2 ps at 14 pins) and signal slew (376.9 ps at one pin) open on the pending list.
-`tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed); their builds are the eighth
-pass's, which this pass's flow rebuilds unchanged, and they were signed off again on it. Flat timing passes setup and hold and fails 26 budget items. The release run (one
-`make signoff` from an empty build folder) was started three times and stopped each time, because the
-working build showed the top's patch stage failing, so no figure below comes from one rebuild. The figures
-come from commit cbbd10b (every level's sign-off, flat timing and the project's checks on the final
-netlists, `runs/ninth-pass.rst`, with the partitions' builds described in `runs/eighth-pass.rst`), except
-for the bench's, which do not change with the layout.
+The design is not signed off, and release 1.0 has not been made. The release run (one `make signoff`
+from a clean clone of commit 5aab602 and an empty build folder, `runs/release-1.0.rst`) ran for 2 h 40 min:
+`tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed, their committed views equal to
+the rebuilt ones), and the top's global-route stage stopped with DPL-0036 on five repair buffers that found
+no free site, so the top got no verdict and the project's checks did not run. The top's tree stage did not
+repeat the ninth pass's on that run, though none of its inputs had changed. The flow now legalizes such
+cells again within a wider window, which let that stage go on in a scratch run on the release run's tree
+database.
+
+The top's figures below are still the ninth pass's: `tru` read SIGNOFF OPEN there, with 28 checks passed
+and its clock slew (86.2 ps at 14 pins) and signal slew (376.9 ps at one pin) open on the pending list, and
+flat timing passed setup and hold and failed 26 budget items. They come from commit cbbd10b (the top's
+sign-off, flat timing and the project's checks on the final netlists, `runs/ninth-pass.rst`). The
+partitions' figures are the release run's (commit 5aab602), which equal the ninth pass's. The bench's
+figures do not change with the layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,7 +67,7 @@ for the bench's, which do not change with the layout.
 | DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | `runs/coverage.rst` |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | `runs/mutants.rst` |
-| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not run: the release run was stopped three times; separately, slice PASS, filter PASS, top OPEN | `make signoff` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not met: the release run at 5aab602 gave slice PASS and filter PASS, and the top stopped in global route with no verdict; the ninth pass's top read OPEN | `make signoff`, `runs/release-1.0.rst` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -77,16 +82,24 @@ power, flat setup and hold), each seen to fail on a bad input (`make physical-ca
 
 Open:
 
-- release 1.0: one `make signoff` from an empty build folder has not run to the end. A full run takes
-  about 3 h 45 min on this machine (partitions 1 h 50 min side by side, top 1 h 15 min, sign-off 30 min).
+- release 1.0: the release run at 5aab602 signed off both partitions and stopped in the top's global-route
+  stage (DPL-0036), so one `make signoff` from an empty build folder has not yet given every level a verdict.
+  On this machine the partitions took 2 h 32 min side by side with their sign-offs, and the top's stages
+  about 1 h 15 min before its sign-off (`runs/release-1.0.rst`).
+- the top does not rebuild alike: the release run's tree stage read +4.3 ps where the ninth pass's record
+  reads +4.1 ps from the same inputs, and its global-route stage then differed. The partitions rebuild byte
+  for byte. A committed view of the top may therefore differ from a rebuild.
 - the top's clock pin slew: 14 `u_tree` registers at 86.2 ps at TT, 60 um from their three leaf buffers,
-  in groups that the tree stage's outlying-sink rule does not take. The routed patch stage's copies of their
-  leaf buffers left 120 shorts that the router could not clear, so the top is left unpatched.
-- the top's signal slew: one register input at 376.9 ps at SS on a 160 um net; the patch stage's repeater
-  on it left 24 shorts.
+  in groups that the tree stage's outlying-sink rule does not take. A rule that also moves a group whose
+  centre lies 40 um or more from its leaf buffer cleared them in a scratch build (`runs/tenth-pass.rst`),
+  and is not yet in the flow.
+- the top's signal slew: one register input at 376.9 ps at SS on a 152 um net from the port buffer of a
+  slice output that the slice holds constant. Its timing view has no arc to that pin, so the net has no
+  arrival and the design repair's wire bound passes over it.
 - flat timing's budget items: the top's tree clocks `u_slice2` and `u_slice3` 24 ps before `u_slice0` and
   `u_slice1`, whose outputs need 27 ps less of the budget, since it balances its registers to the
   partitions' mean and not each partition to the registers that it talks to (`runs/ninth-pass.rst`).
+  Padding the two slices' clock pins alone made it worse in a scratch build (`runs/tenth-pass.rst`).
 - thin margins: the filter's setup (+0.46 ps), the top's hold (+0.36 ps at FF) and the top grid's VSS drop
   (1.998% against 2%).
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
@@ -110,6 +123,7 @@ The Murphi models also need the Debian package `rumur`.
 | `make readme-image README_BUILD=build` | draws the assembled top for this page from a build folder's final DEFs and partition abstracts |
 | `make flat-timing` | flat timing of the final netlists at SS and FF in both modes: worst paths (`setup.rpt`, `hold.rpt`), the budget table with each item's figure, limit and result (`budget.txt`) and each boundary bus (`boundary.txt`) in `build/flat/6_final/MODE_CORNER`, and every verdict in `build/flat/6_final/summary.txt` |
 | `make signoff` | all of the above, then `signoff run` at every level and the project's own checks (`make signoff-extra`) |
+| `python3 scripts/stage_times.py tru_slice tru_filter tru` | each level's stage wall times from `build/LEVEL/runtimes.txt`, as the table of a run record |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
