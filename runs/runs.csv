@@ -84,3 +84,5 @@ fallback-grt,tru,5aab602,global route,-36.6,-99.1,not counted,0,not run,not coun
 trial-3,tru,5aab602,cts,-2.7,-2.7,not counted,not run,not run,not counted,not counted,scratch trial (not in the flow): groups of sinks 40 um or more from their leaf buffer moved (43 sinks in 27 groups); u_slice2 and u_slice3 clock pins padded; wire bound 100 um; 2087 hold buffers
 trial-3,tru,5aab602,global route,16.0,0.0,not counted,0,not run,not counted,not counted,scratch trial: first routes -131.6 ps; 143 and 304 more hold buffers
 trial-3,tru,5aab602,eco,30.8,0.0,-4.3,0,0,not counted,not counted,scratch trial: clock slew 47.2 ps at TT with no pin over 60; slow register input 559.6 ps; sign-off fails hold (-15.8 ps at FF from scan_in[0]) and slew; flat timing hold -22.4 ps and 31 items fail; not adopted
+trial-4,tru,4d52ce8,cts,4.1,0.0,not counted,not run,not run,not counted,not counted,scratch trial (not in the flow): grouping rule of trial 3 and repeaters on two untimed nets over 130 um; 2383 hold buffers
+trial-4,tru,4d52ce8,global route,-63.0,-266.6,not counted,0,not run,not counted,not counted,scratch trial: +25.4 ps after setup repair and -63.0 ps after two hold repairs; not adopted

@@ -121,3 +121,29 @@ Diagnosis
   tops sign-off read 376.9 ps (ninth pass) and 559.6 ps (this trial) there.
 - **Two new slow drivers.** ``_17908_`` and ``_17915_`` (INVx1) drive ``u_slice2/res1_credit[3]`` and
   ``[2]`` across 67 to 74 um; the global-route stage's repair had read them as fast enough.
+
+Trial 4 of the top
+------------------
+
+A second scratch build, on the flow of 4d52ce8 (with the wider legalizing window) and two changes: the
+grouping rule of trial 3, and repeaters on two-pin nets over the placement stage's 130 um bound that have
+no arrival, evenly spaced by insert_buffer (the slices' clock pins and the 130 um bound as in the flow). It
+was not adopted. At placement it split the two such nets, and the tree stage moved the same 43 sinks in 27
+groups as trial 3::
+
+    place: untimed net u_merge.g_arriving\[0\].arriving\[18\], 160.9 um, split into 2
+    place: untimed net u_merge.g_arriving\[4\].arriving\[18\], 155.6 um, split into 2
+    timing 3_place: WNS -6.5 ps, TNS -6.9 ps
+    timing 4_cts: WNS 4.1 ps, TNS 0.0 ps                      (2,383 hold buffers, port registers 41.3 ps from their mean)
+    timing 5_1_routed: WNS -73.8 ps, TNS -3866.1 ps
+    timing 5_1_grt: WNS -63.0 ps, TNS -266.6 ps
+
+Its global-route stage repaired setup to +25.4 ps, and each of its two hold repairs then took it down
+again (133 hold buffers to -28.7 ps at ``result_credit[27]_reg/SI``, setup repair to -56.5 ps at
+``context_total[85]_reg/D``, 37 hold buffers to -77.3 ps at a ``u_tree.g_slice[2]`` register), and the
+stage ended at -63.0 ps, short of trial 3's +16.0 ps and of the release run's tree database with the
+wider window (-36.6 ps). The hold repairs lengthened paths that were setup-critical too. The grouping
+rule changed the clock arrivals of 43 registers, most of them ``u_tree.g_slice[2]`` and ``[3]``
+registers, and one of the worst endpoints is such a register; whether the rule causes the loss was not
+found, since the paths were not read one by one. Its detailed route left one marker after its passes, and was still in the flow's first
+round on the markers when this record was written, so trial 4 has no routed figure.

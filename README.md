@@ -95,7 +95,9 @@ Open:
   and is not yet in the flow.
 - the top's signal slew: one register input at 376.9 ps at SS on a 152 um net from the port buffer of a
   slice output that the slice holds constant. Its timing view has no arc to that pin, so the net has no
-  arrival and the design repair's wire bound passes over it.
+  arrival and the design repair's wire bound passes over it. A scratch build that split such nets at
+  placement (`runs/tenth-pass.rst`, trial 4) lost setup in its global-route stage (-63.0 ps) and has no
+  routed figure in this pass.
 - flat timing's budget items: the top's tree clocks `u_slice2` and `u_slice3` 24 ps before `u_slice0` and
   `u_slice1`, whose outputs need 27 ps less of the budget, since it balances its registers to the
   partitions' mean and not each partition to the registers that it talks to (`runs/ninth-pass.rst`).
