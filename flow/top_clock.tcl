@@ -81,21 +81,30 @@ proc pad_branch_at {driver_name target corner} {
     $count $driver_name $mean $corner $target]
 }
 
-# Leave the tree builder's wide leaves whole
-# Splitting a leaf whose sinks spread over twice the cluster diameter put copies of its buffer at the far groups'
-# centres, driven from the leaf's input net. On the eighth pass's top one such copy sat at the west edge, 150 um
-# from its driver: on the global routes it took 255.7 ps, the global-route stage fell to -225.8 ps and its hold
-# repair ran out of buffers (RSZ-0060). A trial tree and global route without the split ended at +21.6 ps with
-# hold met. Sinks that stay slow after routing are moved by the patch stage.
+# Split no leaf by its width alone
+# Splitting every leaf whose sinks spread over twice the cluster diameter put copies of its buffer at the far
+# groups' centres, driven from the leaf's input net. On the eighth pass's top one such copy sat at the west edge,
+# 150 um from its driver: on the global routes it took 255.7 ps, the global-route stage fell to -225.8 ps and its
+# hold repair ran out of buffers (RSZ-0060). The copies below are fed the same way, and the copies of one leaf
+# along the channel over u_slice2 share a net up to 143 um long (eleventh pass), which still sets the worst
+# path at global route.
 source $project_dir/flow/clock_repair.tcl
 
-# Give each sink that lies far from the rest of its leaf a copy of the leaf buffer beside it
+# Give each group of sinks that lies apart from the rest of its leaf, and far from the leaf's buffer, a copy of
+# the leaf buffer at its centre
 # The seventh pass's routed top read 65.3 ps of clock slew at TT on one register 18 um west of the nearest of
-# the 17 other sinks of its leaf, which the tree builder's clustering had kept within its 25 um diameter.
-proc split_outlying_sinks {gap_um prefix} {
+# the 17 other sinks of its leaf, which the tree builder's clustering had kept within its 25 um diameter. The
+# ninth pass's read 86.2 ps at 14 registers in groups of 3 to 8, 60 um west of their leaf buffers, which a rule
+# for single sinks did not take. Sinks are grouped by single linkage within the gap; the largest group stays
+# on the leaf, a lone sink moves, and a larger group moves when its centre lies at least far_um from the leaf
+# buffer (a trial that moved every group, 119 sinks, left a port register 66.5 ps from the mean).
+proc split_outlying_sinks {gap_um prefix {far_um 40}} {
   set block [ord::get_db_block]
-  set gap [expr {round($gap_um * [$block getDbUnitsPerMicron])}]
+  set unit [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $unit)}]
+  set far [expr {round($far_um * $unit)}]
   set added 0
+  set moved 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -117,31 +126,59 @@ proc split_outlying_sinks {gap_um prefix} {
       lassign [[$iterm getInst] getLocation] x y
       lappend sinks [list $x $y $iterm]
     }
-    if {[llength $sinks] < 3} {
+    set count [llength $sinks]
+    if {$count < 3} {
       continue
     }
-    foreach sink $sinks {
-      lassign $sink x y
-      set nearest ""
-      foreach other $sinks {
-        if {$other eq $sink} {
-          continue
+    # Single linkage: each sink joins the group of every sink within the gap
+    set group_of {}
+    for {set i 0} {$i < $count} {incr i} {
+      lappend group_of $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $sinks $i] x y
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $sinks $j] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $gap} {
+          set from [lindex $group_of $j]
+          set to [lindex $group_of $i]
+          if {$from != $to} {
+            set group_of [lmap g $group_of {expr {$g == $from ? $to : $g}}]
+          }
         }
-        lassign $other other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-          set nearest $distance
-        }
-      }
-      if {$nearest > $gap} {
-        copy_leaf $net $driver [list $sink] ${prefix}_$added
-        incr added
       }
     }
+    set groups [dict create]
+    for {set i 0} {$i < $count} {incr i} {
+      dict lappend groups [lindex $group_of $i] [lindex $sinks $i]
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set largest ""
+    dict for {key group} $groups {
+      if {$largest eq "" || [llength $group] > [llength [dict get $groups $largest]]} {
+        set largest $key
+      }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    dict for {key group} $groups {
+      if {$key == $largest} {
+        continue
+      }
+      lassign [group_centre $group] x y
+      if {[llength $group] > 1 && abs($x - $driver_x) + abs($y - $driver_y) < $far} {
+        continue
+      }
+      copy_leaf $net $driver $group ${prefix}_$added
+      incr added
+      incr moved [llength $group]
+    }
   }
+  puts "clock: $moved sinks moved"
   return $added
 }
-puts "clock: [split_outlying_sinks $cts_outlier_gap tree_outlier] outlying sinks given a leaf buffer of their own"
+puts "clock: [split_outlying_sinks $cts_outlier_gap tree_outlier] groups of outlying sinks given a leaf buffer of their own"
 estimate_parasitics -placement
 
 set balance_corner FF

@@ -295,6 +295,16 @@ proc balance_ports_on_routes {command args} {
     refresh_routes
     report_port_skew 5_1_balanced_$round
   }
+  # Budget the ports again on the global routes
+  # The constraints put the ports' budgets at the register nearest the registers' mean clock arrival, chosen
+  # when they are read, and the stage reads them on the tree stage's placement estimate. In a scratch build
+  # of the eleventh pass the register so chosen, u_merge.g_lane[0].u_lane.arriving[164]_reg, arrived 173 ps
+  # after the port registers' mean on the first global routes and 256 ps after it once repaired: the repairs
+  # chased input paths that were short only against that register, and the stage read -114.4 ps on them.
+  # Sign-off reads the constraints on the final parasitics.
+  global design
+  read_constraints $project_dir/constraints/$design.func.sdc
+  report_stage_timing 5_1_budgeted
 }
 
 # Route the nets that a clock move changed, and time them on their routes
@@ -418,9 +428,63 @@ proc bound_wire_length {args} {
     trace remove execution repair_design {*}$entry
   }
   repair_design -max_wire_length $top_max_wire_length
+  split_untimed_long_nets $top_max_wire_length
   foreach entry [lreverse $traces] {
     trace add execution repair_design {*}$entry
   }
+}
+
+# Put repeaters on the long two-pin nets that the design repair leaves because no timing reaches them
+# The ninth pass's routed top and a later trial read 376.9 and 559.6 ps of slew at SS at
+# u_merge.g_lane[0].u_lane.arriving[18]_reg/D, on a 152 um net from the port buffer of a slice output that
+# the slice holds constant: its view has no arc to that pin, the net has no arrival, and repair_design's
+# wire bound passed over it. Each such net gets evenly spaced buffers, no two more than the bound apart.
+proc split_untimed_long_nets {bound_um} {
+  global partition_output_buffer
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set count 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        set load $iterm
+      }
+    }
+    if {$driver eq "" || $load eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x1 y1
+    lassign [$load getAvgXY] found x2 y2
+    set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($unit)}]
+    if {$length <= $bound_um} {
+      continue
+    }
+    set pin [get_pins -quiet [$load getName /]]
+    if {![llength $pin] || [get_property $pin arrival_max_rise] ne "-INF" && [get_property $pin arrival_max_rise] ne "INF"} {
+      continue
+    }
+    set pieces [expr {int(ceil($length / $bound_um))}]
+    set name [$net getName]
+    puts [format "place: untimed net %s, %.1f um, split into %d" $name $length $pieces]
+    # Each buffer takes the loads of the net that it splits, so the chain is built from the load back
+    for {set i [expr {$pieces - 1}]} {$i >= 1} {incr i -1} {
+      set x [expr {($x1 + ($x2 - $x1) * $i / double($pieces)) / $unit}]
+      set y [expr {($y1 + ($y2 - $y1) * $i / double($pieces)) / $unit}]
+      insert_buffer -buffer_cell $partition_output_buffer -net [get_nets -of_objects [get_pins [$driver getName /]]] \
+        -location [list $x $y] -buffer_name untimed_repeater -net_name untimed_repeater_net
+      incr count
+    }
+    incr nets
+  }
+  puts "place: $count repeaters on $nets untimed nets over $bound_um um"
 }
 if {[info commands repair_design] ne ""} {
   trace add execution repair_design leave bound_wire_length

@@ -86,3 +86,7 @@ trial-3,tru,5aab602,global route,16.0,0.0,not counted,0,not run,not counted,not 
 trial-3,tru,5aab602,eco,30.8,0.0,-4.3,0,0,not counted,not counted,scratch trial: clock slew 47.2 ps at TT with no pin over 60; slow register input 559.6 ps; sign-off fails hold (-15.8 ps at FF from scan_in[0]) and slew; flat timing hold -22.4 ps and 31 items fail; not adopted
 trial-4,tru,4d52ce8,cts,4.1,0.0,not counted,not run,not run,not counted,not counted,scratch trial (not in the flow): grouping rule of trial 3 and repeaters on two untimed nets over 130 um; 2383 hold buffers
 trial-4,tru,4d52ce8,global route,-63.0,-266.6,not counted,0,not run,not counted,not counted,scratch trial: +25.4 ps after setup repair and -63.0 ps after two hold repairs; not adopted
+trial-5,tru,9599fcc,global route,-175.9,-3574.2,not counted,0,not run,not counted,not counted,scratch trial (not in the flow): trial 4 and clock repeaters every 50 um; register spread 179.5 ps at SS; ports budgeted again -55.3 ps; stopped after the first hold repair
+trial-7,tru,9599fcc,global route,-206.3,-7029.8,not counted,0,not run,not counted,not counted,scratch trial (not in the flow): trial 4 and the tree builder's buffers every 50 um; spread 147.6 ps at SS; stopped at the first routes
+trial-8,tru,9599fcc,global route,-5.8,-10.4,not counted,0,not run,not counted,not counted,scratch trial: trial 4 and the ports budgeted again on the first routes; first routes -73.8 ps; 158 hold buffers and 28 at single loads; taken into the flow
+trial-9,tru,9599fcc,global route,-464.5,-23546.5,not counted,0,not run,not counted,not counted,scratch trial (not in the flow): the lone-sink rule with trial 4's repeaters and the ports budgeted again; a lone-sink copy 369.5 ps behind an 80.1 fF net; stopped at the first routes

@@ -86,18 +86,23 @@ Open:
   stage (DPL-0036), so one `make signoff` from an empty build folder has not yet given every level a verdict.
   On this machine the partitions took 2 h 32 min side by side with their sign-offs, and the top's stages
   about 1 h 15 min before its sign-off (`runs/release-1.0.rst`).
-- the top does not rebuild alike: the release run's tree stage read +4.3 ps where the ninth pass's record
-  reads +4.1 ps from the same inputs, and its global-route stage then differed. The partitions rebuild byte
-  for byte. A committed view of the top may therefore differ from a rebuild.
+- the top does not rebuild alike across machines: the release run's tree stage read +4.3 ps where the
+  ninth pass's record reads +4.1 ps from the same inputs. On the release run's machine the top repeats
+  (placement byte for byte, the tree stage's log alike; `runs/eleventh-pass.rst`), so the committed views
+  of the top must come from a build on the machine of the release. The partitions rebuild byte for byte.
 - the top's clock pin slew: 14 `u_tree` registers at 86.2 ps at TT, 60 um from their three leaf buffers,
-  in groups that the tree stage's outlying-sink rule does not take. A rule that also moves a group whose
+  in groups that the tree stage's outlying-sink rule did not take. A rule that also moves a group whose
   centre lies 40 um or more from its leaf buffer cleared them in a scratch build (`runs/tenth-pass.rst`),
-  and is not yet in the flow.
+  and is in the flow since the eleventh pass (`runs/eleventh-pass.rst`), whose routed top has no sign-off
+  yet.
 - the top's signal slew: one register input at 376.9 ps at SS on a 152 um net from the port buffer of a
   slice output that the slice holds constant. Its timing view has no arc to that pin, so the net has no
   arrival and the design repair's wire bound passes over it. A scratch build that split such nets at
-  placement (`runs/tenth-pass.rst`, trial 4) lost setup in its global-route stage (-63.0 ps) and has no
-  routed figure in this pass.
+  placement (`runs/tenth-pass.rst`, trial 4) lost setup in its global-route stage (-63.0 ps); the loss
+  came from the grouping rule's copies on one 143 um clock net and from the ports' budgets, which the
+  global-route stage read against a register that arrived late on the routes. With the ports budgeted
+  again on the first routes the same build ended that stage at -5.8 ps (`runs/eleventh-pass.rst`, trial
+  8), and both changes are in the flow; its routed top has no sign-off yet.
 - flat timing's budget items: the top's tree clocks `u_slice2` and `u_slice3` 24 ps before `u_slice0` and
   `u_slice1`, whose outputs need 27 ps less of the budget, since it balances its registers to the
   partitions' mean and not each partition to the registers that it talks to (`runs/ninth-pass.rst`).
@@ -126,6 +131,7 @@ The Murphi models also need the Debian package `rumur`.
 | `make flat-timing` | flat timing of the final netlists at SS and FF in both modes: worst paths (`setup.rpt`, `hold.rpt`), the budget table with each item's figure, limit and result (`budget.txt`) and each boundary bus (`boundary.txt`) in `build/flat/6_final/MODE_CORNER`, and every verdict in `build/flat/6_final/summary.txt` |
 | `make signoff` | all of the above, then `signoff run` at every level and the project's own checks (`make signoff-extra`) |
 | `python3 scripts/stage_times.py tru_slice tru_filter tru` | each level's stage wall times from `build/LEVEL/runtimes.txt`, as the table of a run record |
+| `LEVEL=tru BUILD_DIR=build/tru THREADS=1 DB=build/tru/4_cts.odb openroad -exit -no_init scripts/neighbour_clocks.tcl` | a report, not a check: the clock arrival of the top's registers that capture each partition's outputs and launch into its inputs, against that partition's registers, at SS and FF |
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
