@@ -49,6 +49,10 @@ set eco_swap_hold_guard 15
 set eco_hold_margin 3
 set eco_hold_setup_margin 40
 
+# Threshold swaps on hold paths mend them to this margin, since sign-off read the top's hold 7 ps below this
+# stage's figure
+set eco_hold_path_margin 8
+
 # The slew repair reads global routes, which read 108 nets over 288 ps where the extraction found 335 pins
 # over 320 ps, and the reroute ended with 270, so it is given a wider margin. A length limit of 120 um put
 # repeaters into the channels beside the slices, whose nets the router then took 800 um round (2 ns).
@@ -142,6 +146,11 @@ proc net_signatures {} {
 # Time the routed database with the fill stage's extraction
 # Extracting here would drop the wires' patches from the database that this stage writes.
 read_parasitics $build/5_3_fill.spef
+# A level that sets eco_rebudget reads its constraints again on the extraction, so that its ports are budgeted
+# at the register that sign-off will find nearest the mean clock arrival
+if {[info exists eco_rebudget] && $eco_rebudget} {
+  read_constraints $project_dir/constraints/$design.func.sdc
+}
 report_stage_timing 5_4_routed
 puts [format "timing 5_4_routed: hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 report_slews 5_4_routed
@@ -271,9 +280,138 @@ proc swap_hold_launches {setup_margin} {
   return [dict size $swaps]
 }
 
+# Swap the cells of paths short of the hold margin to RVT where nothing is routed again
+# The eleventh pass's scratch build of the top missed hold at sign-off by 7.0 ps at FF on eight paths from the
+# input cpl_ready, through SLVT repair and hold buffers, into registers 64 ps after the mean clock; their
+# launch is a port, which swap_hold_launches cannot slow. Each round reads every path first; then each cell is
+# swapped alone and kept only where the worst setup slack stays at or above the lower of its value before the
+# swap and the setup floor, and the worst hold slack does not fall.
+proc swap_hold_paths {margin setup_floor} {
+  set swapped 0
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin} {
+      break
+    }
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[sta::object_type $pin] eq "Pin"} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $names] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+        continue
+      }
+      set slower [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+      if {![llength $slower]} {
+        continue
+      }
+      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell $cell [get_name [lindex $slower 0]]
+      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$setup_after < min($setup_before, $setup_floor) || $hold_after < $hold_before} {
+        replace_cell $cell $master
+        continue
+      }
+      incr swapped
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Swap the leaf buffers of the latest port registers to SLVT, and of the earliest to RVT, where nothing is
+# routed again
+# The same build read the port registers 52.9 ps from their mean at sign-off's SS (limit 50), eight of them on
+# two 20-sink leaves at the north end of the channel east of the filter. A swap is kept where the worst port
+# register comes nearer the mean and neither worst slack falls below the lower of its value before and zero.
+proc swap_port_leaves {share} {
+  global port_skew_limit
+  set kept 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set pins [port_register_clocks]
+    set times [lmap pin $pins {pin_arrival $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+    if {$worst <= $port_skew_limit * $share} {
+      break
+    }
+    set leaves [dict create]
+    foreach pin $pins time $times {
+      set deviation [expr {$time - $mean}]
+      if {abs($deviation) <= $port_skew_limit * $share} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver]} {
+        dict set leaves [get_full_name [get_cells -of_objects $driver]] [expr {$deviation > 0 ? "SL" : "R"}]
+      }
+    }
+    set changed 0
+    dict for {name flavour} $leaves {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUF.*)_ASAP7_75t_(L|R|SL)$} $master -> base old]} {
+        puts "eco: port register leaf $name ($master) is no buffer, left as it is"
+        continue
+      }
+      set other [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]
+      if {$old eq $flavour || ![llength $other]} {
+        continue
+      }
+      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      replace_cell $cell [get_name [lindex $other 0]]
+      set times_after [lmap pin $pins {pin_arrival $pin}]
+      set mean_after [expr {[tcl::mathop::+ {*}$times_after] / [llength $times_after]}]
+      set worst_after [tcl::mathfunc::max {*}[lmap time $times_after {expr {abs($time - $mean_after)}}]]
+      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$worst_after >= $worst || $setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {
+        replace_cell $cell $master
+        puts [format "eco: port register leaf %s left in its threshold: worst port register %.1f -> %.1f ps, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+          $name $worst $worst_after $setup_before $setup_after $hold_before $hold_after]
+        continue
+      }
+      puts [format "eco: port register leaf %s swapped to %s, worst port register %.1f -> %.1f ps from the mean" \
+        $name $flavour $worst $worst_after]
+      set worst $worst_after
+      incr kept
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $kept
+}
+
 if {$eco_timing_repair && !$eco_reroute} {
+  # Hold paths and port register leaves first, on the extraction's timing: after the setup swaps the worst
+  # setup slack read -530.2 ps until the next extraction, which read -12.3 ps, so no guard could read it
+  if {[info exists eco_rebudget] && $eco_rebudget} {
+    puts "eco: [swap_hold_paths $eco_hold_path_margin 10.0] cells on paths short of hold swapped to RVT"
+    puts "eco: [swap_port_leaves 0.9] port register leaves swapped"
+    puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after hold and port register swaps" \
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  }
   puts "eco: [swap_setup_paths $eco_setup_margin $eco_swap_hold_guard] cells on paths short of setup swapped to SLVT"
   puts "eco: [swap_hold_launches [expr {$eco_setup_margin + 10}]] registers launching hold misses swapped to RVT"
+  # The setup swaps took the top's hold from +3.9 to -5.7 ps, so hold paths are swapped once more after them
+  if {[info exists eco_rebudget] && $eco_rebudget} {
+    puts "eco: [swap_hold_paths $eco_hold_path_margin 10.0] more cells on paths short of hold swapped to RVT"
+  }
   global_connect
   puts [format "eco: setup WNS %.1f ps, hold WNS %.1f ps after threshold swaps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -232,7 +232,7 @@ build/$(1)/5_1_grt.inputs: build/$(1)/4_cts.odb flow/global_route.tcl flow/route
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.inputs
 	$$(call run_stage,$(1),5_1_grt,$(OPENROAD_RUN) flow/global_route.tcl)
 
-build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(COMMON_TCL) FORCE
+build/$(1)/5_2_route.inputs: build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/route_settings.tcl $(COMMON_TCL) flow/$(1).tcl FORCE
 	$$(record_inputs)
 
 build/$(1)/5_2_route.odb: build/$(1)/5_2_route.inputs

@@ -48,6 +48,10 @@ set tie_per_bit 1
 set eco_timing_repair 1
 set eco_reroute 0
 
+# Budget the ports again on the routed extraction in that stage, and mend hold paths and the port registers'
+# skew there by threshold swaps
+set eco_rebudget 1
+
 # Repair hold to 10 ps in the tree and global-route stages, and slew with a 20% margin at global route
 # The routed top read -10.9 ps of hold at FF on the fill stage's extraction after a 5 ps repair, and 335 pins
 # over 320 ps at SS on the long nets into the slices' pins, which the global-route stage had met on its
@@ -723,6 +727,78 @@ proc reroute_marker_nets {command args} {
   unset reroute_active
 }
 
+# Keep the vias above each partition's highest pin layer off the partition's edges
+# The eleventh pass's scratch build of the top left 3 markers after detailed routing, and 6 after each of two
+# rounds that routed the marked nets again, all on M6 at u_filter's east edge, where the filter's pins lie on
+# M6 inside an obstruction that covers its whole M6: a wire ran 0.134 um past the pin of ctx_free[3] into the
+# obstruction, and two nets' M6 shapes ended 0.011 um inside its edge or within spacing of it, as a via from
+# M7 onto a pin or beside the edge does. A strip of the via layer above each partition's highest pin layer,
+# from 0.3 um inside each edge to 0.15 um outside it, is blocked, so the pins are reached along their own layer.
+proc guard_partition_edges {args} {
+  global partition_edges_guarded
+  if {[info exists partition_edges_guarded]} {
+    return
+  }
+  set partition_edges_guarded 1
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set inner [expr {round(0.3 * $unit)}]
+  set outer [expr {round(0.15 * $unit)}]
+  set count 0
+  # A database routed before holds the strips already
+  set present {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend present [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set top ""
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && ($top eq "" || [$layer getRoutingLevel] > [$top getRoutingLevel])} {
+            set top $layer
+          }
+        }
+      }
+    }
+    if {$top eq ""} {
+      error "partition [$inst getName] has no signal pin"
+    }
+    set cut [$top getUpperLayer]
+    if {$cut eq "NULL" || [$cut getType] ne "CUT"} {
+      error "no via layer above [$top getName] for [$inst getName]"
+    }
+    set bbox [$inst getBBox]
+    set x1 [$bbox xMin]
+    set y1 [$bbox yMin]
+    set x2 [$bbox xMax]
+    set y2 [$bbox yMax]
+    foreach strip [list \
+        [list [expr {$x1 - $outer}] [expr {$y1 - $outer}] [expr {$x1 + $inner}] [expr {$y2 + $outer}]] \
+        [list [expr {$x2 - $inner}] [expr {$y1 - $outer}] [expr {$x2 + $outer}] [expr {$y2 + $outer}]] \
+        [list [expr {$x1 - $outer}] [expr {$y1 - $outer}] [expr {$x2 + $outer}] [expr {$y1 + $inner}]] \
+        [list [expr {$x1 - $outer}] [expr {$y2 - $inner}] [expr {$x2 + $outer}] [expr {$y2 + $outer}]]] {
+      if {[lsearch -exact $present [list [$cut getName] {*}$strip]] >= 0} {
+        continue
+      }
+      odb::dbObstruction_create $block $cut {*}$strip
+      incr count
+    }
+    puts "route: [$cut getName] blocked along the edges of [$inst getName], above its pins on [$top getName]"
+  }
+  puts "route: $count via blockages along the partitions' edges"
+}
+
 if {[info commands detailed_route] ne ""} {
+  trace add execution detailed_route enter guard_partition_edges
   trace add execution detailed_route leave reroute_marker_nets
 }

@@ -192,3 +192,97 @@ The ``u_slice2`` bank's branch is still the worst path at every global-route ste
     timing 5_1_grt: WNS -5.8 ps, TNS -10.4 ps
 
 and its global routes have no overflow (16.81% of the capacity used).
+
+Detailed routing at the filter's edge
+-------------------------------------
+
+Trial 8's detailed route stopped at 5 markers from its ninth iteration on, all on M6, and the flow's two
+rounds that route the marked nets again (their wires removed) ended at 3 and 6; the stage was stopped
+after 74 minutes. Every marker lay on the east edge of ``u_filter``, whose pins are on M6 inside an
+obstruction that covers the whole of its M6::
+
+    violation type: Short
+        srcs: inst:u_filter net:net5342
+        bbox = (154.7410, 100.9920) - (154.8750, 101.0240) on Layer M6
+    violation type: Short
+        srcs: inst:u_filter net:cfg_data\[24\]
+        bbox = (154.9330, 91.8400) - (154.9440, 91.8720) on Layer M6
+    violation type: Metal Spacing
+        srcs: inst:u_filter net:cfg_data\[15\]
+        bbox = (154.9440, 83.2640) - (154.9970, 83.2960) on Layer M6
+
+The first lies 0.134 um west of the pin of ``ctx_free[3]`` (154.875 to 154.944 um), inside the
+obstruction; the others are M6 shapes that end 0.011 um inside the filter's edge or within spacing of it.
+A via from M7 onto such a pin, or down to M6 beside the edge, leaves shapes like these. The flow now
+blocks a strip of the via layer above each partition's highest pin layer, from 0.3 um inside each edge
+to 0.15 um outside it (V6 for ``u_filter``, V5 for the slices), before the top's first detailed route
+(``flow/tru.tcl``), so that such pins are reached along their own layer; the stage's inputs now also
+name the level's settings file, which they had left out. On the same global routes the stage then
+routed clean in 29 minutes::
+
+    route: V6 blocked along the edges of u_filter, above its pins on M6
+    route: 20 via blockages along the partitions' edges
+    [INFO DRT-0199]   Number of violations = 13594.        (then 1830, 1062, 95, 74, 74, 21, 14, 14, 12)
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 markers after detailed routing
+
+The routed top's first sign-off, and the threshold swaps that followed
+-------------------------------------------------------------------
+
+Trial 8's routed top went through the tree ECO, patch and final stages as the flow stood (setup +35.1 ps,
+hold +0.3 ps on the fill stage's extraction; clock slew 43.6 ps at TT with no pin over 60 ps), and was
+signed off in its scratch folder (``signoff run signoff/tru.toml``, without ``--record``)::
+
+    FAIL  slack        28 of 30 items passed, 94 s
+            fail hold/func/FF: -0.007027 ns (at least 0), cpl_ready to context_state[9]_reg/D; 8 of 16023 endpoints miss, by 0.02821 ns in all
+    OPEN  electrical   9 of 13 items passed, 93 s
+            fail slew/func/SS: 1 pins over; worst _24963_/A 0.3562 ns (at most 0.32)
+    OPEN  clocks       7 of 10 items passed, 313 s
+            fail port_skew/func/SS/clk: 0.052863 ns (at most 0.05), u_clock.lane_wake_q[0]_reg/CLK at 0.5188, mean 0.4659; 8 of 276 port registers over
+    PASS  drc          3 of 3 items passed, 2059 s
+    FAIL  rebuilt      0 of 4 items passed, 1 s
+    SIGNOFF FAIL tru (not signed off): 25 passed; failed: slack, rebuilt, levels, record; open: clocks, electrical; not applicable: frozen, antenna, faults
+
+``rebuilt`` fails, as a changed top must against views committed from another flow, and ``levels`` and
+``record`` with it. The clock pins' slew passed at every corner, and the slow register input of the ninth
+pass is gone. Three misses were left:
+
+- **Hold, -7.0 ps at FF.** Eight paths from the south input ``cpl_ready`` through SLVT repair and hold
+  buffers into ``context_state`` registers clocked 84 ps after the input's reference register, on a
+  42.7 fF branch of the top's register tree. The ECO stage had read +0.3 ps: it read the constraints before
+  the extraction, so its ports were budgeted at another register than sign-off's.
+- **Port register skew, 52.9 ps at SS** (limit 50): eight registers on two 20-sink leaves at the north end
+  of the channel east of the filter (``clkbuf_leaf_5_clk_top_regs`` and ``clkbuf_leaf_6_clk_top_regs``).
+- **Signal slew, 356.2 ps at SS at ``_24963_/A``**: a 97 um net along the channel over ``u_slice2`` from the
+  placement repeater ``place5040`` (BUFx3, already SLVT) to an inverter. The top's ECO stage does not
+  route again, so it cannot resize that driver.
+
+The ECO stage of the top now reads its constraints again on the fill stage's extraction (``eco_rebudget``
+in ``flow/tru.tcl``), and mends hold paths and the port registers' skew by threshold swaps, which need no
+new routing (``swap_hold_paths`` and ``swap_port_leaves`` in ``flow/eco.tcl``): a cell on a path short of
+8 ps of hold is swapped to RVT alone and kept where the worst setup slack stays at or above the lower of
+its value and 10 ps and hold does not fall; the leaf buffer of a port register more than 45 ps from the
+mean is swapped to SLVT (late) or RVT (early) where the worst register comes nearer the mean and neither
+worst slack falls below the lower of its value and zero. The partitions set neither, and their stages are
+unchanged. Three rounds on the same routed database (each from the ECO stage on) settled the order::
+
+    timing 5_4_routed: WNS 0.7 ps, TNS 0.0 ps                 (budgeted again; -28.3 ps before)
+    timing 5_4_routed: hold WNS 3.2 ps                        (+0.3 ps before)
+
+    round 2, hold swaps after the setup swaps, all of a round's cells at once:
+    timing 5_4_eco: WNS -12.3 ps, TNS -80.4 ps                (u_mgmt.address_q[6]_reg, through cells swapped to RVT)
+    round 3, each hold swap checked alone, after the setup swaps:
+    eco: setup WNS -530.2 ps, hold WNS -5.7 ps after setup and launch swaps
+    timing 5_4_eco: WNS -12.3 ps, TNS -80.4 ps                (the -530.2 ps read after the setup swaps let every swap through)
+    round 4, hold and port swaps first, the setup swaps, then hold swaps again:
+    eco: 9 cells on paths short of hold swapped to RVT
+    eco: 5 port register leaves swapped
+    eco: 264 cells on paths short of setup swapped to SLVT
+    eco: 22 more cells on paths short of hold swapped to RVT
+    timing 5_4_eco: WNS 22.0 ps, TNS 0.0 ps
+    timing 5_4_eco: hold WNS 3.9 ps
+    skew 5_4_eco: 276 port registers, mean clock arrival 492.9 ps, worst 52.7 ps from it at u_clock.lane_wake_q[0]_reg/CLK
+
+The ECO stage's own skew figure (latest arrivals at SS) read 61.3 ps where sign-off read 52.9 ps on the
+first round, so the two are not the same measure. Why the worst setup slack read -530.2 ps after the
+setup swaps in round 3, and -1,041.8 ps in the first round, until the next extraction was not found.
