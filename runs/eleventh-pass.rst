@@ -286,3 +286,118 @@ unchanged. Three rounds on the same routed database (each from the ECO stage on)
 The ECO stage's own skew figure (latest arrivals at SS) read 61.3 ps where sign-off read 52.9 ps on the
 first round, so the two are not the same measure. Why the worst setup slack read -530.2 ps after the
 setup swaps in round 3, and -1,041.8 ps in the first round, until the next extraction was not found.
+
+The routed top's sign-off after the swaps
+-----------------------------------------
+
+The fourth round's database went through the patch, final and view stages and was signed off in its
+scratch folder, at the flow of 4e82a5d, before ``views/tru*`` were committed from it (so ``rebuilt`` failed
+against the older views)::
+
+    PASS  slack        30 of 30 items passed, 171 s
+    OPEN  electrical   9 of 13 items passed, 168 s
+            fail slew/func/SS: 1 pins over; worst _24963_/A 0.3562 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst _24963_/A 0.3291 ns (at most 0.32)
+    FAIL  clocks       10 of 11 items passed, 429 s
+            fail pending/*: nothing fails under the pending row tru:clocks:*: remove the row
+    PASS  drc          3 of 3 items passed, 3016 s
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail tru_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       25 of 26 items passed, 0 s
+            fail power_mw: 8.398, recorded as 311.03 (within 6.22)
+    SIGNOFF FAIL tru (not signed off): 26 passed; failed: clocks, rebuilt, levels, record; open: electrical; not applicable: frozen, antenna, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tru``, sign-off
+     - ninth pass (cbbd10b)
+     - first round of this pass
+     - fourth round of this pass
+   * - setup at SS
+     - +24.2 ps
+     - +8.5 ps
+     - +22.6 ps
+   * - hold at FF
+     - +0.36 ps
+     - -7.0 ps (8 endpoints)
+     - +3.9 ps
+   * - port register skew at SS
+     - 42.8 ps
+     - 52.9 ps (8 registers over 50)
+     - 44.2 ps (47.5 ps at TT, 49.7 ps at FF)
+   * - clock pin slew at TT
+     - 86.2 ps at 14 pins
+     - 43.6 ps, none over 60
+     - 43.6 ps, none over 60
+   * - signal slew at SS
+     - 376.9 ps at 1 pin
+     - 356.2 ps at 1 pin
+     - 356.2 ps at 1 pin (``_24963_/A``)
+   * - static drop in the top grid
+     - VSS 1.998%
+     - 1.96%
+     - 1.96%
+   * - DRC
+     - pass
+     - pass
+     - pass
+
+So every clock item of the top passes, and the pending row for them was removed. The only miss of the top
+left is the one slow net, which stays on the pending list. ``levels`` and ``record`` fail in a scratch
+folder by construction: no sign-off of the partitions ran there, so the top cannot read their power (8.4 mW
+against the record's 311.0 mW, which holds the SRAMs' 302.7 mW); both are judged in a whole ``make
+signoff``. The top's committed views now come from this build, and ``signoff run signoff/tru.toml --only
+rebuilt`` passed against them (4 of 4 items). The port registers' figures come from a run of the
+``clocks`` check alone with ``-v`` on the same build::
+
+    pass port_skew/func/SS/clk: 0.044225 ns (at most 0.05), u_clock.lane_wake_q[0]_reg/CLK at 0.5101, mean 0.4658; 0 of 276 port registers over
+    pass port_skew/func/FF/clk: 0.049726 ns (at most 0.05), u_clock.lane_wake_q[0]_reg/CLK at 0.336, mean 0.2863; 0 of 276 port registers over
+
+At FF the margin is 0.3 ps.
+
+The project's checks on the same final netlists (``make -k signoff-extra``, the partitions' being the
+release run's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, setup
+     - pass: +17.0 ps at SS, both modes
+   * - flat timing, hold
+     - fail: -0.4 ps at FF in the functional mode (``u_slice2/u_pipe1.err_underflow_reg`` to
+       ``u_mgmt.underflow_q[5]_reg``) and -12.1 ps at FF in the shift mode (``u_mgmt.address_q[0]_reg`` to
+       ``scan_out[0]``); the ninth pass's netlists passed at +0.4 ps
+   * - flat timing, budget items
+     - fail: 25 items (26 on the ninth pass); ``u_slice2`` outputs need -43.3 ps against -3 at SS, the
+       filter's request inputs arrive at -25.2 ps against 10
+   * - SLVT share
+     - pass: slice 1.0%, filter 3.8%, top 2.5%
+   * - outline, channels and starting utilization
+     - pass: 1.4985, 66,460 um², channels 10.73 to 11.88 um, 0.539 and 0.577
+   * - scan shift
+     - pass: 27,119 flops on every chain, each level and flat
+   * - four-state reset
+     - pass: 0 of 99 control ports unknown
+   * - idle power
+     - pass: 4.236 over 42.135 mW, 10.1% (limit 15%)
+
+The flat hold misses are new with this build. Both cross between the levels (a slice's output into a top
+register, and a top register into the scan output port), where the top's sign-off times the partition by
+its view and flat timing by its netlist. The five port-register leaves that this build swapped to SLVT
+may clock some of those top registers earlier; that was not read further.
+
+What is left
+------------
+
+- **The one slow net** (``_24963_/A``): a routed ECO that resizes ``place5040`` in place and routes its two
+  nets again is the next step; the top's patch stage, which adds repeaters with long new nets, could not
+  route around kept wires on the eighth pass.
+- **Flat timing**: the two hold misses above, and the budget items, whose cause (the top registers that
+  capture ``u_slice2``'s outputs clocked up to 72 ps after it) is the top tree's spread along the channel
+  (above).
+- **Release 1.0**: this pass made no release run. The top repeats on one machine, so a release run of this
+  commit on this pass's machine should reproduce the scratch build's top and its committed views; that is
+  to be shown by the release run itself.

@@ -10,7 +10,8 @@ eight `fakeregfile_128x64` SRAMs each) and the top logic (`tru`).
 
 ![assembled top: four count slices with their SRAMs in blue, the filter in orange west of the middle band, the top logic in grey east of it, and the top's routes in colour by layer pair](runs/images/tru_top_assembled.png)
 
-The picture is the ninth pass's routed top on its 315.576 x 210.60 um outline, with its partitions drawn as
+The picture is the eleventh pass's routed top (a scratch build of commit 4e82a5d, `runs/eleventh-pass.rst`)
+on its 315.576 x 210.60 um outline, with its partitions drawn as
 their outlines and SRAMs, fill and decap left out (`make readme-image`). The top's routes are green on M2
 and M3, red on M4 and M5 and purple on M6 and M7.
 
@@ -29,12 +30,17 @@ repeat the ninth pass's on that run, though none of its inputs had changed. The 
 cells again within a wider window, which let that stage go on in a scratch run on the release run's tree
 database.
 
-The top's figures below are still the ninth pass's: `tru` read SIGNOFF OPEN there, with 28 checks passed
-and its clock slew (86.2 ps at 14 pins) and signal slew (376.9 ps at one pin) open on the pending list, and
-flat timing passed setup and hold and failed 26 budget items. They come from commit cbbd10b (the top's
-sign-off, flat timing and the project's checks on the final netlists, `runs/ninth-pass.rst`). The
-partitions' figures are the release run's (commit 5aab602), which equal the ninth pass's. The bench's
-figures do not change with the layout.
+The eleventh pass changed the top's flow (commits b775e6e and 4e82a5d, `runs/eleventh-pass.rst`) and built
+the top from it in a scratch folder on the release run's partitions: it routed clean, and its sign-off there
+passed slack (setup +22.6 ps, hold +3.9 ps), every clock item (clock slew 43.6 ps, port registers 44.2 ps
+from their mean at SS and 49.7 ps at FF) and DRC, and left one slow net (356.2 ps at `_24963_/A`, on the pending list); `levels` and
+`record` cannot pass in a scratch folder, and no release run was made of that commit. The top's committed
+views come from that build. Flat timing on its netlists passes setup and fails hold by 0.4 and 12.1 ps at FF
+and 25 budget items; the project's other checks pass.
+
+The top's figures below are that scratch build's (commit 4e82a5d, the fourth round in
+`runs/eleventh-pass.rst`), not a release run's. The partitions' figures are the release run's (commit
+5aab602), which equal the ninth pass's. The bench's figures do not change with the layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,25 +55,25 @@ figures do not change with the layout.
 | die aspect, width to height | 1.495 to 1.505 | 1.4985 | `tru` goals |
 | starting utilization | slices 54%, filter 58% | 53.9%, 57.7% | `make utilization` |
 | channels between partitions | at most 12 um | 10.73, 11.14, 11.88 and 11.88 um (the routed top) | `make channels` |
-| setup at SS with 5% OCV, both modes | at least 0 | slice +12.8 ps, filter +0.46 ps, top +24.2 ps | sign-off of each level |
-| hold at SS and FF, both modes | at least 0 | slice +3.4 ps, filter +1.5 ps, top +0.36 ps (at FF) | sign-off of each level |
+| setup at SS with 5% OCV, both modes | at least 0 | slice +12.8 ps, filter +0.46 ps, top +22.6 ps | sign-off of each level |
+| hold at SS and FF, both modes | at least 0 | slice +3.4 ps, filter +1.5 ps, top +3.9 ps (at FF) | sign-off of each level |
 | port budgets, 400 ps west and 550 ps south | met | in the top's setup and hold above | `tru` slack check |
-| port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 42.8 ps | sign-off of each level |
-| clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 86.2 ps at 14 pins, open | sign-off of each level |
-| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 376.9 ps at 1 pin, open | sign-off of each level |
+| port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 44.2 ps (47.5 ps at TT, 49.7 ps at FF) | sign-off of each level |
+| clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 43.6 ps | sign-off of each level |
+| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 356.2 ps at 1 pin, open | sign-off of each level |
 | signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | pass at every level | routing check of each level |
-| SLVT share | at most 28% per level | slice 1.0%, filter 3.8%, top 1.7% | `make slvt` |
+| SLVT share | at most 28% per level | slice 1.0%, filter 3.8%, top 2.5% | `make slvt` |
 | static IR drop inside a partition (estimate) | at most 1% | slice 0.83%, filter 0.37% | sign-off of each partition |
-| static IR drop in the top grid (estimate) | at most 2% | VDD 1.20%, VSS 2.00% (1.998%) | `tru` ir check |
-| idle standard-cell power | at most 15% of sustained | 10.1% (4.233 over 42.096 mW) | `make idle-power` |
-| flat timing across the levels, both modes | at least 0 | setup +17.0 ps at SS, hold +0.4 ps at FF | `make flat-timing` |
-| partition budgets in every placed copy | every item met | 26 items fail, open | `make flat-timing` |
+| static IR drop in the top grid (estimate) | at most 2% | 1.96% (the worst rail) | `tru` ir check |
+| idle standard-cell power | at most 15% of sustained | 10.1% (4.236 over 42.135 mW) | `make idle-power` |
+| flat timing across the levels, both modes | at least 0 | setup +17.0 ps at SS; hold -0.4 ps (functional) and -12.1 ps (shift) at FF, open | `make flat-timing` |
+| partition budgets in every placed copy | every item met | 25 items fail, open | `make flat-timing` |
 | scan shift through every chain | every chain | pass, 27,119 flops on 24 chains | `make scan-sim` |
 | four-state reset, control outputs | none unknown | none of 99 unknown | `make reset-sim` |
 | DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | `runs/coverage.rst` |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | `runs/mutants.rst` |
-| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not met: the release run at 5aab602 gave slice PASS and filter PASS, and the top stopped in global route with no verdict; the ninth pass's top read OPEN | `make signoff`, `runs/release-1.0.rst` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not met: the release run at 5aab602 gave slice PASS and filter PASS, and the top stopped in global route with no verdict; a scratch build of 4e82a5d's top left one slow net open, with no release run of that commit | `make signoff`, `runs/release-1.0.rst`, `runs/eleventh-pass.rst` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -78,37 +84,30 @@ in CI at every level, constraints for both modes at every level, the flow from s
 hand-off views at every level, the outline at 1.5:1 inside the specification's area, both partitions
 signed off on it, the top routed on it with setup, hold, port skew, drop, DRC and LVS passing, and the
 project's own checks (SLVT share, channels and starting utilization, scan shift, four-state reset, idle
-power, flat setup and hold), each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
+power, flat setup; flat hold passed on the ninth pass and misses on the eleventh), each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open:
 
 - release 1.0: the release run at 5aab602 signed off both partitions and stopped in the top's global-route
   stage (DPL-0036), so one `make signoff` from an empty build folder has not yet given every level a verdict.
+  No release run was made of the eleventh pass's commits.
   On this machine the partitions took 2 h 32 min side by side with their sign-offs, and the top's stages
   about 1 h 15 min before its sign-off (`runs/release-1.0.rst`).
 - the top does not rebuild alike across machines: the release run's tree stage read +4.3 ps where the
   ninth pass's record reads +4.1 ps from the same inputs. On the release run's machine the top repeats
   (placement byte for byte, the tree stage's log alike; `runs/eleventh-pass.rst`), so the committed views
   of the top must come from a build on the machine of the release. The partitions rebuild byte for byte.
-- the top's clock pin slew: 14 `u_tree` registers at 86.2 ps at TT, 60 um from their three leaf buffers,
-  in groups that the tree stage's outlying-sink rule did not take. A rule that also moves a group whose
-  centre lies 40 um or more from its leaf buffer cleared them in a scratch build (`runs/tenth-pass.rst`),
-  and is in the flow since the eleventh pass (`runs/eleventh-pass.rst`), whose routed top has no sign-off
-  yet.
-- the top's signal slew: one register input at 376.9 ps at SS on a 152 um net from the port buffer of a
-  slice output that the slice holds constant. Its timing view has no arc to that pin, so the net has no
-  arrival and the design repair's wire bound passes over it. A scratch build that split such nets at
-  placement (`runs/tenth-pass.rst`, trial 4) lost setup in its global-route stage (-63.0 ps); the loss
-  came from the grouping rule's copies on one 143 um clock net and from the ports' budgets, which the
-  global-route stage read against a register that arrived late on the routes. With the ports budgeted
-  again on the first routes the same build ended that stage at -5.8 ps (`runs/eleventh-pass.rst`, trial
-  8), and both changes are in the flow; its routed top has no sign-off yet.
-- flat timing's budget items: the top's tree clocks `u_slice2` and `u_slice3` 24 ps before `u_slice0` and
-  `u_slice1`, whose outputs need 27 ps less of the budget, since it balances its registers to the
-  partitions' mean and not each partition to the registers that it talks to (`runs/ninth-pass.rst`).
-  Padding the two slices' clock pins alone made it worse in a scratch build (`runs/tenth-pass.rst`).
-- thin margins: the filter's setup (+0.46 ps), the top's hold (+0.36 ps at FF) and the top grid's VSS drop
-  (1.998% against 2%).
+- the top's signal slew: one pin at 356.2 ps at SS (`_24963_/A`), on a 97 um net along the channel over
+  `u_slice2` from a placement repeater already in SLVT; the top's ECO stage changes thresholds only, so it
+  cannot resize that driver (`runs/eleventh-pass.rst`). The ninth pass's slow register input and its
+  clock pin slew are gone in the eleventh pass's scratch build.
+- flat timing: hold misses of 0.4 ps (functional) and 12.1 ps (shift) at FF on paths between the levels,
+  new with the eleventh pass's build, and 25 budget items. The top registers that capture `u_slice2`'s
+  outputs are clocked up to 72 ps after that slice's registers, from the spread of the top tree's branches
+  along the channels; padding the partitions' clock pins to one arrival brought the means together but
+  not the latest (`runs/eleventh-pass.rst`, trial 6).
+- thin margins: the filter's setup (+0.46 ps), the top's port register skew at FF (49.7 of 50 ps), the
+  top's hold (+3.9 ps at FF) and the top grid's drop (1.96% against 2%).
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
   planned size, which the requirements accept (4 to 16 with as many shootdowns).
 - the common 365 ps insertion target: a slice without it needs 125 fewer hold buffers, but the top does not
