@@ -61,6 +61,28 @@ mend_hold_loads $hold_margin refresh_hold_routes
 repair_design -slew_margin $grt_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_final.rpt
+estimate_parasitics -global_routing
+
+# Repair the slews that the last incremental route left, where the level asks for rounds of it
+# The last incremental route reroutes the nets that the repairs above touched or crowded, and nothing timed those
+# routes again. On the eleventh pass's top it took net5038, a 97 um net along the channel over u_slice2 from the
+# placement repeater place5040, 45 um south over the slice and back (about 190 um of wire): the stage ended with
+# _24963_/A at 501.4 ps on its final routes, and sign-off read 356.2 ps there against 320.
+if {[info exists grt_final_slew_rounds]} {
+  for {set round 1} {$round <= $grt_final_slew_rounds} {incr round} {
+    set slow [sta::max_slew_violation_count]
+    puts "route: $slow pins over their slew limits on the final routes, round $round"
+    if {!$slow} {
+      break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $grt_slew_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_slew_$round.rpt
+    estimate_parasitics -global_routing
+  }
+  puts "route: [sta::max_slew_violation_count] pins over their slew limits on the final routes"
+}
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 estimate_parasitics -global_routing

@@ -59,6 +59,9 @@ set eco_rebudget 1
 set level_hold_margin 10
 set grt_slew_margin 20
 
+# Repair slew again after the global-route stage's last incremental route, up to this many rounds
+set grt_final_slew_rounds 3
+
 # Give a clock sink farther than this from every other sink of its leaf a leaf buffer of its own
 set cts_outlier_gap 12
 
