@@ -158,8 +158,15 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
   }
   puts [format "clock: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it" \
     [llength $pins] $mean $worst]
+  # Take the late leaves in the order of their names
+  # Each move changes the arrivals that the next one reads, and the list holds database handles, whose order
+  # is that of their addresses: a rebuild of the eleventh pass's top from the same tree database took the same
+  # eight leaves in another order, hung three of them from a higher net, and read the port registers 48.9 ps from
+  # their mean after that round, where the first build read 33.6 ps.
   set moved 0
-  foreach leaf [lsort -unique $late] {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique [lmap leaf $late {$leaf getName}]] {
+    set leaf [$block findInst $name]
     set deviations [dict get $by_leaf $leaf]
     set shift [expr {([tcl::mathfunc::max {*}$deviations] + [tcl::mathfunc::min {*}$deviations]) / 2.0}]
 

@@ -553,7 +553,9 @@ if {$eco_reroute && ([llength $slow_sinks] || $eco_timing_repair)} {
         lappend still_slow $pin
       }
     }
-    puts "eco: [split_slow_leaves [lsort -unique $still_slow] eco] clock buffers added for slow sinks"
+    # In the order of the pins' names, since the list holds handles, whose order is that of their addresses
+    set still_slow [lmap name [lsort -unique [lmap pin $still_slow {get_full_name $pin}]] {get_pins $name}]
+    puts "eco: [split_slow_leaves $still_slow eco] clock buffers added for slow sinks"
   }
 
   # Repair signal slew with a margin, since the extracted wires of a reroute come out longer than their estimate

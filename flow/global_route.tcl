@@ -69,12 +69,16 @@ estimate_parasitics -global_routing
 # placement repeater place5040, 45 um south over the slice and back (about 190 um of wire): the stage ended with
 # _24963_/A at 501.4 ps on its final routes, and sign-off read 356.2 ps there against 320.
 if {[info exists grt_final_slew_rounds]} {
+  set previous ""
   for {set round 1} {$round <= $grt_final_slew_rounds} {incr round} {
     set slow [sta::max_slew_violation_count]
     puts "route: $slow pins over their slew limits on the final routes, round $round"
-    if {!$slow} {
+    # Stop when a round removed none, since the repair leaves clock nets alone: a rebuild of the eleventh pass's
+    # top ended with two clock buffer inputs over the limit, and its second and third rounds changed nothing
+    if {!$slow || ($previous ne "" && $slow >= $previous)} {
       break
     }
+    set previous $slow
     global_route -start_incremental
     repair_design -slew_margin $grt_slew_margin
     detailed_placement
