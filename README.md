@@ -93,14 +93,18 @@ Open:
   No release run was made of the eleventh pass's commits.
   On this machine the partitions took 2 h 32 min side by side with their sign-offs, and the top's stages
   about 1 h 15 min before its sign-off (`runs/release-1.0.rst`).
-- the top does not rebuild alike across machines: the release run's tree stage read +4.3 ps where the
-  ninth pass's record reads +4.1 ps from the same inputs. On the release run's machine the top repeats
-  (placement byte for byte, the tree stage's log alike; `runs/eleventh-pass.rst`), so the committed views
-  of the top must come from a build on the machine of the release. The partitions rebuild byte for byte.
-- the top's signal slew: one pin at 356.2 ps at SS (`_24963_/A`), on a 97 um net along the channel over
-  `u_slice2` from a placement repeater already in SLVT; the top's ECO stage changes thresholds only, so it
-  cannot resize that driver (`runs/eleventh-pass.rst`). The ninth pass's slow register input and its
-  clock pin slew are gone in the eleventh pass's scratch build.
+- the top does not rebuild alike: across machines the release run's tree stage read +4.3 ps where the
+  ninth pass's record reads +4.1 ps from the same inputs, and on one machine its global-route stage took
+  the port registers' late leaves in the order of their database handles' addresses, which changes from
+  run to run (a rebuild from the same tree database read the port registers 48.9 ps from their mean where
+  the eleventh pass's build read 33.6 ps; `runs/twelfth-pass.rst`). Commit 16ebeb5 takes them in the
+  order of their names; no two builds of that commit have yet been compared. The committed views of the
+  top come from one build of 4e82a5d. The partitions rebuild byte for byte.
+- the top's signal slew: one pin at 356.2 ps at SS (`_24963_/A`) in the eleventh pass's scratch build, on
+  a 97 um net that the global-route stage's last incremental route took 45 um south over `u_slice2` and
+  back, after its last repair. The stage now repairs slew once more after that route (commit 178f080,
+  `runs/twelfth-pass.rst`); no routed top of that flow has been signed off yet. The ninth pass's slow
+  register input and its clock pin slew are gone in the eleventh pass's scratch build.
 - flat timing: hold misses of 0.4 ps (functional) and 12.1 ps (shift) at FF on paths between the levels,
   new with the eleventh pass's build, and 25 budget items. The top registers that capture `u_slice2`'s
   outputs are clocked up to 72 ps after that slice's registers, from the spread of the top tree's branches
