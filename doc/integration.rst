@@ -398,11 +398,14 @@ Open items
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
 checks pass. These items were open when this document was written:
 
-- one release run from an empty build folder: the run at commit 5aab602 signed off both partitions and
-  stopped in the top's global-route stage, so the top's figures here are the ninth pass's,
+- one release run from an empty build folder: the run of commit 178f080 signed off both partitions, and
+  the top, routed clean, failed its check that the committed views equal the rebuilt ones and a pending
+  row that the run made removable, so the top's figures here are still the ninth pass's,
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,
-- the top's clock pin slew (86.2 ps at 14 pins against 60 ps) and signal slew (376.9 ps at one pin
-  against 320 ps), and flat timing's budget items (see Partition budgets),
+- the ninth pass's top clock pin slew (86.2 ps at 14 pins against 60 ps) and signal slew (376.9 ps at
+  one pin against 320 ps), which the release run of 178f080 no longer has, and flat timing's budget
+  items (see Partition budgets), of which that run fails 25, and its shift-mode hold at ``scan_out[0]``
+  (-9.6 ps at FF),
 - the top's hold at FF (+0.36 ps) and its grid's VSS drop (1.998% of the 2%), which leave no margin.

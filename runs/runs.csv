@@ -93,3 +93,4 @@ trial-9,tru,9599fcc,global route,-464.5,-23546.5,not counted,0,not run,not count
 eleventh-1,tru,4e82a5d,sign-off,8.5,0.0,-7.0,0,0,not counted,not counted,scratch build of trial 8's flow with the via strips along the partitions' edges and without the ECO stage's new swaps; sign-off FAIL: hold -7.0 ps at FF; port skew 52.9 ps; slew 356.2 ps at 1 pin; clock slew 43.6 ps; rebuilt against older views
 eleventh-4,tru,4e82a5d,sign-off,22.6,0.0,3.9,0,0,not counted,not counted,the same routed database with the ECO stage of 4e82a5d; sign-off FAIL only on the removable clocks pending row and on rebuilt/levels/record of a scratch folder; OPEN slew 356.2 ps at 1 pin; flat timing hold -0.4 and -12.1 ps and 25 budget items fail
 twelfth-1,tru,178f080,global route,10.6,0.0,not counted,0,not run,not counted,not counted,scratch build of the top on the eleventh pass's copies of the release run's partitions from its tree database: the final slew rounds left 2 clock buffer inputs over 320 ps on the routes; the balancing step took its leaves in another order than the eleventh pass's build; its detailed route was stopped at iteration 0 for a build of 16ebeb5
+twelfth-2,tru,16ebeb5,global route,-5.8,-10.4,not counted,0,not run,not counted,not counted,scratch build of the top from the release run's tree database (equal byte for byte to the eleventh pass's): leaves taken in the order of their names; one final slew round; its committed views are this build's

@@ -138,3 +138,26 @@ its wide multiplexers at the plan's outline and layers (M1 to M6). Nothing in th
 setting that would shorten that; a shorter route needs a larger filter or less logic in it, which the
 locked outline and the frozen RTL do not allow. The whole ``make signoff`` is timed in the release run's
 record, against the 6 hours that a rebuild may take on this machine.
+
+Two builds of the top against the release run
+---------------------------------------------
+
+A second scratch build ran the top of 16ebeb5's flow from the same tree database, while the release run
+of 178f080 built its own top. The release run's placement and tree databases equal the eleventh pass's
+scratch build byte for byte. Its balancing step took the eight leaves in the eleventh pass's order again
+and read the port registers 33.6 ps from their mean; the build of 16ebeb5 took them in the order of their
+names, hung each from the same net as the eleventh pass, and read 33.6 ps as well. Both global-route
+stages ended at ``timing 5_1_grt: WNS -5.8 ps, TNS -10.4 ps``, with the new slew rounds at work once
+(``route: 1 pins over their slew limits on the final routes, round 1``, then 0). Their routes differ
+nonetheless: the detailed routes began from 15,572 and 15,600 vertical wires, and the final netlists
+differ in threshold swaps (``_17867_`` AND3x1 in RVT in the release run, in SLVT in the other). The
+top's Liberty views of the two builds differ; their abstracts are equal.
+
+The release run's top repaired its slow net: its patch stage read ``0 pins over 320 ps at SS, 0 clock
+pins over 60 ps at TT``, and its sign-off passed the electrical check
+(``runs/release-1.0.rst``). Its ``rebuilt`` check failed, since the committed views of the top came from
+the eleventh pass's build: 733 to 739 entries of each Liberty view differ by more than 1% (the
+capacitance of ``mgmt_valid`` 0.9070 against 0.9278 in the FF view).
+
+The views committed with this pass are those of the build of 16ebeb5, whose flow is the flow from this
+pass on; no two builds of that flow have yet been compared.

@@ -10,10 +10,10 @@ eight `fakeregfile_128x64` SRAMs each) and the top logic (`tru`).
 
 ![assembled top: four count slices with their SRAMs in blue, the filter in orange west of the middle band, the top logic in grey east of it, and the top's routes in colour by layer pair](runs/images/tru_top_assembled.png)
 
-The picture is the eleventh pass's routed top (a scratch build of commit 4e82a5d, `runs/eleventh-pass.rst`)
-on its 315.576 x 210.60 um outline, with its partitions drawn as
-their outlines and SRAMs, fill and decap left out (`make readme-image`). The top's routes are green on M2
-and M3, red on M4 and M5 and purple on M6 and M7.
+The picture is the routed top of the release run of commit 178f080 (`runs/release-1.0.rst`) on its
+315.576 x 210.60 um outline, with its partitions drawn as their outlines and SRAMs, fill and decap left
+out (`make readme-image`). The top's routes are green on M2 and M3, red on M4 and M5 and purple on M6 and
+M7.
 
 The specification (*Translation retirement unit: specification*), the interface
 (*Translation retirement unit: interface*), the integration notes and the design review are in `doc/`.
@@ -21,26 +21,27 @@ The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The release run (one `make signoff`
-from a clean clone of commit 5aab602 and an empty build folder, `runs/release-1.0.rst`) ran for 2 h 40 min:
-`tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed, their committed views equal to
-the rebuilt ones), and the top's global-route stage stopped with DPL-0036 on five repair buffers that found
-no free site, so the top got no verdict and the project's checks did not run. The top's tree stage did not
-repeat the ninth pass's on that run, though none of its inputs had changed. The flow now legalizes such
-cells again within a wider window, which let that stage go on in a scratch run on the release run's tree
-database.
+The design is not signed off, and release 1.0 has not been made. The release run of record is one
+`make signoff` from a clean clone of commit 178f080 and an empty build folder (`runs/release-1.0.rst`):
 
-The eleventh pass changed the top's flow (commits b775e6e and 4e82a5d, `runs/eleventh-pass.rst`) and built
-the top from it in a scratch folder on the release run's partitions: it routed clean, and its sign-off there
-passed slack (setup +22.6 ps, hold +3.9 ps), every clock item (clock slew 43.6 ps, port registers 44.2 ps
-from their mean at SS and 49.7 ps at FF) and DRC, and left one slow net (356.2 ps at `_24963_/A`, on the pending list); `levels` and
-`record` cannot pass in a scratch folder, and no release run was made of that commit. The top's committed
-views come from that build. Flat timing on its netlists passes setup and fails hold by 0.4 and 12.1 ps at FF
-and 25 budget items; the project's other checks pass.
+- `tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed, their committed views equal
+  to the rebuilt ones byte for byte);
+- the top routed clean and did not read SIGNOFF PASS. Its `rebuilt` check failed, since the committed
+  views of the top came from the eleventh pass's build and the top does not yet rebuild alike (below).
+  Its `electrical` check failed only on the pending row of the slow net that this run repaired, which
+  was therefore no longer needed. Its slack, clocks, IR, LVS, routing, bench, gate-level and mutant checks
+  passed. Its sign-off had not ended when this page was last written, so its DRC, levels and record
+  checks and its verdict line are not given here;
+- the project's checks on its final netlists passed (SLVT share, outline, channels, starting
+  utilization, scan shift, four-state reset, idle power), except flat timing: hold -9.6 ps in the shift
+  mode at FF and 25 budget items.
 
-The top's figures below are that scratch build's (commit 4e82a5d, the fourth round in
-`runs/eleventh-pass.rst`), not a release run's. The partitions' figures are the release run's (commit
-5aab602), which equal the ninth pass's. The bench's figures do not change with the layout.
+Commit 16ebeb5 takes the leaves of the top's balancing step in the order of their names, and the views of the top committed now come from a
+scratch build of that flow (`runs/twelfth-pass.rst`). The slow net's pending row is gone from the list.
+
+The top's figures below are the eleventh pass's scratch build's (commit 4e82a5d, the fourth round in
+`runs/eleventh-pass.rst`) except where a row names the release run of 178f080. The partitions' figures
+are those of both release runs, which are equal. The bench's figures do not change with the layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,20 +61,20 @@ The top's figures below are that scratch build's (commit 4e82a5d, the fourth rou
 | port budgets, 400 ps west and 550 ps south | met | in the top's setup and hold above | `tru` slack check |
 | port register skew at SS | within 50 ps of the mean | slice 14.3 ps, filter 32.1 ps, top 44.2 ps (47.5 ps at TT, 49.7 ps at FF) | sign-off of each level |
 | clock pin slew at TT | at most 60 ps | slice 20.5 ps, filter 34.9 ps, top 43.6 ps | sign-off of each level |
-| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps, top 356.2 ps at 1 pin, open | sign-off of each level |
+| signal slew at SS | at most 320 ps | slice 271.1 ps, filter 299.5 ps; top: no pin over 320 ps in the release run of 178f080 (356.2 ps at 1 pin in the eleventh pass's build) | sign-off of each level, `electrical` |
 | signal layers | slice M1 to M5, filter M1 to M6, top M1 to M7 | pass at every level | routing check of each level |
 | SLVT share | at most 28% per level | slice 1.0%, filter 3.8%, top 2.5% | `make slvt` |
 | static IR drop inside a partition (estimate) | at most 1% | slice 0.83%, filter 0.37% | sign-off of each partition |
 | static IR drop in the top grid (estimate) | at most 2% | 1.96% (the worst rail) | `tru` ir check |
 | idle standard-cell power | at most 15% of sustained | 10.1% (4.236 over 42.135 mW) | `make idle-power` |
-| flat timing across the levels, both modes | at least 0 | setup +17.0 ps at SS; hold -0.4 ps (functional) and -12.1 ps (shift) at FF, open | `make flat-timing` |
-| partition budgets in every placed copy | every item met | 25 items fail, open | `make flat-timing` |
+| flat timing across the levels, both modes | at least 0 | release run of 178f080: setup +17.0 ps at SS; hold +0.3 ps (functional) and -9.6 ps (shift) at FF, open | `make flat-timing` |
+| partition budgets in every placed copy | every item met | release run of 178f080: 25 items fail, open | `make flat-timing` |
 | scan shift through every chain | every chain | pass, 27,119 flops on 24 chains | `make scan-sim` |
 | four-state reset, control outputs | none unknown | none of 99 unknown | `make reset-sim` |
 | DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | `runs/coverage.rst` |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | `runs/mutants.rst` |
-| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not met: the release run at 5aab602 gave slice PASS and filter PASS, and the top stopped in global route with no verdict; a scratch build of 4e82a5d's top left one slow net open, with no release run of that commit | `make signoff`, `runs/release-1.0.rst`, `runs/eleventh-pass.rst` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level | not met: the release run of 178f080 gave slice PASS and filter PASS, and the top failed its rebuilt check and a pending row that the run made removable | `make signoff`, `runs/release-1.0.rst` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -82,34 +83,31 @@ Closed: the specification and the review table, two Murphi models (no error foun
 model, full-size RTL of every level (frozen), the bench (twelve runs, all passing), mutants and coverage
 in CI at every level, constraints for both modes at every level, the flow from synthesis to GDS and the
 hand-off views at every level, the outline at 1.5:1 inside the specification's area, both partitions
-signed off on it, the top routed on it with setup, hold, port skew, drop, DRC and LVS passing, and the
+signed off on it, the top routed on it with setup, hold, port skew, slew, drop and LVS passing, and the
 project's own checks (SLVT share, channels and starting utilization, scan shift, four-state reset, idle
-power, flat setup; flat hold passed on the ninth pass and misses on the eleventh), each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
+power, flat setup; flat hold passes in the functional mode and misses in the shift mode), each seen to fail on a bad input (`make physical-cases`, `make sim-cases`).
 
 Open:
 
-- release 1.0: the release run at 5aab602 signed off both partitions and stopped in the top's global-route
-  stage (DPL-0036), so one `make signoff` from an empty build folder has not yet given every level a verdict.
-  No release run was made of the eleventh pass's commits.
-  On this machine the partitions took 2 h 32 min side by side with their sign-offs, and the top's stages
-  about 1 h 15 min before its sign-off (`runs/release-1.0.rst`).
-- the top does not rebuild alike: across machines the release run's tree stage read +4.3 ps where the
-  ninth pass's record reads +4.1 ps from the same inputs, and on one machine its global-route stage took
-  the port registers' late leaves in the order of their database handles' addresses, which changes from
-  run to run (a rebuild from the same tree database read the port registers 48.9 ps from their mean where
-  the eleventh pass's build read 33.6 ps; `runs/twelfth-pass.rst`). Commit 16ebeb5 takes them in the
-  order of their names; no two builds of that commit have yet been compared. The committed views of the
-  top come from one build of 4e82a5d. The partitions rebuild byte for byte.
-- the top's signal slew: one pin at 356.2 ps at SS (`_24963_/A`) in the eleventh pass's scratch build, on
-  a 97 um net that the global-route stage's last incremental route took 45 um south over `u_slice2` and
-  back, after its last repair. The stage now repairs slew once more after that route (commit 178f080,
-  `runs/twelfth-pass.rst`); no routed top of that flow has been signed off yet. The ninth pass's slow
-  register input and its clock pin slew are gone in the eleventh pass's scratch build.
-- flat timing: hold misses of 0.4 ps (functional) and 12.1 ps (shift) at FF on paths between the levels,
-  new with the eleventh pass's build, and 25 budget items. The top registers that capture `u_slice2`'s
-  outputs are clocked up to 72 ps after that slice's registers, from the spread of the top tree's branches
-  along the channels; padding the partitions' clock pins to one arrival brought the means together but
-  not the latest (`runs/eleventh-pass.rst`, trial 6).
+- release 1.0: the release run of 178f080 signed off both partitions; the top failed its `rebuilt` check
+  and the pending row of its repaired slow net. On this machine the partitions took about 3 h side by
+  side with their sign-offs, slowed by scratch runs beside them, and the top's stages 1 h 23 min before
+  its sign-off (`runs/release-1.0.rst`).
+- the top does not yet rebuild alike: across machines the first release run's tree stage read +4.3 ps
+  where the ninth pass's record reads +4.1 ps from the same inputs, and on one machine its global-route
+  stage took the port registers' late leaves in the order of their database handles' addresses, which
+  changes from run to run (a rebuild from the same tree database read the port registers 48.9 ps from
+  their mean where the eleventh pass's build read 33.6 ps; `runs/twelfth-pass.rst`). Commit 16ebeb5 takes
+  them in the order of their names. The committed views of the top come from one scratch build of that
+  flow; no two builds of it have yet been compared. The partitions rebuild byte for byte.
+- flat timing: hold misses by 9.6 ps in the shift mode at FF, from the last scan register of chain 0 to
+  `scan_out[0]`, and 25 budget items fail. The top's tree clocks the registers that capture the
+  partitions' outputs late against the partitions' registers, about 135 ps at FF on the worst path, since
+  its branches along the channels are slowed by wire, which falls less from SS to FF than the partitions'
+  trees do (`runs/twelfth-pass.rst`). Neither a tree balanced at both corners nor budgets derived again
+  from the built trees has been run.
+- the filter's detailed route is the longest stage (1 h 42 min on 10 threads alone, 2 h 15 min beside the
+  scratch runs): it carries two and a half times the slice's wire on the same area (`runs/twelfth-pass.rst`).
 - thin margins: the filter's setup (+0.46 ps), the top's port register skew at FF (49.7 of 50 ps), the
   top's hold (+3.9 ps at FF) and the top grid's drop (1.96% against 2%).
 - eight shootdowns in flight: `CONTEXTS` is 6, chosen from the first synthesis as the value nearest the
