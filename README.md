@@ -30,8 +30,9 @@ The design is not signed off, and release 1.0 has not been made. The release run
   views of the top came from the eleventh pass's build and the top does not yet rebuild alike (below).
   Its `electrical` check failed only on the pending row of the slow net that this run repaired, which
   was therefore no longer needed. Its slack, clocks, IR, LVS, routing, bench, gate-level and mutant checks
-  passed. Its sign-off had not ended when this page was last written, so its DRC, levels and record
-  checks and its verdict line are not given here;
+  passed, and so did DRC, levels, goals and record: `SIGNOFF FAIL tru (not signed off): 29 passed;
+  failed: electrical, rebuilt`. A second sign-off of the same build from a commit with that pending row
+  alone removed read `30 passed; failed: rebuilt`;
 - the project's checks on its final netlists passed (SLVT share, outline, channels, starting
   utilization, scan shift, four-state reset, idle power), except flat timing: hold -9.6 ps in the shift
   mode at FF and 25 budget items.
