@@ -79,6 +79,10 @@ module tru
   logic [CFG_W-1:0] cfg_data;
   logic [3:0] wake_slice;
   logic [4:0] sts_busy;
+  logic [CONTEXTS-1:0] sts_allocated;
+  logic sts_configured;
+  logic [CONTEXTS-1:0] allocated_q;
+  logic configured_q;
   logic [3:0] sts_init_done;
   logic [3:0][1:0] err_parity;
   logic [3:0][1:0] err_underflow;
@@ -87,8 +91,6 @@ module tru
   logic [3:0] rsp_ready;
   logic [3:0] rsp_taken;
   logic [3:0][63:0] rsp_msg;
-  logic [3:0] arrival_valid;
-  logic [3:0][FRS_W-1:0] arrival_data;
   logic [1:0][CONTEXTS-1:0] pair_done;
   logic [1:0][CONTEXTS-1:0] pair_gen;
   logic [1:0][CONTEXTS-1:0] pair_zero;
@@ -216,8 +218,23 @@ module tru
     .cfg_data(cfg_data),
     .wake_slice(wake_slice),
     .sts_busy(sts_busy[4]),
+    .sts_allocated(sts_allocated),
+    .sts_configured(sts_configured),
     .sts_run(run_q)
   );
+
+  // capture the filter's allocations and finished configurations
+  // A pulse is taken only in the cycle after the filter's gate was open, so that a pulse held by a stopped
+  // clock counts once.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      allocated_q <= '0;
+      configured_q <= 1'b0;
+    end else begin
+      allocated_q <= sts_allocated & {CONTEXTS{gate_opened[4]}};
+      configured_q <= sts_configured && gate_opened[4];
+    end
+  end
 
   // count slices
 
@@ -343,9 +360,7 @@ module tru
     .response_credit(response_credit),
     .lane_taken(rsp_taken),
     .lane_valid(rsp_valid_q),
-    .lane_msg(rsp_msg),
-    .arrival_valid(arrival_valid),
-    .arrival_data(arrival_data)
+    .lane_msg(rsp_msg)
   );
 
   assign rsp_ready = {rsp3_ready, rsp2_ready, rsp1_ready, rsp0_ready};
@@ -375,8 +390,7 @@ module tru
   tru_context u_context (
     .clk(clk),
     .rst_n(rst_n_q),
-    .arrival_valid(arrival_valid),
-    .arrival_data(arrival_data),
+    .allocated(allocated_q),
     .lane_taken(rsp_taken),
     .lane_msg(rsp_msg),
     .pair_done(pair_done),
@@ -414,8 +428,7 @@ module tru
     .initialized(run_q),
     .config_offered(config_offered),
     .filter_ready(lane_ready),
-    .arrival_valid(arrival_valid),
-    .arrival_data(arrival_data),
+    .configured(configured_q),
     .cfg(cfg_q),
     .state(context_state),
     .failed(context_failed),

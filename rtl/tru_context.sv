@@ -5,8 +5,7 @@ module tru_context
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic [3:0]                    arrival_valid,
-  input  logic [3:0][FRS_W-1:0]         arrival_data,
+  input  logic [CONTEXTS-1:0]           allocated,
   input  logic [3:0]                    lane_taken,
   input  logic [3:0][63:0]              lane_msg,
   input  logic [1:0][CONTEXTS-1:0]      pair_done,
@@ -42,8 +41,6 @@ module tru_context
   logic [CONTEXTS-1:0] done_next;
   logic [CONTEXTS-1:0] failed_next;
 
-  logic [3:0] arrival_accept;
-  logic [3:0][CTX_W-1:0] arrival_context;
   logic [3:0] leaving_accept;
   logic [3:0][CTX_W-1:0] leaving_context;
   logic [3:0] left_accept;
@@ -55,12 +52,7 @@ module tru_context
   logic [CONTEXTS-1:0] all_zero;
   logic [CONTEXTS-1:0] any_failed;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_arrival
-    frs_t arrival;
-
-    assign arrival = frs_t'(arrival_data[lane]);
-    assign arrival_accept[lane] = arrival_valid[lane] && arrival.opcode == OP_KILL && arrival.status == ST_ACCEPT;
-    assign arrival_context[lane] = arrival.ctx;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_leaving
     assign leaving_accept[lane] = lane_taken[lane]
         && lane_msg[lane][RSP_OPCODE_LSB +: 4] == OP_KILL
         && lane_msg[lane][RSP_STATUS_LSB +: 4] == ST_ACCEPT;
@@ -89,17 +81,15 @@ module tru_context
   assign all_zero = pair_zero[0] & pair_zero[1];
   assign any_failed = pair_failed[0] | pair_failed[1];
 
-  // watch kill accepts reach the merge and leave on a lane
-  // An allocation is learned when its accept reaches the merge, and the generation toggles with it,
-  // so the top follows the filter's allocator exactly.
+  // take allocations from the filter and watch kill accepts leave on a lane
+  // The filter reports an allocation as it queues the kill's response, and the generation toggles with it,
+  // so the top follows the filter's allocator exactly whatever the response lanes do.
+  assign allocate = allocated;
+
   always_comb begin
-    allocate = '0;
     delivered = '0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-        if (arrival_accept[lane] && arrival_context[lane] == CTX_W'(context_index)) begin
-          allocate[context_index] = 1'b1;
-        end
         if (left_accept[lane] && left_context[lane] == CTX_W'(context_index)) begin
           delivered[context_index] = 1'b1;
         end

@@ -64,6 +64,8 @@ module tru_filter
   output logic [CFG_W-1:0] cfg_data,
   output logic [3:0] wake_slice,
   output logic sts_busy,
+  output logic [CONTEXTS-1:0] sts_allocated,
+  output logic sts_configured,
   input  logic sts_run
 );
 
@@ -542,6 +544,31 @@ module tru_filter
       .count(response_count[i]),
       .busy(response_busy[i])
     );
+  end
+
+  // Report allocations and finished configurations
+  // Both are sent as their responses are queued, so that the top learns of them whatever the response lanes do.
+  logic [CONTEXTS-1:0] allocated_next;
+
+  always_comb begin
+    frs_t response;
+    allocated_next = '0;
+    for (int i = 0; i < LANES; i++) begin
+      response = frs_t'(decoded_response[i]);
+      if (processed[i] && decoded_respond[i] && response.opcode == OP_KILL && response.status == ST_ACCEPT) begin
+        allocated_next[response.ctx] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      sts_allocated <= '0;
+      sts_configured <= 1'b0;
+    end else begin
+      sts_allocated <= allocated_next;
+      sts_configured <= config_done;
+    end
   end
 
   // Count queue writes still in flight

@@ -15,9 +15,7 @@ module tru_merge
   output logic [3:0]            response_credit,
   input  logic [3:0]            lane_taken,
   output logic [3:0]            lane_valid,
-  output logic [3:0][63:0]      lane_msg,
-  output logic [3:0]            arrival_valid,
-  output logic [3:0][FRS_W-1:0] arrival_data
+  output logic [3:0][63:0]      lane_msg
 );
 
   logic [7:0][RES_W-1:0] result_data_q;
@@ -93,8 +91,5 @@ module tru_merge
       .response_credit(response_credit[lane])
     );
   end
-
-  assign arrival_valid = response_valid_q;
-  assign arrival_data = response_data_q;
 
 endmodule

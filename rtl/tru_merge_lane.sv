@@ -73,26 +73,30 @@ module tru_merge_lane
   assign load = !valid || taken;
 
   // queue slice pipe results
-  // Every arrival is queued, so that only registers feed the arbiter and the select.
+  // An arrival at an empty queue bids from its capture register in the cycle it arrives, which keeps the
+  // grant path within its cycle budget. Every arrival is also written into the queue and is popped there
+  // when it is sent at once, so that the queue's pointers and count step on registers alone.
   for (genvar pipe = 0; pipe < 8; pipe++) begin : g_pipe
     logic [RES_CREDITS-1:0] read_select;
     logic [RES_CREDITS-1:0][ENTRY_W-1:0] entries;
+    entry_t queued;
 
     // drop the lane field, which the queue implies
     assign arriving[pipe] = result_data[pipe][ENTRY_W-1:0];
 
-    assign request[pipe] = queue_available[pipe];
+    assign request[pipe] = queue_available[pipe] || result_valid[pipe];
     assign queue_pop[pipe] = fire[pipe];
 
     // read the queue head ahead of the grant
     // The head does not wait for the grant, so that the grant drives one AND-OR term per source.
     always_comb begin
-      head[pipe] = '0;
+      queued = '0;
       for (int entry = 0; entry < RES_CREDITS; entry++) begin
         if (read_select[entry]) begin
-          head[pipe] = head[pipe] | entry_t'(entries[entry]);
+          queued = queued | entry_t'(entries[entry]);
         end
       end
+      head[pipe] = queue_available[pipe] ? queued : entry_t'(arriving[pipe]);
     end
 
     // take the granted head, with no count for a refused grant

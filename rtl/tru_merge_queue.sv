@@ -31,13 +31,14 @@ module tru_merge_queue #(
 
   // rotate the read pointer
   // pop comes from the lane's arbiter late in the cycle, too late for a clock gate's enable. The pointer
-  // is therefore enabled while the queue holds an entry, and its step is written as gates rather than a
-  // multiplexer, so that synthesis keeps that enable.
+  // is therefore enabled while the queue holds or takes an entry, and its step is written as gates rather
+  // than a multiplexer, so that synthesis keeps that enable. An entry that is popped as it is pushed steps
+  // both pointers.
   assign read_next = ({read_select[DEPTH-2:0], read_select[DEPTH-1]} & {DEPTH{pop}})
       | (read_select & {DEPTH{!pop}});
 
   always_ff @(posedge clk) begin
-    if (!rst_n || available) begin
+    if (!rst_n || available || push) begin
       read_select <= rst_n ? read_next : DEPTH'(1);
     end
   end

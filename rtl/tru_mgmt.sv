@@ -16,8 +16,7 @@ module tru_mgmt
   input  logic                          initialized,
   input  logic [3:0]                    config_offered,
   input  logic [3:0]                    filter_ready,
-  input  logic [3:0]                    arrival_valid,
-  input  logic [3:0][FRS_W-1:0]         arrival_data,
+  input  logic                          configured,
   input  logic [CFG_W-1:0]              cfg,
   input  logic [CONTEXTS-1:0][1:0]      state,
   input  logic [CONTEXTS-1:0]           failed,
@@ -69,7 +68,6 @@ module tru_mgmt
   logic total_read;
   logic [SUM_W-1:0] total_sum;
   cfg_t config_value;
-  logic [3:0] config_finished;
 
   // register the request
   always_ff @(posedge clk) begin
@@ -149,21 +147,13 @@ module tru_mgmt
     end
   end
 
-  // track configurations between acceptance and response
-  for (genvar lane = 0; lane < 4; lane++) begin : g_arrival
-    frs_t arrival;
-
-    assign arrival = frs_t'(arrival_data[lane]);
-    assign config_finished[lane] = arrival_valid[lane] && arrival.opcode == OP_CONFIG;
-  end
-
+  // track configurations between acceptance and the queueing of their responses
   always_comb begin
     configs_started = '0;
-    configs_finished = '0;
     for (int lane = 0; lane < 4; lane++) begin
       configs_started = configs_started + 3'(config_offered_q[lane] && filter_ready_q[lane]);
-      configs_finished = configs_finished + 3'(config_finished[lane]);
     end
+    configs_finished = 3'(configured);
   end
 
   always_ff @(posedge clk) begin
