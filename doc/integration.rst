@@ -10,11 +10,9 @@ to place the two units, feed their clock, reset and supplies, and time their por
 carry is specified in *Translation retirement unit: interface*, and the structure behind them in
 *Translation retirement unit: specification*.
 
-The figures below come from the ninth pass's build: the top of commit cbbd10b and the partitions of
-commit ce8341a, which that commit's flow rebuilds unchanged (the release run at 5aab602 rebuilt them byte
-for byte). They do not yet come from one release run, since that run's top stopped before routing.
-Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW taken for each SRAM (see
-`Typical-only SRAM model`_).
+The figures below come from the release run of record, described in *Release 1.0 runs*, section
+"Run at commit 178f080". Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW
+taken for each SRAM (see `Typical-only SRAM model`_).
 
 Outline and pins
 ================
@@ -115,11 +113,11 @@ the top logic. The top's registers are balanced to the partitions' trees.
      - SS
      - FF
    * - insertion delay, ``clk`` pin to the mean of the 276 port registers
-     - 466.9 ps
-     - 286.9 ps
+     - 466.1 ps
+     - 286.4 ps
    * - port register skew, worst register from that mean (limit 50 ps)
      - 42.8 ps
-     - 23.4 ps
+     - 48.7 ps
 
 Every port budget below counts from the mean clock arrival at the port registers, not from the
 ``clk`` pin. Your clock to the unit must therefore arrive that insertion delay earlier than at the
@@ -198,30 +196,27 @@ sign-off workload with each SRAM taken at 3 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 40 20
 
    * - Figure
-     - VDD
-     - VSS
+     - Value
      - Share
-   * - current of one unit (estimate)
+   * - current of one unit on each rail (estimate)
      - about 444 mA (311.0 mW over 0.7 V)
-     - about 444 mA
      -
-   * - drop in the top grid (estimate)
-     - 1.20%
-     - 2.00% (1.998%)
+   * - drop in the top grid, worse rail (estimate)
+     - 1.961% (13.7 mV)
      - 2%
    * - drop inside a slice (estimate)
-     - 0.83%
-     - 0.52%
+     - 0.83% on VDD, 0.52% on VSS
      - 1%
    * - drop inside the filter (estimate)
-     - 0.37%
-     - 0.31%
+     - 0.37% on VDD, 0.31% on VSS
      - 1%
 
-The partitions' figures are their own sign-off's worst drop over both rails.
+The partitions' figures come from their own sign-off. The release run reports no power figure, so
+the current comes from the power in the sign-off record, which that run's record check matched
+within 2%.
 
 Port budgets
 ============
@@ -284,15 +279,36 @@ pins, 20 ps of clock OCV below the root gates and 55 ps of margin.
 
 The minimum delays come from the earliest placed copy at FF (flat timing of every level's placement
 with an ideal clock): the slices' earliest input arrived at 47.2 ps, the filter's at 10.8 ps, and the
-outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture a slice's
-outputs are clocked up to 54 ps after the slice's boundary registers, and the top's request registers
-at the west edge ahead of the filter's mean, so flat timing on the final netlists finds budget items
-that these figures do not cover (26 items failed on the ninth pass's final netlists, where the top clocks
-``u_slice2`` and ``u_slice3`` 24 ps before ``u_slice0`` and ``u_slice1``). Budgets that cover the built trees (slice
-inputs 0 and outputs -65 ps, filter inputs -25 and outputs -40 ps) were tried and could not be met
-inside the partitions, whose registers behind those ports keep too little setup slack under the
-775 ps budget for the extra hold delay. Until the top balances those registers to the partitions'
-boundary registers, treat the minimum budgets as open.
+outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture the
+partitions' outputs are clocked late against the partitions' boundary registers, and the top's
+request registers at the west edge ahead of the filter's mean, so flat timing on the final netlists
+finds budget items that these figures do not cover. In the release run 25 items fail. The worst of
+each kind are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Budget item
+     - Worst in the release run
+     - Constraint
+   * - slice minimum output delay
+     - -49.1 ps needed (``u_slice2``, FF)
+     - -3 ps
+   * - slice minimum input delay
+     - 5.1 ps arrival (``u_slice0``, FF)
+     - 20 ps
+   * - filter minimum input delay
+     - -24.8 ps arrival (``req2_msg``, SS)
+     - 10 ps
+   * - slice maximum input delay, shift mode (``scan_in``)
+     - 844.9 ps arrival (``u_slice0``, SS)
+     - 775 ps
+
+Budgets that cover the built trees (slice inputs 0 and outputs -65 ps, filter inputs -25 and
+outputs -40 ps) were tried and could not be met inside the partitions, whose registers behind those
+ports keep too little setup slack under the 775 ps budget for the extra hold delay. Until the top balances
+those registers to the partitions' boundary registers, treat these budgets as open.
 
 Scan
 ====
@@ -327,8 +343,8 @@ The 27,119 flops load in 1,877 shift cycles, 18.8 us at 100 MHz. ``scan_en`` hig
 shift path of every flop and opens every clock gate, whose test enable it drives. The ``shift``
 mode times the unit at a 10 ns period with the same port budgets and ``scan_en`` held at 1, and the
 functional mode holds it at 0. Neither mode times a change of ``scan_en``, so you must change it
-only while no capture is under way. The shift simulation through every chain of the rebuild's
-netlists gives a pass through all 24 chains, 27,119 flops, on the ninth pass's final netlists.
+only while no capture is under way. The shift simulation through every chain passes on the release
+run's final netlists, at every level and flat.
 
 Views
 =====
@@ -396,16 +412,15 @@ Open items
 ==========
 
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
-checks pass. These items were open when this document was written:
+checks pass. These items are open:
 
-- one release run from an empty build folder: the run of commit 178f080 signed off both partitions, and
-  the top, routed clean, failed its check that the committed views equal the rebuilt ones and a pending
-  row that the run made removable, so the top's figures here are still the ninth pass's,
+- the top's sign-off: in the release run both partitions read SIGNOFF PASS, and the top, routed
+  clean, failed its check that the committed views equal the rebuilt ones, since the top does not yet
+  rebuild alike, and a pending row that the run made removable,
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,
-- the ninth pass's top clock pin slew (86.2 ps at 14 pins against 60 ps) and signal slew (376.9 ps at
-  one pin against 320 ps), which the release run of 178f080 no longer has, and flat timing's budget
-  items (see Partition budgets), of which that run fails 25, and its shift-mode hold at ``scan_out[0]``
-  (-9.6 ps at FF),
-- the top's hold at FF (+0.36 ps) and its grid's VSS drop (1.998% of the 2%), which leave no margin.
+- flat timing's budget items (see `Partition budgets`_) and its shift-mode hold at ``scan_out[0]``,
+  which misses by 9.6 ps at FF in the release run,
+- thin margins: the top's hold at FF (+4.5 ps in both modes), its port register skew at FF (see
+  `Clock`_) and its grid's drop (see `Power grid`_).

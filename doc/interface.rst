@@ -367,21 +367,21 @@ A kill's context goes through four states, which ``CTX_STATE`` shows.
 
 An active context completes when every slice has scanned its range and either no reference
 remains in the range, or a parity error was found in the range (a scan read a bad count, or a
-release found one). It then moves to reported, its bit is set in the pending done mask (and in
-the failed mask if it failed), and ``cpl_valid`` stays high while the mask is nonzero. Contexts
-that complete while ``cpl_valid`` waits are added to the same message. The value of ``cpl_msg`` at
-the transfer is the one delivered, and the contexts it names move to closed. A context that
-completes at the transfer edge goes into the next message. Each allocation of a context completes
-exactly once.
+release found one). A context completes whether or not its kill's accept response has been
+delivered, so the completion may come first, for example while that lane's ``rspN_ready`` is low.
+The context then moves to reported, its bit is set in the pending done mask (and in the failed
+mask if it failed), and ``cpl_valid`` stays high while the mask is nonzero. Contexts that complete
+while ``cpl_valid`` waits are added to the same message. The value of ``cpl_msg`` at the transfer
+is the one delivered, and the contexts it names move to closed. A context that completes at the
+transfer edge goes into the next message. Each allocation of a context completes exactly once.
 
 A context, and its range, stays allocated after its completion is delivered, and grants into the
 range are still refused KILLED. It is freed only when you write its bit to ``CTX_FREE`` while it is
 closed, and only once the accept response of the kill that took it has been delivered on its lane.
-``CTX_STATE`` reads closed until both have happened. The completion may be delivered before the
-kill's accept response, for example while that lane's ``rspN_ready`` is low. Within 24 cycles of
-the later of the two events the context is free everywhere, and ``CTX_STATE`` reads 0. In those 24
-cycles a kill may or may not be given the context, and a grant into the old range may be refused
-KILLED or treated as outside it.
+``CTX_STATE`` reads closed until both have happened. Within 24 cycles of the later of the two
+events the context is free everywhere, and ``CTX_STATE`` reads 0. In those 24 cycles a kill may or
+may not be given the context, and a grant into the old range may be refused KILLED or treated as
+outside it.
 
 Management registers
 ====================
@@ -426,7 +426,8 @@ writes. Writes to read-only registers are ignored, and bits not listed read 0.
      - CTX_STATE
      - RO
      - 0
-     - [2c+1:2c] state of context *c*
+     - [2c+1:2c] state of context *c*. A read accepted within 3 cycles after a kill may still
+       show its context free.
    * - 0x014
      - CTX_FREE
      - WO
@@ -457,7 +458,8 @@ writes. Writes to read-only registers are ignored, and bits not listed read 0.
      - TOTAL[c]
      - RO
      - 0
-     - [28:0] sum of the four slice totals of context *c*
+     - [28:0] sum of the four slice totals of context *c*. Reads 0 for *c* at or above the number
+       of contexts.
 
 STATUS[0] reads 1 whenever you can read it, because ``mgmt_ready`` stays low until initialization
 is done. STATUS[1] is 1 from the second cycle after a CONFIG is accepted until its response is
@@ -471,8 +473,8 @@ once it is free, the value is not specified.
 An error event and a clearing write to ``ERR_STATUS`` that reach the counter in the same cycle are
 applied clear first, so no error is lost. Seen from the ports, an error from a release accepted in
 the cycle of the clearing write or later is always counted after the clear. One from a release
-accepted earlier is counted before the clear if the lanes were idle for at least 20 cycles in
-between, and may fall on either side otherwise.
+accepted earlier is counted before the clear if no message was accepted and no response was
+waiting for at least 20 cycles in between, and may fall on either side otherwise.
 
 Configuration
 =============
@@ -644,8 +646,9 @@ Latency and rate
      - no other request in flight, every scan of the range done, ``cpl_ready`` high
    * - sustained rate, grant and release messages accepted per cycle
      - at least 4.0
-     - uniformly spread pages, equal numbers of grants and releases, eight shootdowns in flight,
-       every ``rspN_ready`` and ``cpl_ready`` high
+     - each message's page drawn independently and uniformly, and each release returning a
+       reference chosen at random among all that are held, with equal numbers of grants and
+       releases, eight shootdowns in flight and every ``rspN_ready`` and ``cpl_ready`` high
 
 Scans share their pipe with updates. While a pipe has a scan pending and updates waiting, it
 still takes a scan slot in at least one of every four cycles while its input queue holds at most

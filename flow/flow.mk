@@ -96,7 +96,7 @@ views_extra_tru_slice :=
 views_extra_tru_filter :=
 views_extra_tru := $(foreach level,$(PARTITIONS),$(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib))
 
-# The top's tree balances to the partitions' latencies at both corners
+# The top's tree balances to the partitions' latencies at FF, and reports them at SS
 route_extra_tru_slice :=
 route_extra_tru_filter :=
 route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib build/$(level)/views/$(level)_SS.latency \
