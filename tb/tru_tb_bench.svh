@@ -121,6 +121,7 @@
   bit mgmt_busy = 0;
   int mgmt_next_id = 1;
   logic [31:0] mgmt_result [int];
+  longint mgmt_accepted [int];
   typedef struct {
     longint due;
     int id;
@@ -153,6 +154,9 @@
   logic cpl_valid_previous = 0;
   logic cpl_ready_previous = 0;
   logic [63:0] cpl_msg_previous;
+
+  // first cycle of each lane's waiting response
+  longint rsp_shown_cycle [LANES];
 
   // window counters for throughput
   bit window_open = 0;
@@ -435,10 +439,12 @@
 
       // check responses
       for (int l = 0; l < LANES; l++) begin
+        if (vif.rsp_valid[l] && !(rsp_valid_previous[l] && !rsp_ready_previous[l]))
+          rsp_shown_cycle[l] = cycle;
         if (vif.rsp_valid[l] && vif.rsp_ready[l] && l == departure_lane)
           departures.push_back(vif.rsp_msg[l][23:8]);
         if (vif.rsp_valid[l] && vif.rsp_ready[l])
-          check_response(l, vif.rsp_msg[l]);
+          check_response(l, vif.rsp_msg[l], rsp_shown_cycle[l]);
       end
 
       // check completions
@@ -505,6 +511,7 @@
           mgmt_result[mgmt_current.id] = '0;
         end else begin
           read_t entry;
+          mgmt_accepted[mgmt_current.id] = cycle;
           entry.due = cycle + 2;
           entry.id = mgmt_current.id;
           entry.addr = mgmt_current.addr;
@@ -669,6 +676,24 @@
     tick();
   endtask
 
+  // wait until the queued requests are accepted, and give the cycle of the last acceptance
+  task wait_accepted(output longint accepted, input int limit = 2000);
+    longint start;
+    phase = "wait_accepted";
+    start = cycle;
+    accepted = -1;
+    while (bundle_queue.size() > 0 || pending != '0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("requests not accepted within %0d cycles (reqN_ready=%0d)", limit, vif.req_ready[0]));
+        bundle_queue.delete();
+        pending = '0;
+        return;
+      end
+      tick();
+    end
+    accepted = accepted_cycle_last;
+  endtask
+
   // wait until every response, read and due completion has left
   task wait_quiet(int limit = 4000);
     longint start;
@@ -706,6 +731,29 @@
       tick();
     data = mgmt_result[id];
     mgmt_result.delete(id);
+    mgmt_accepted.delete(id);
+  endtask
+
+  // read one register in each of a run of cycles, noting the cycle that accepted each read
+  longint series_accepted [$];
+  logic [31:0] series_values [$];
+
+  task read_each_cycle(logic [11:0] addr, int reads);
+    int first;
+    phase = "read_each_cycle";
+    series_accepted.delete();
+    series_values.delete();
+    first = mgmt_next_id;
+    for (int i = 0; i < reads; i++)
+      mgmt_queue.push_back('{0, addr, '0, mgmt_next_id++});
+    for (int id = first; id < first + reads; id++) begin
+      while (!mgmt_result.exists(id))
+        tick();
+      series_accepted.push_back(mgmt_accepted.exists(id) ? mgmt_accepted[id] : -1);
+      series_values.push_back(mgmt_result[id]);
+      mgmt_result.delete(id);
+      mgmt_accepted.delete(id);
+    end
   endtask
 
   task mgmt_check(logic [11:0] addr);

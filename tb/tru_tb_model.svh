@@ -49,6 +49,7 @@
   // expected responses, keyed by lane and tag
   typedef struct {
     logic [63:0] msg;
+    longint offered;
     longint accepted;
     bit flexible;
     logic [15:0] allowed;
@@ -62,6 +63,7 @@
   longint grant_latency_max;
   longint grant_latency_last;
   longint response_latency_max;
+  longint response_latency_last;
   int responses_seen;
 
   // references held by the workload, one entry per granted count
@@ -226,6 +228,7 @@
     if (expected.exists(key))
       fail($sformatf("bench reused tag %0h on lane %0d", msg[23:8], lane));
     entry.msg = msg;
+    entry.offered = present_cycle;
     entry.accepted = cycle;
     entry.flexible = 0;
     entry.allowed = '0;
@@ -319,6 +322,7 @@
           int free_ctx;
           free_ctx = lowest_free();
           entry.msg = response(opcode, ST_ACCEPT, tag, 0, 0);
+          entry.offered = present_cycle;
           entry.accepted = cycle;
           entry.flexible = 1;
           entry.allowed = '0;
@@ -386,7 +390,7 @@
   endfunction
 
   // check one delivered response
-  function void check_response(int lane, logic [63:0] msg);
+  function void check_response(int lane, logic [63:0] msg, longint shown);
     int key;
     expect_t entry;
     int c;
@@ -398,9 +402,14 @@
     entry = expected[key];
     expected.delete(key);
     responses_seen++;
-    grant_latency_last = cycle - entry.accepted;
-    if (grant_latency_last > response_latency_max)
-      response_latency_max = grant_latency_last;
+
+    // time the response from its acceptance to its transfer
+    response_latency_last = cycle - entry.accepted;
+    if (response_latency_last > response_latency_max)
+      response_latency_max = response_latency_last;
+
+    // time it from the first cycle its request was offered to the first cycle of rspN_valid
+    grant_latency_last = shown - entry.offered;
     if (entry.flexible) begin
       flexible_outstanding--;
       c = int'(msg[27:24]);

@@ -490,6 +490,7 @@
     test_idle_totals();
     test_overlap_totals();
     test_backed_up_lanes();
+    test_held_kill_response();
 
     // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");
@@ -933,18 +934,27 @@
     int pages [4];
     logic [LANES-1:0] mask;
 
-    // grants through every lane and pipe from an idle unit
-    $display("latency: grants");
+    // grants through every lane and pipe, each after 40 idle cycles
+    // Each grant is timed from the first cycle of its reqN_valid, since an idle unit may take it later.
+    $display("latency: grants after 40 idle cycles");
     clear_grant_latency();
     for (int s = 0; s < 4; s++) begin
       for (int p = 0; p < 2; p++) begin
+        string lanes;
+        lanes = "";
         for (int l = 0; l < LANES; l++) begin
           tick(40);
+          if (allocated_count() != 0 || expected.num() != 0 || due_count() != 0)
+            fail($sformatf("grant on lane %0d to slice %0d pipe %0d cannot be timed from idle: %0d contexts allocated, %0d responses outstanding", l, s, p, allocated_count(), expected.num()));
           send_one(l, grant_msg(page_at(s, p, 64 * l + 3, s)));
           wait_quiet();
+          lanes = $sformatf("%s %0d", lanes, grant_latency_last);
+          if (grant_latency_last > 11)
+            fail($sformatf("grant on lane %0d to slice %0d pipe %0d after 40 idle cycles: rsp%0d_valid in cycle %0d counted from the first cycle of req%0d_valid, limit 11", l, s, p, l, grant_latency_last, l));
           if (grant_latency_last > grant_latency_max)
             grant_latency_max = grant_latency_last;
         end
+        $display("latency: slice %0d pipe %0d, grant latency on lanes 0 to 3:%s cycles", s, p, lanes);
       end
     end
     $display("latency: grant latency %0d cycles", grant_latency_max);

@@ -188,3 +188,191 @@
     check_registers();
     $display("reset: %s", progress());
   endtask
+
+  // hold a response lane and queue refusals on it
+  // Six refusals fill what the lane holds beyond the filter, so any later response for the lane
+  // waits in the filter's own queue.
+  task hold_lane(int lane, int refusals);
+    set_rsp_ready(lane, 0);
+    for (int k = 0; k < refusals; k++)
+      send_one(lane, request(4'd9, 0, 0, 0, 0));
+    wait_sent();
+  endtask
+
+  // references and bad counts held in a page range
+  function int range_held(int first, int last);
+    int held;
+    held = 0;
+    for (int p = first; p <= last; p++)
+      held += count_model[p] + int'(corrupt_model[p]);
+    return held;
+  endfunction
+
+  // read a kill's context while its accept response waits on a held lane
+  task held_kill_state();
+    int c;
+    int c_next;
+    int checked;
+    int wrong;
+    int first_wrong;
+    longint kill_cycle;
+    logic [31:0] data;
+    $display("collisions: state of a context whose kill response waits on held lane 3");
+
+    // keep one reference in the range, so the context stays active
+    c = lowest_free();
+    if (c < 0 || range_held(4000, 4100) != 0) begin
+      fail($sformatf("pages 4000..4100 hold %0d references and %0d contexts are free, so the state of a kill behind held lane 3 cannot be checked", range_held(4000, 4100), CONTEXTS - allocated_count()));
+      return;
+    end
+    raise_count(4050, 1);
+    wait_quiet();
+    hold_lane(3, 6);
+    tick(30);
+
+    // kill on lane 3, then on lane 0 five cycles later
+    send_one(3, kill_msg(4000, 4100));
+    wait_accepted(kill_cycle);
+    c_next = lowest_free();
+    send_empty(4);
+    send_one(0, kill_msg(6000, 6100));
+
+    // read CTX_STATE in each of the ten cycles after the kill
+    read_each_cycle(12'h010, 10);
+    checked = 0;
+    wrong = 0;
+    first_wrong = -1;
+    foreach (series_values[i]) begin
+      if (series_accepted[i] - kill_cycle < 4)
+        continue;
+      checked++;
+      if (series_values[i][2 * c +: 2] != 2'(CX_ACTIVE)) begin
+        if (wrong == 0)
+          first_wrong = i;
+        wrong++;
+      end
+    end
+    if (checked == 0)
+      fail("no CTX_STATE read was accepted 4 to 10 cycles after the kill on held lane 3");
+    if (wrong > 0)
+      fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 to 10 cycles after its kill on held lane 3 (first %0d cycles after it, reading %08h)", c, series_values[first_wrong][2 * c +: 2], wrong, series_accepted[first_wrong] - kill_cycle, series_values[first_wrong]));
+
+    // read it again a hundred cycles after the kill
+    wait_sent();
+    while (cycle - kill_cycle < 100)
+      tick();
+    mgmt_read(12'h010, data);
+    if (data[2 * c +: 2] != 2'(CX_ACTIVE))
+      fail($sformatf("CTX_STATE reads %08h %0d cycles after a kill on held lane 3 took context %0d, expected it active", data, cycle - kill_cycle, c));
+    $display("collisions: CTX_STATE reads %08h %0d cycles after the kill, contexts %0d and %0d allocated", data, cycle - kill_cycle, c, c_next);
+
+    // open the lane and drain the range
+    set_rsp_ready(3, 100);
+    wait_quiet();
+    lower_count(4050, 1);
+    wait_quiet();
+    expect_state(c, CX_CLOSED);
+    free_closed();
+  endtask
+
+  // drain a range whose kill response waits behind refusals on a held lane
+  task held_kill_completion(int refusals);
+    int c;
+    int page;
+    longint release_cycle;
+
+    // pick a range that holds nothing, and grant one reference in its middle
+    page = random_range(20, PAGES - 21);
+    for (int attempt = 0; attempt < 64 && range_held(page - 20, page + 20) != 0; attempt++)
+      page = random_range(20, PAGES - 21);
+    c = lowest_free();
+    if (c < 0 || range_held(page - 20, page + 20) != 0) begin
+      fail($sformatf("no empty range or no free context for a kill behind %0d refusals on held lane 3, so its completion cannot be checked", refusals));
+      return;
+    end
+    raise_count(page, 1);
+    wait_quiet();
+
+    // kill behind the refusals and wait for every scan
+    hold_lane(3, refusals);
+    tick(20);
+    send_one(3, kill_msg(page - 20, page + 20));
+    wait_sent();
+    tick(200);
+
+    // release the last reference and watch cpl_valid
+    send_one(0, release_msg(page));
+    wait_accepted(release_cycle);
+    while (ctx_state[c] == CX_ACTIVE && cycle - release_cycle < 60)
+      tick();
+    if (ctx_state[c] == CX_ACTIVE)
+      fail($sformatf("no completion of context %0d (pages %0d..%0d) within 60 cycles of the release that drained it, with its kill response behind %0d refusals on held lane 3, limit 14", c, page - 20, page + 20, refusals));
+    else if (completion_latency_last > 14)
+      fail($sformatf("completion of context %0d %0d cycles after the release that drained it, with its kill response behind %0d refusals on held lane 3, limit 14", c, completion_latency_last, refusals));
+    else
+      $display("collisions: completion %0d cycles after the release, kill response behind %0d refusals on held lane 3", completion_latency_last, refusals);
+
+    // open the lane and free the context
+    set_rsp_ready(3, 100);
+    wait_quiet();
+    free_closed();
+  endtask
+
+  // read STATUS while a CONFIG's response waits on a held lane
+  // With no update in flight a CONFIG's response is queued at the same point whether or not its lane
+  // can take it, so the open lane's response cycle bounds it.
+  task held_config_status();
+    longint delay;
+    longint config_cycle;
+    int checked;
+    int wrong;
+    int first_wrong;
+    $display("collisions: STATUS of a CONFIG whose response waits on held lane 3");
+
+    // time a CONFIG's response on the open lane
+    send_one(3, config_msg(int'(CFG_CEILING), 32767));
+    wait_quiet();
+    delay = response_latency_last;
+    $display("collisions: CONFIG on open lane 3 answered %0d cycles after acceptance", delay);
+
+    // configure behind the refusals
+    hold_lane(3, 6);
+    tick(30);
+    send_one(3, config_msg(int'(CFG_CEILING), 32767));
+    wait_accepted(config_cycle);
+
+    // read STATUS in each cycle until 30 cycles past that bound
+    read_each_cycle(12'h004, int'(delay) + 33);
+    checked = 0;
+    wrong = 0;
+    first_wrong = -1;
+    foreach (series_values[i]) begin
+      if (series_accepted[i] - config_cycle < delay + 3)
+        continue;
+      checked++;
+      if (series_values[i][1]) begin
+        if (wrong == 0)
+          first_wrong = i;
+        wrong++;
+      end
+    end
+    if (checked == 0)
+      fail($sformatf("no STATUS read was accepted %0d or more cycles after the CONFIG on held lane 3", delay + 3));
+    if (wrong > 0)
+      fail($sformatf("STATUS[1] reads 1 in %0d reads accepted %0d to %0d cycles after a CONFIG on held lane 3 (first %0d cycles after it), though its response is queued within %0d cycles", wrong, delay + 3, series_accepted[series_accepted.size() - 1] - config_cycle, series_accepted[first_wrong] - config_cycle, delay));
+    else
+      $display("collisions: STATUS[1] reads 0 in %0d reads from %0d cycles after the CONFIG with its response held", checked, delay + 3);
+
+    // open the lane
+    set_rsp_ready(3, 100);
+    wait_quiet();
+  endtask
+
+  task test_held_kill_response();
+    held_kill_state();
+    for (int refusals = 1; refusals <= 6; refusals++)
+      held_kill_completion(refusals);
+    held_config_status();
+    check_registers();
+    $display("collisions: %s", progress());
+  endtask
