@@ -238,3 +238,35 @@ or a check of the flow shows each one.
      - Its global route reserves more of M2 and M3, so that routes rise to M5 and M6, and it
        routes on ten threads.
      - the filter's route stage (run record of the eighth pass)
+
+Faults found in the built design
+================================
+
+The two faults below were found with failing cases on the frozen RTL, after the partitions had been
+laid out. Each fix rebuilt the filter and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The top learned of an allocation, and the end of a CONFIG, only when the response reached
+       the merge. With ``rsp3_ready`` low and six refusals queued on lane 3, a kill accepted there
+       read free in ``CTX_STATE`` and never completed, and STATUS[1] stayed high, until the lane
+       moved.
+     - high
+     - The filter sends ``sts_allocated`` and ``sts_configured`` as it queues the responses, and
+       the top takes the context state and STATUS[1] from them.
+     - ``+test=collisions``
+   * - D2
+     - The filter's root gate opens one cycle after a lane valid, so the first grant after an idle
+       period was accepted one cycle after it was offered and answered in cycle 12 of its offer.
+     - high
+     - A slice result that finds its merge queue empty bids for its lane from the capture
+       register, which takes one cycle off every grant.
+     - ``+test=latency`` (figure ``grant_latency_cycles``)

@@ -11,7 +11,8 @@ The structure behind the ports is described in *Translation retirement unit: spe
 
 Every signal is synchronous to the rising edge of ``clk`` (1.0 GHz). A transfer on a valid/ready
 port happens at a rising edge at which both valid and ready are high. Cycle numbers in this
-document count from the cycle in which a request's transfer happens (cycle 0).
+document count from the cycle in which a request's transfer happens (cycle 0), except the grant
+latency, which counts from the cycle in which the grant is first offered.
 
 Ports
 =====
@@ -583,7 +584,8 @@ and queued. You should expect ready to fall while a CONFIG is pending, in reset 
 when a response lane is blocked long enough, and rarely under heavy traffic to one pipe. Ready is
 also low while the filter's clock is stopped, which happens once the lanes have been idle and the
 filter has held no work for four cycles. A valid on any lane then raises ready in the next cycle,
-so the first message after an idle period is accepted one cycle after it is offered. A kill
+so the first message after an idle period is accepted one cycle after it is offered. Its response
+still meets the latencies under Latency and rate, which count that cycle. A kill
 is accepted together with the messages on the other lanes, and traffic to one pipe cannot hold it
 off.
 
@@ -636,10 +638,12 @@ Latency and rate
    * - Figure
      - Limit
      - Conditions
-   * - grant response, from cycle 0 to ``rspN_valid``
+   * - grant response, from the first cycle in which ``reqN_valid`` offers the grant to
+       ``rspN_valid``
      - 11 cycles at most
-     - no other request in flight, no scan pending, ``rspN_ready`` high, from stopped clocks
-       too
+     - no other request in flight, no scan pending, ``rspN_ready`` high. A grant offered while
+       ``reqN_ready`` is high is answered 10 cycles after it is offered, and the first grant after
+       an idle period 11 cycles after.
    * - completion, from the cycle 0 of the release that drains the range to ``cpl_valid`` with
        the context's bit
      - 14 cycles at most

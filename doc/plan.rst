@@ -174,13 +174,14 @@ register stage of the planned pipeline.
      - result capture register, lane decode (top)
      - sum of both pipes, ``tot_`` register (slice)
    * - 9
-     - response merge queue (top)
+     - lane arbiter, ``rspN_`` output register, from the capture register while the merge queue
+       is empty (top)
      - top tree, first level
    * - 10
-     - lane arbiter, ``rspN_`` output register (top)
+     - ``rspN_valid`` high
      - top tree, second level, zero and done
    * - 11
-     - ``rspN_valid`` high
+     -
      - completion mask register
    * - 12
      -
@@ -189,13 +190,16 @@ register stage of the planned pipeline.
      -
      - ``cpl_valid`` high
 
-Against limits of 11 cycles for a grant's response and 14 for a completion, the plan leaves one
-cycle of margin on the completion path and none on the grant path. The grant's margin went to the
-register that captures slice results at the top (cycle 8), so that the route from the slice ports
-and the lane decode have a cycle of their own. Every result is then written into its merge queue,
-even when the queue is empty, so that the lane arbiter and the response select start from
-registers only. A slice whose clock is stopped is woken in cycle 1, and an idle unit meets the
-same numbers. The limits hold without contention. A scan pending in the grant's pipe counts as
+The limit of 11 cycles for a grant's response counts from the cycle in which the grant is first
+offered, and the limit of 14 for a completion from the draining release's cycle 0. The register
+that captures slice results at the top (cycle 8) gives the route from the slice ports and the lane
+decode a cycle of their own. A result that finds its merge queue empty bids for its lane from that
+register, so the lane arbiter and the response select still start from registers only. The
+filter's root gate opens one cycle after a lane valid, because a valid from the pins reaches the
+gate too late for its enable. The first message after an idle period is therefore accepted one
+cycle after it is offered, and that cycle is the grant path's only margin. The completion path
+keeps one cycle of margin. A slice whose clock is stopped is woken in cycle 1. The limits hold
+without contention. A scan pending in the grant's pipe counts as
 contention, because a forced scan slot can take the grant's issue cycle.
 
 Queues and credits
@@ -227,10 +231,11 @@ from the round trip of its credit in the planned pipeline.
    * - Result queue, one per pipe per lane (32)
      - top
      - 4 (``RES_CREDITS``)
-     - a result credit taken when a grant issues (cycle 4) can be used again nine cycles later
-       (S0 to S3, capture register, merge queue, credit register, slice credit register, credit
-       count). Four credits let one pipe answer one lane at four grants every nine cycles, 3.6
-       times the uniform share of 1/8.
+     - a result credit taken when a grant issues (cycle 4) can be used again eight cycles later
+       when its result finds the queue empty (S0 to S3, capture register, credit register, slice
+       credit register, credit count), and one cycle later for each entry ahead of it. Four
+       credits let one pipe answer one lane at four grants every eight cycles, four times the
+       uniform share of 1/8.
    * - Filter response queue, one per lane
      - filter
      - 8
@@ -276,13 +281,17 @@ reaches only the load of the output register and the valid bit of the skid regis
      - every cycle, from the lane's transfer and the message's opcode, status and context
 
 While ``rspN_ready`` stays high the skid register stays empty, so the lane sends one entry a cycle
-and an uncontended grant takes 11 cycles. A credit comes back when its entry leaves the queue, and
+and an uncontended grant is answered 10 cycles after its acceptance. A credit comes back when its entry leaves the queue, and
 a queue never holds more entries than its source has credits. The output and skid registers lie
 outside the credit loop, and the lane stops popping while both are full.
 
 Because ``rspN_ready`` arrives late from the west edge, the context states learn that a kill's
 accept response was delivered from a register of the transfer, one cycle after it. That cycle is
-part of the 24 cycles within which a freed context becomes free everywhere.
+part of the 24 cycles within which a freed context becomes free everywhere. The context states
+learn of an allocation from the filter's ``sts_allocated`` pulse, which the filter sends as it
+queues the kill's accept response and the top captures one cycle later, so a context is active
+at the top from the second cycle after that whatever the response lanes do. ``sts_configured``
+ends STATUS[1] in the same way.
 
 The filter accepts on all four lanes together. Every ``reqN_ready`` comes from one filter
 register, and it is high only when every dispatch queue and every filter response queue has room
@@ -512,6 +521,10 @@ a buffer, so no path crosses a partition combinationally.
      - partitions to top, top to filter
      - busy, initialization done, run
      - levels
+   * - ``sts_allocated``, ``sts_configured``
+     - filter to top
+     - contexts allocated and configuration finished, sent as their responses are queued
+     - one-cycle pulses
 
 Boundary timing budget
 ----------------------
