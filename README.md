@@ -21,7 +21,19 @@ The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The release run of record is one
+The design is not signed off, and release 1.0 has not been made.
+
+Commit c85f794 changes the RTL of the filter and of the top (faults D1 and D2 of the design review). The
+filter now reports each allocation and each finished configuration as it queues their responses, so a
+kill's context is active at the top, and can complete, a fixed few cycles after its acceptance whatever
+the response lanes do, and STATUS[1] ends when the CONFIG's response is queued. A slice result that
+finds its merge queue empty bids for its lane from its capture register, so a grant is answered 10
+cycles after its offer on an awake unit, and the first grant after an idle period 11 cycles after
+its offer. The bench passes every run on this RTL. The slice's RTL is unchanged. The filter and the top
+have not yet been laid out and signed off with it, so the committed views and pictures, and every
+layout figure below, are still those of the RTL before c85f794.
+
+The release run of record, on the RTL before that change, is one
 `make signoff` from a clean clone of commit 178f080 and an empty build folder (`runs/release-1.0.rst`):
 
 - `tru_slice` and `tru_filter` read SIGNOFF PASS (29 and 28 checks passed, their committed views equal
@@ -46,7 +58,7 @@ are those of both release runs, which are equal. The bench's figures do not chan
 
 | target | limit | measured | run |
 |---|---|---|---|
-| grant response latency (cycles) | at most 11 | 11 | bench `latency` |
+| grant response latency, from the offer (cycles) | at most 11 | 11 for the first grant after an idle period, 10 on an awake unit (RTL of c85f794) | bench `latency` |
 | completion latency (cycles) | at most 14 | 12 | bench `latency` |
 | sustained rate, uniform pages (updates per cycle) | at least 4.0 with 8 shootdowns in flight | 4.00 with 6 in flight (open: `CONTEXTS` = 6) | bench `workload` |
 | sustained rate, grants on two lanes only and on all four | at least 4.0 | 4.00 and 4.00 | bench `workload` |
