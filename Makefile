@@ -115,6 +115,9 @@ bench-cases:
 	$(call expect_sim_failure,bench-arbiter-wrap-repeat,follows source,\
 		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
 		--patch rtl/tru_arbiter.sv=tests/cases/arbiter_wrap_repeat.diff --expect "follows source")
+	$(call expect_sim_failure,bench-config-kill-late,after rsp0_valid of the CONFIG rose,\
+		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
+		--patch rtl/tru.sv=tests/cases/top_config_kill_late.diff --expect "after rsp0_valid of the CONFIG rose")
 
 # Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python

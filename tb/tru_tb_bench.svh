@@ -737,16 +737,21 @@
   // read one register in each of a run of cycles, noting the cycle that accepted each read
   longint series_accepted [$];
   logic [31:0] series_values [$];
+  int series_first;
+  int series_reads;
 
-  task read_each_cycle(logic [11:0] addr, int reads);
-    int first;
-    phase = "read_each_cycle";
+  task start_reads(logic [11:0] addr, int reads);
     series_accepted.delete();
     series_values.delete();
-    first = mgmt_next_id;
+    series_first = mgmt_next_id;
+    series_reads = reads;
     for (int i = 0; i < reads; i++)
       mgmt_queue.push_back('{0, addr, '0, mgmt_next_id++});
-    for (int id = first; id < first + reads; id++) begin
+  endtask
+
+  task finish_reads();
+    phase = "read_each_cycle";
+    for (int id = series_first; id < series_first + series_reads; id++) begin
       while (!mgmt_result.exists(id))
         tick();
       series_accepted.push_back(mgmt_accepted.exists(id) ? mgmt_accepted[id] : -1);
@@ -754,6 +759,11 @@
       mgmt_result.delete(id);
       mgmt_accepted.delete(id);
     end
+  endtask
+
+  task read_each_cycle(logic [11:0] addr, int reads);
+    start_reads(addr, reads);
+    finish_reads();
   endtask
 
   task mgmt_check(logic [11:0] addr);

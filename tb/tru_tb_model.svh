@@ -16,6 +16,10 @@
   int ceiling_model;
   int config_outstanding;
   longint config_change_cycle;
+  longint config_accept_cycle = -1;
+  int config_key_last;
+  int config_shown_key = -1;
+  longint config_shown_cycle;
 
   // error counters
   int underflow_model;
@@ -41,6 +45,8 @@
   longint ctx_write_cycle [CONTEXTS];
   longint ctx_response_cycle [CONTEXTS];
   longint ctx_close_cycle [CONTEXTS];
+  bit ctx_behind_config [CONTEXTS];
+  int ctx_config_key [CONTEXTS];
   int completions_seen;
   int kills_accepted;
   longint completion_latency_max;
@@ -112,6 +118,7 @@
     ceiling_model = 32767;
     config_outstanding = 0;
     config_change_cycle = cycle;
+    config_accept_cycle = -1;
     underflow_model = 0;
     parity_model = 0;
     parity_extra = 0;
@@ -127,6 +134,7 @@
       ctx_free_written[c] = 0;
       ctx_response_done[c] = 0;
       ctx_freeing[c] = 0;
+      ctx_behind_config[c] = 0;
       ctx_change_cycle[c] = cycle;
       ctx_drain_cycle[c] = -1;
     end
@@ -207,6 +215,7 @@
     ctx_free_written[c] = 0;
     ctx_response_done[c] = 0;
     ctx_freeing[c] = 0;
+    ctx_behind_config[c] = 0;
     ctx_change_cycle[c] = cycle;
     ctx_kill_cycle[c] = cycle;
     ctx_drain_cycle[c] = cycle;
@@ -344,10 +353,19 @@
           end else begin
             allocate(c, page, last);
             expect_response(lane, response(opcode, ST_ACCEPT, tag, c, 0));
+
+            // A kill above a CONFIG of its own cycle is handled after the write, so its state
+            // is left open until the CONFIG's response has been shown.
+            if (config_accept_cycle == cycle) begin
+              ctx_behind_config[c] = 1;
+              ctx_config_key[c] = config_key_last;
+            end
           end
         end
       end
       OP_CONFIG: begin
+        config_accept_cycle = cycle;
+        config_key_last = lane * 65536 + int'(tag);
         if (index == int'(CFG_PAGE_LIMIT)) begin
           page_limit_model = unsigned'(value) > PAGES ? PAGES : value;
           config_outstanding++;
@@ -456,6 +474,16 @@
     if (msg[3:0] == OP_CONFIG) begin
       config_outstanding--;
       config_change_cycle = cycle;
+      config_shown_key = key;
+      config_shown_cycle = shown;
+
+      // time the states of kills behind it from the first cycle of its rspN_valid
+      for (c = 0; c < CONTEXTS; c++) begin
+        if (ctx_behind_config[c] && ctx_config_key[c] == key) begin
+          ctx_behind_config[c] = 0;
+          ctx_change_cycle[c] = shown;
+        end
+      end
     end
   endfunction
 
@@ -583,7 +611,7 @@
           bit known;
           known = cycle - ctx_change_cycle[c] >= 4;
           state = 2'(ctx_state[c]);
-          if (ctx_due(c) || ctx_free_written[c] || ctx_freeing[c])
+          if (ctx_due(c) || ctx_free_written[c] || ctx_freeing[c] || ctx_behind_config[c])
             known = 0;
           value[2*c +: 2] = state;
           if (!known)

@@ -491,6 +491,7 @@
     test_overlap_totals();
     test_backed_up_lanes();
     test_held_kill_response();
+    test_kill_state_reads();
 
     // kill behind single-pipe traffic
     $display("collisions: kills behind steady single-pipe traffic");

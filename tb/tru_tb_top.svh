@@ -376,3 +376,158 @@
     check_registers();
     $display("collisions: %s", progress());
   endtask
+
+  // acceptance cycle of an outstanding request, or -1
+  // Each case returns on its own path, so that Verilator does not read a missing key and create it.
+  function longint accepted_cycle_of(int key);
+    if (!expected.exists(key))
+      return -1;
+    return expected[key].accepted;
+  endfunction
+
+  // read a kill's context in every cycle from its acceptance, alone or above a CONFIG
+  // A CONFIG's response is queued inside the unit before rsp0_valid can rise, so a read accepted 4
+  // or more cycles after that rise is also 4 or more cycles after the queueing, and must show the
+  // kill's context active.
+  task kill_state_reads(bit with_config);
+    string label;
+    int c;
+    int first;
+    int last;
+    int config_key;
+    int state;
+    int checked;
+    int excused;
+    int late_wrong;
+    int late_first;
+    int window_wrong;
+    int window_first;
+    bit seen_active;
+    longint kill_cycle;
+    longint shown;
+    longint active_from;
+    longint first_active;
+    longint read_last;
+    logic [127:0] config_request;
+    bundle_t bundle;
+    label = with_config ? "a kill on lane 1 beside a CONFIG on lane 0" : "a kill alone on lane 1";
+    $display("collisions: CTX_STATE in every cycle after %s, every response lane open", label);
+
+    // keep one reference in an unused range, so the context stays active
+    first = with_config ? 10200 : 10600;
+    last = first + 100;
+    c = lowest_free();
+    if (c < 0 || any_freeing() || config_outstanding > 0 || last >= page_limit_model || range_held(first, last) != 0) begin
+      fail($sformatf("pages %0d..%0d hold %0d references, %0d contexts are free and %0d CONFIGs are outstanding, so the state after %s cannot be checked", first, last, range_held(first, last), CONTEXTS - allocated_count(), config_outstanding, label));
+      return;
+    end
+    all_ready();
+    raise_count(first + 50, 1);
+    wait_quiet();
+    tick(10);
+
+    // offer the kill, and the CONFIG below it, with a read queued for every cycle
+    // The CONFIG writes the ceiling with its current value, so nothing else changes.
+    config_request = config_msg(int'(CFG_CEILING), ceiling_model);
+    config_key = int'(config_request[23:8]);
+    bundle.valid = with_config ? 4'b0011 : 4'b0010;
+    bundle.msg = '0;
+    bundle.msg[0] = config_request;
+    bundle.msg[1] = kill_msg(first, last);
+    send(bundle);
+    start_reads(12'h010, with_config ? 64 : 24);
+    wait_accepted(kill_cycle);
+
+    // check both were accepted together and the kill took the context
+    if (with_config && accepted_cycle_of(config_key) != kill_cycle)
+      fail($sformatf("the CONFIG on lane 0 was not accepted in cycle %0d with the kill on lane 1", kill_cycle));
+    if (ctx_state[c] != CX_ACTIVE || ctx_kill_cycle[c] != kill_cycle)
+      fail($sformatf("the kill of pages %0d..%0d accepted in cycle %0d did not take context %0d", first, last, kill_cycle, c));
+    finish_reads();
+
+    // bound the read that must first show it active
+    shown = -1;
+    if (with_config) begin
+      if (config_shown_key == config_key)
+        shown = config_shown_cycle;
+      else
+        fail($sformatf("no rsp0_valid for the CONFIG accepted in cycle %0d within %0d cycles", kill_cycle, cycle - kill_cycle));
+    end
+    active_from = with_config ? shown + 4 : kill_cycle + 4;
+    read_last = series_accepted[series_accepted.size() - 1];
+    if (series_accepted[0] < 0 || series_accepted[0] > kill_cycle)
+      fail($sformatf("the first CTX_STATE read was accepted in cycle %0d, after the kill in cycle %0d", series_accepted[0], kill_cycle));
+    if (with_config && shown >= 0 && read_last < shown + 40)
+      fail($sformatf("the CTX_STATE reads ended %0d cycles after rsp0_valid of the CONFIG rose, short of 40", read_last - shown));
+    if (!with_config && read_last < kill_cycle + 20)
+      fail($sformatf("the CTX_STATE reads ended %0d cycles after %s, short of 20", read_last - kill_cycle, label));
+
+    // sort every read from 4 cycles after the kill
+    checked = 0;
+    excused = 0;
+    late_wrong = 0;
+    late_first = -1;
+    window_wrong = 0;
+    window_first = -1;
+    seen_active = 0;
+    first_active = -1;
+    foreach (series_values[i]) begin
+      state = int'(series_values[i][2 * c +: 2]);
+      if (state == CX_ACTIVE && !seen_active) begin
+        seen_active = 1;
+        first_active = series_accepted[i];
+      end
+      if (series_accepted[i] - kill_cycle < 4)
+        continue;
+      checked++;
+      if (state == CX_ACTIVE)
+        continue;
+      if (!with_config || (shown >= 0 && series_accepted[i] >= active_from)) begin
+        if (late_wrong == 0)
+          late_first = i;
+        late_wrong++;
+      end else if (state == CX_FREE && !seen_active) begin
+        excused++;
+      end else begin
+        if (window_wrong == 0)
+          window_first = i;
+        window_wrong++;
+      end
+    end
+
+    // report each kind of wrong read
+    if (checked == 0)
+      fail($sformatf("no CTX_STATE read was accepted 4 or more cycles after %s", label));
+    if (late_wrong > 0 && with_config)
+      fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 or more cycles after rsp0_valid of the CONFIG rose (first %0d cycles after the kill beside it, %0d after that rise, reading %08h)", c, series_values[late_first][2 * c +: 2], late_wrong, series_accepted[late_first] - kill_cycle, series_accepted[late_first] - shown, series_values[late_first]));
+    if (late_wrong > 0 && !with_config)
+      fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 or more cycles after %s (first %0d cycles after it, reading %08h)", c, series_values[late_first][2 * c +: 2], late_wrong, label, series_accepted[late_first] - kill_cycle, series_values[late_first]));
+    if (window_wrong > 0)
+      fail($sformatf("CTX_STATE shows context %0d in state %0d in %0d reads accepted 4 or more cycles after its kill beside a CONFIG, where only free before its first active read is allowed (first %0d cycles after the kill, reading %08h)", c, series_values[window_first][2 * c +: 2], window_wrong, series_accepted[window_first] - kill_cycle, series_values[window_first]));
+
+    // print when the context first read active
+    if (!seen_active) begin
+      fail($sformatf("context %0d never read active in %0d reads up to %0d cycles after %s", c, series_values.size(), read_last - kill_cycle, label));
+    end else if (with_config) begin
+      $display("collisions: rsp0_valid of the CONFIG rose %0d cycles after it was accepted with the kill", shown - kill_cycle);
+      $display("collisions: context %0d first read active %0d cycles after the kill and %0d after that rise, and %0d reads from 4 cycles after the kill showed it free", c, first_active - kill_cycle, first_active - shown, excused);
+      $display("FIGURE config_kill_active_cycles %0d", first_active - kill_cycle);
+      $display("FIGURE config_kill_active_after_response_cycles %0d", first_active - shown);
+    end else begin
+      $display("collisions: context %0d first read active %0d cycles after the kill", c, first_active - kill_cycle);
+      $display("FIGURE kill_active_cycles %0d", first_active - kill_cycle);
+    end
+
+    // drain the range and free the context
+    lower_count(first + 50, 1);
+    wait_quiet();
+    expect_state(c, CX_CLOSED);
+    free_closed();
+  endtask
+
+  task test_kill_state_reads();
+    kill_state_reads(0);
+    kill_state_reads(1);
+    check_registers();
+    $display("collisions: %s", progress());
+  endtask

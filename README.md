@@ -149,7 +149,7 @@ The Murphi models also need the Debian package `rumur`.
 | `make model` | both Murphi models (outside CI) |
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
-| `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock and round-robin checks must catch |
+| `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock, round-robin and context state checks must catch |
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
 Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 10, `tru` 14,
