@@ -502,10 +502,10 @@ A configuration is serializing. After accepting it the unit lowers ``reqN_ready`
 waits until every update accepted before it has been applied to its count, writes the register and
 responds. Messages accepted after the CONFIG, including those on higher lanes in its own cycle,
 see the new value, and those accepted before it, including those on lower lanes in its cycle, see
-the old one. A kill on a higher lane in the CONFIG's own cycle is therefore handled after the write,
-and a read accepted within 4 cycles after the CONFIG's response is queued may still show its context
-free. Two CONFIG messages in one cycle are applied in lane order. A CONFIG refused with REGISTER also
-serializes. Counts above a lowered ceiling, or on pages above a lowered page limit,
+the old one. A kill accepted after a CONFIG, on a higher lane in its cycle or in the next cycle, is
+therefore handled after the write, and a read accepted within 4 cycles after the CONFIG's response is
+queued may still show its context free. Two CONFIG messages in one cycle are applied in lane order.
+A CONFIG refused with REGISTER also serializes. Counts above a lowered ceiling, or on pages above a lowered page limit,
 keep their values, and releases to such pages lower them as usual.
 
 Where requests meet
