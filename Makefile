@@ -118,6 +118,9 @@ bench-cases:
 	$(call expect_sim_failure,bench-config-kill-late,after rsp0_valid of the CONFIG rose,\
 		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
 		--patch rtl/tru.sv=tests/cases/top_config_kill_late.diff --expect "after rsp0_valid of the CONFIG rose")
+	$(call expect_sim_failure,bench-config-next-kill-late,after the kill in the next cycle,\
+		python3 scripts/bench_case.py --threads $(SIM_THREADS) --test test=collisions \
+		--patch rtl/tru.sv=tests/cases/top_config_next_kill_late.diff --expect "after the kill in the next cycle")
 
 # Judge the stage that STAGE names; before routing, flat timing reads the placement estimate
 OPENROAD_PYTHON = $(OPENROAD) -no_init -no_splash -exit -python

@@ -129,6 +129,7 @@
     logic [31:0] value;
     logic [31:0] care;
     bit at_least;
+    logic [15:0] free_allowed;
   } read_t;
   read_t reads_pending [$];
 
@@ -439,8 +440,10 @@
 
       // check responses
       for (int l = 0; l < LANES; l++) begin
-        if (vif.rsp_valid[l] && !(rsp_valid_previous[l] && !rsp_ready_previous[l]))
+        if (vif.rsp_valid[l] && !(rsp_valid_previous[l] && !rsp_ready_previous[l])) begin
           rsp_shown_cycle[l] = cycle;
+          response_shown(l, vif.rsp_msg[l], cycle);
+        end
         if (vif.rsp_valid[l] && vif.rsp_ready[l] && l == departure_lane)
           departures.push_back(vif.rsp_msg[l][23:8]);
         if (vif.rsp_valid[l] && vif.rsp_ready[l])
@@ -459,10 +462,12 @@
           fail("mgmt_rvalid without a read accepted two cycles before");
         end else begin
           read_t entry;
+          logic [31:0] data;
           entry = reads_pending.pop_front();
           mgmt_result[entry.id] = vif.mgmt_rdata;
-          if (entry.at_least ? vif.mgmt_rdata < entry.value : (vif.mgmt_rdata & entry.care) != (entry.value & entry.care))
-            fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h%s)", entry.addr, vif.mgmt_rdata, entry.value, entry.care, entry.at_least ? ", at least" : ""));
+          data = entry.free_allowed != '0 ? excuse_free_states(vif.mgmt_rdata, entry.value, entry.free_allowed) : vif.mgmt_rdata;
+          if (entry.at_least ? data < entry.value : (data & entry.care) != (entry.value & entry.care))
+            fail($sformatf("read of %03h returned %08h, expected %08h (mask %08h%s%s)", entry.addr, vif.mgmt_rdata, entry.value, entry.care, entry.at_least ? string'(", at least") : "", entry.free_allowed != '0 ? $sformatf(", or free in contexts %04h before each first reads its state", entry.free_allowed) : ""));
         end
       end
       if (reads_pending.size() > 0 && reads_pending[0].due < cycle) begin
@@ -515,7 +520,7 @@
           entry.due = cycle + 2;
           entry.id = mgmt_current.id;
           entry.addr = mgmt_current.addr;
-          expected_read(mgmt_current.addr, entry.value, entry.care, entry.at_least);
+          expected_read(mgmt_current.addr, entry.value, entry.care, entry.at_least, entry.free_allowed);
           reads_pending.push_back(entry);
         end
         mgmt_busy = 0;

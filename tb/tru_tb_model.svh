@@ -16,10 +16,15 @@
   int ceiling_model;
   int config_outstanding;
   longint config_change_cycle;
-  longint config_accept_cycle = -1;
-  int config_key_last;
   int config_shown_key = -1;
   longint config_shown_cycle;
+
+  // CONFIGs of the last two cycles, and the contexts whose kills wait for each
+  int config_recent_keys [$];
+  longint config_recent_cycles [$];
+  logic [15:0] config_waiting [int];
+  int kills_behind_config;
+  int reads_excused_free;
 
   // error counters
   int underflow_model;
@@ -45,8 +50,9 @@
   longint ctx_write_cycle [CONTEXTS];
   longint ctx_response_cycle [CONTEXTS];
   longint ctx_close_cycle [CONTEXTS];
-  bit ctx_behind_config [CONTEXTS];
-  int ctx_config_key [CONTEXTS];
+  int ctx_config_waits [CONTEXTS];
+  longint ctx_config_until [CONTEXTS];
+  bit ctx_state_seen [CONTEXTS];
   int completions_seen;
   int kills_accepted;
   longint completion_latency_max;
@@ -118,7 +124,9 @@
     ceiling_model = 32767;
     config_outstanding = 0;
     config_change_cycle = cycle;
-    config_accept_cycle = -1;
+    config_recent_keys.delete();
+    config_recent_cycles.delete();
+    config_waiting.delete();
     underflow_model = 0;
     parity_model = 0;
     parity_extra = 0;
@@ -134,7 +142,9 @@
       ctx_free_written[c] = 0;
       ctx_response_done[c] = 0;
       ctx_freeing[c] = 0;
-      ctx_behind_config[c] = 0;
+      ctx_config_waits[c] = 0;
+      ctx_config_until[c] = -1;
+      ctx_state_seen[c] = 0;
       ctx_change_cycle[c] = cycle;
       ctx_drain_cycle[c] = -1;
     end
@@ -215,7 +225,9 @@
     ctx_free_written[c] = 0;
     ctx_response_done[c] = 0;
     ctx_freeing[c] = 0;
-    ctx_behind_config[c] = 0;
+    ctx_config_waits[c] = 0;
+    ctx_config_until[c] = -1;
+    ctx_state_seen[c] = 0;
     ctx_change_cycle[c] = cycle;
     ctx_kill_cycle[c] = cycle;
     ctx_drain_cycle[c] = cycle;
@@ -353,19 +365,12 @@
           end else begin
             allocate(c, page, last);
             expect_response(lane, response(opcode, ST_ACCEPT, tag, c, 0));
-
-            // A kill above a CONFIG of its own cycle is handled after the write, so its state
-            // is left open until the CONFIG's response has been shown.
-            if (config_accept_cycle == cycle) begin
-              ctx_behind_config[c] = 1;
-              ctx_config_key[c] = config_key_last;
-            end
+            wait_for_configs(c);
           end
         end
       end
       OP_CONFIG: begin
-        config_accept_cycle = cycle;
-        config_key_last = lane * 65536 + int'(tag);
+        note_config(lane * 65536 + int'(tag));
         if (index == int'(CFG_PAGE_LIMIT)) begin
           page_limit_model = unsigned'(value) > PAGES ? PAGES : value;
           config_outstanding++;
@@ -385,6 +390,73 @@
         expect_response(lane, response(opcode, ST_OPCODE, tag, 0, 0));
       end
     endcase
+  endfunction
+
+  // keep the CONFIGs of this cycle and the one before
+  function void note_config(int key);
+    while (config_recent_cycles.size() > 0 && cycle - config_recent_cycles[0] > 1) begin
+      void'(config_recent_keys.pop_front());
+      void'(config_recent_cycles.pop_front());
+    end
+    config_recent_keys.push_back(key);
+    config_recent_cycles.push_back(cycle);
+  endfunction
+
+  // tie a kill's context to every CONFIG that it follows by at most one cycle
+  // A kill after a CONFIG, on a higher lane in its cycle or in the next cycle, is handled after the
+  // write. Its context may read free until 4 cycles after the response of the last such CONFIG rises.
+  // The CONFIGs of this cycle noted so far are those on lower lanes.
+  function void wait_for_configs(int c);
+    foreach (config_recent_keys[i]) begin
+      if (cycle - config_recent_cycles[i] > 1)
+        continue;
+      if (!config_waiting.exists(config_recent_keys[i]))
+        config_waiting[config_recent_keys[i]] = '0;
+      config_waiting[config_recent_keys[i]][c] = 1;
+      ctx_config_waits[c]++;
+    end
+    if (ctx_config_waits[c] > 0)
+      kills_behind_config++;
+  endfunction
+
+  // end the waits on a CONFIG at the first cycle of its rspN_valid
+  function void config_shown(int key, longint shown);
+    if (!config_waiting.exists(key))
+      return;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!config_waiting[key][c])
+        continue;
+      ctx_config_waits[c]--;
+      if (shown + 4 > ctx_config_until[c])
+        ctx_config_until[c] = shown + 4;
+    end
+    config_waiting.delete(key);
+  endfunction
+
+  // note a response as rspN_valid rises with it
+  function void response_shown(int lane, logic [63:0] msg, longint shown);
+    if (msg[3:0] == OP_CONFIG)
+      config_shown(lane * 65536 + int'(msg[23:8]), shown);
+  endfunction
+
+  function bit ctx_config_wait(int c);
+    return ctx_config_waits[c] > 0 || cycle < ctx_config_until[c];
+  endfunction
+
+  // take an excused free state in CTX_STATE read data as the expected one
+  // A context that waits for a CONFIG may read free only until a read shows its state.
+  function logic [31:0] excuse_free_states(logic [31:0] data, logic [31:0] value, logic [15:0] free_allowed);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!free_allowed[c])
+        continue;
+      if (data[2*c +: 2] == value[2*c +: 2]) begin
+        ctx_state_seen[c] = 1;
+      end else if (data[2*c +: 2] == 2'(CX_FREE) && !ctx_state_seen[c]) begin
+        data[2*c +: 2] = value[2*c +: 2];
+        reads_excused_free++;
+      end
+    end
+    return data;
   endfunction
 
   // start the free of a context once both conditions hold
@@ -476,14 +548,7 @@
       config_change_cycle = cycle;
       config_shown_key = key;
       config_shown_cycle = shown;
-
-      // time the states of kills behind it from the first cycle of its rspN_valid
-      for (c = 0; c < CONTEXTS; c++) begin
-        if (ctx_behind_config[c] && ctx_config_key[c] == key) begin
-          ctx_behind_config[c] = 0;
-          ctx_change_cycle[c] = shown;
-        end
-      end
+      config_shown(key, shown);
     end
   endfunction
 
@@ -580,12 +645,13 @@
     end
   endfunction
 
-  // expected read data: value, care mask and whether the value is a lower bound
-  function void expected_read(logic [11:0] addr, output logic [31:0] value, output logic [31:0] care, output bit at_least);
+  // expected read data: value, care mask, whether the value is a lower bound, and contexts that may read free
+  function void expected_read(logic [11:0] addr, output logic [31:0] value, output logic [31:0] care, output bit at_least, output logic [15:0] free_allowed);
     bit recent;
     value = '0;
     care = '1;
     at_least = 0;
+    free_allowed = '0;
     recent = cycle - error_change_cycle < 24;
     case (addr)
       12'h000: value = 32'h5452_5501;
@@ -611,11 +677,13 @@
           bit known;
           known = cycle - ctx_change_cycle[c] >= 4;
           state = 2'(ctx_state[c]);
-          if (ctx_due(c) || ctx_free_written[c] || ctx_freeing[c] || ctx_behind_config[c])
+          if (ctx_due(c) || ctx_free_written[c] || ctx_freeing[c])
             known = 0;
           value[2*c +: 2] = state;
           if (!known)
             care[2*c +: 2] = 2'b00;
+          else if (ctx_config_wait(c))
+            free_allowed[c] = 1;
         end
       end
       12'h014: care = '0;

@@ -1216,6 +1216,7 @@
     drain_all();
     set_auto_free(0);
     check_registers();
+    $display("random: %0d kills followed a CONFIG within one cycle, and %0d reads showed such a context free while it waited", kills_behind_config, reads_excused_free);
   endtask
 
 `include "tru_tb_counts.svh"

@@ -385,12 +385,21 @@
     return expected[key].accepted;
   endfunction
 
-  // read a kill's context in every cycle from its acceptance, alone or above a CONFIG
-  // A CONFIG's response is queued inside the unit before rsp0_valid can rise, so a read accepted 4
-  // or more cycles after that rise is also 4 or more cycles after the queueing, and must show the
-  // kill's context active.
-  task kill_state_reads(bit with_config);
+  // kills read in every cycle
+  localparam int KILL_ALONE = 0;
+  localparam int KILL_BESIDE_CONFIG = 1;
+  localparam int KILL_AFTER_CONFIG = 2;
+
+  // read a kill's context in every cycle from its acceptance, alone, above a CONFIG or after one
+  // A kill above a CONFIG, or in the cycle after it, is handled after the write. The CONFIG's response
+  // is queued inside the unit before rsp0_valid can rise, so a read accepted 4 or more cycles after
+  // that rise is also 4 or more cycles after the queueing, and must show the kill's context active.
+  task kill_state_reads(int mode);
+    bit waits_for_config;
+    bit config_sent;
     string label;
+    string place;
+    string place_config;
     int c;
     int first;
     int last;
@@ -404,17 +413,19 @@
     int window_first;
     bit seen_active;
     longint kill_cycle;
+    longint config_cycle;
     longint shown;
     longint active_from;
     longint first_active;
     longint read_last;
     logic [127:0] config_request;
     bundle_t bundle;
-    label = with_config ? "a kill on lane 1 beside a CONFIG on lane 0" : "a kill alone on lane 1";
+    config_sent = mode != KILL_ALONE;
+    label = mode == KILL_ALONE ? "a kill alone on lane 1" : mode == KILL_BESIDE_CONFIG ? "a kill on lane 1 beside a CONFIG on lane 0" : "a kill on lane 1 in the cycle after a CONFIG on lane 0";
     $display("collisions: CTX_STATE in every cycle after %s, every response lane open", label);
 
     // keep one reference in an unused range, so the context stays active
-    first = with_config ? 10200 : 10600;
+    first = 10200 + 400 * mode;
     last = first + 100;
     c = lowest_free();
     if (c < 0 || any_freeing() || config_outstanding > 0 || last >= page_limit_model || range_held(first, last) != 0) begin
@@ -426,40 +437,52 @@
     wait_quiet();
     tick(10);
 
-    // offer the kill, and the CONFIG below it, with a read queued for every cycle
+    // offer the kill, with the CONFIG below it or just before it, and a read queued for every cycle
     // The CONFIG writes the ceiling with its current value, so nothing else changes.
     config_request = config_msg(int'(CFG_CEILING), ceiling_model);
     config_key = int'(config_request[23:8]);
-    bundle.valid = with_config ? 4'b0011 : 4'b0010;
+    if (mode == KILL_AFTER_CONFIG)
+      send_one(0, config_request);
+    bundle.valid = mode == KILL_BESIDE_CONFIG ? 4'b0011 : 4'b0010;
     bundle.msg = '0;
     bundle.msg[0] = config_request;
     bundle.msg[1] = kill_msg(first, last);
     send(bundle);
-    start_reads(12'h010, with_config ? 64 : 24);
+    start_reads(12'h010, config_sent ? 64 : 24);
     wait_accepted(kill_cycle);
+    config_cycle = accepted_cycle_of(config_key);
 
-    // check both were accepted together and the kill took the context
-    if (with_config && accepted_cycle_of(config_key) != kill_cycle)
+    // check the kill's cycle against the CONFIG's and that the kill took the context
+    if (mode == KILL_BESIDE_CONFIG && config_cycle != kill_cycle)
       fail($sformatf("the CONFIG on lane 0 was not accepted in cycle %0d with the kill on lane 1", kill_cycle));
+    if (mode == KILL_AFTER_CONFIG && config_cycle < 0)
+      fail($sformatf("the CONFIG on lane 0 before the kill accepted in cycle %0d was answered already", kill_cycle));
+    if (mode == KILL_AFTER_CONFIG && config_cycle >= 0 && kill_cycle != config_cycle + 1)
+      $display("collisions: the kill waited until %0d cycles after the CONFIG, so it is read as a kill alone", kill_cycle - config_cycle);
     if (ctx_state[c] != CX_ACTIVE || ctx_kill_cycle[c] != kill_cycle)
       fail($sformatf("the kill of pages %0d..%0d accepted in cycle %0d did not take context %0d", first, last, kill_cycle, c));
     finish_reads();
 
+    // time it from the CONFIG only above it or in the next cycle
+    waits_for_config = mode == KILL_BESIDE_CONFIG || (mode == KILL_AFTER_CONFIG && config_cycle >= 0 && kill_cycle == config_cycle + 1);
+    place = mode == KILL_BESIDE_CONFIG ? "beside it" : "in the next cycle";
+    place_config = mode == KILL_BESIDE_CONFIG ? "beside a CONFIG" : "in the cycle after a CONFIG";
+
     // bound the read that must first show it active
     shown = -1;
-    if (with_config) begin
+    if (config_sent) begin
       if (config_shown_key == config_key)
         shown = config_shown_cycle;
       else
-        fail($sformatf("no rsp0_valid for the CONFIG accepted in cycle %0d within %0d cycles", kill_cycle, cycle - kill_cycle));
+        fail($sformatf("no rsp0_valid for the CONFIG accepted in cycle %0d within %0d cycles", config_cycle, cycle - config_cycle));
     end
-    active_from = with_config ? shown + 4 : kill_cycle + 4;
+    active_from = waits_for_config ? shown + 4 : kill_cycle + 4;
     read_last = series_accepted[series_accepted.size() - 1];
     if (series_accepted[0] < 0 || series_accepted[0] > kill_cycle)
       fail($sformatf("the first CTX_STATE read was accepted in cycle %0d, after the kill in cycle %0d", series_accepted[0], kill_cycle));
-    if (with_config && shown >= 0 && read_last < shown + 40)
+    if (config_sent && shown >= 0 && read_last < shown + 40)
       fail($sformatf("the CTX_STATE reads ended %0d cycles after rsp0_valid of the CONFIG rose, short of 40", read_last - shown));
-    if (!with_config && read_last < kill_cycle + 20)
+    if (!config_sent && read_last < kill_cycle + 20)
       fail($sformatf("the CTX_STATE reads ended %0d cycles after %s, short of 20", read_last - kill_cycle, label));
 
     // sort every read from 4 cycles after the kill
@@ -482,7 +505,7 @@
       checked++;
       if (state == CX_ACTIVE)
         continue;
-      if (!with_config || (shown >= 0 && series_accepted[i] >= active_from)) begin
+      if (!waits_for_config || (shown >= 0 && series_accepted[i] >= active_from)) begin
         if (late_wrong == 0)
           late_first = i;
         late_wrong++;
@@ -498,24 +521,30 @@
     // report each kind of wrong read
     if (checked == 0)
       fail($sformatf("no CTX_STATE read was accepted 4 or more cycles after %s", label));
-    if (late_wrong > 0 && with_config)
-      fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 or more cycles after rsp0_valid of the CONFIG rose (first %0d cycles after the kill beside it, %0d after that rise, reading %08h)", c, series_values[late_first][2 * c +: 2], late_wrong, series_accepted[late_first] - kill_cycle, series_accepted[late_first] - shown, series_values[late_first]));
-    if (late_wrong > 0 && !with_config)
+    if (late_wrong > 0 && waits_for_config)
+      fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 or more cycles after rsp0_valid of the CONFIG rose (first %0d cycles after the kill %s, %0d after that rise, reading %08h)", c, series_values[late_first][2 * c +: 2], late_wrong, series_accepted[late_first] - kill_cycle, place, series_accepted[late_first] - shown, series_values[late_first]));
+    if (late_wrong > 0 && !waits_for_config)
       fail($sformatf("CTX_STATE shows context %0d in state %0d, not active, in %0d reads accepted 4 or more cycles after %s (first %0d cycles after it, reading %08h)", c, series_values[late_first][2 * c +: 2], late_wrong, label, series_accepted[late_first] - kill_cycle, series_values[late_first]));
     if (window_wrong > 0)
-      fail($sformatf("CTX_STATE shows context %0d in state %0d in %0d reads accepted 4 or more cycles after its kill beside a CONFIG, where only free before its first active read is allowed (first %0d cycles after the kill, reading %08h)", c, series_values[window_first][2 * c +: 2], window_wrong, series_accepted[window_first] - kill_cycle, series_values[window_first]));
+      fail($sformatf("CTX_STATE shows context %0d in state %0d in %0d reads accepted 4 or more cycles after its kill %s, where only free before its first active read is allowed (first %0d cycles after the kill, reading %08h)", c, series_values[window_first][2 * c +: 2], window_wrong, place_config, series_accepted[window_first] - kill_cycle, series_values[window_first]));
 
     // print when the context first read active
     if (!seen_active) begin
       fail($sformatf("context %0d never read active in %0d reads up to %0d cycles after %s", c, series_values.size(), read_last - kill_cycle, label));
-    end else if (with_config) begin
+    end else if (mode == KILL_BESIDE_CONFIG) begin
       $display("collisions: rsp0_valid of the CONFIG rose %0d cycles after it was accepted with the kill", shown - kill_cycle);
       $display("collisions: context %0d first read active %0d cycles after the kill and %0d after that rise, and %0d reads from 4 cycles after the kill showed it free", c, first_active - kill_cycle, first_active - shown, excused);
       $display("FIGURE config_kill_active_cycles %0d", first_active - kill_cycle);
       $display("FIGURE config_kill_active_after_response_cycles %0d", first_active - shown);
+    end else if (waits_for_config) begin
+      $display("collisions: rsp0_valid of the CONFIG rose %0d cycles after the kill in the next cycle", shown - kill_cycle);
+      $display("collisions: context %0d first read active %0d cycles after the kill and %0d after that rise, and %0d reads from 4 cycles after the kill showed it free", c, first_active - kill_cycle, first_active - shown, excused);
+      $display("FIGURE config_next_kill_active_cycles %0d", first_active - kill_cycle);
+      $display("FIGURE config_next_kill_active_after_response_cycles %0d", first_active - shown);
     end else begin
       $display("collisions: context %0d first read active %0d cycles after the kill", c, first_active - kill_cycle);
-      $display("FIGURE kill_active_cycles %0d", first_active - kill_cycle);
+      if (mode == KILL_ALONE)
+        $display("FIGURE kill_active_cycles %0d", first_active - kill_cycle);
     end
 
     // drain the range and free the context
@@ -526,8 +555,9 @@
   endtask
 
   task test_kill_state_reads();
-    kill_state_reads(0);
-    kill_state_reads(1);
+    kill_state_reads(KILL_ALONE);
+    kill_state_reads(KILL_BESIDE_CONFIG);
+    kill_state_reads(KILL_AFTER_CONFIG);
     check_registers();
     $display("collisions: %s", progress());
   endtask
