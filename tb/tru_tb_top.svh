@@ -458,7 +458,7 @@
     if (mode == KILL_AFTER_CONFIG && config_cycle < 0)
       fail($sformatf("the CONFIG on lane 0 before the kill accepted in cycle %0d was answered already", kill_cycle));
     if (mode == KILL_AFTER_CONFIG && config_cycle >= 0 && kill_cycle != config_cycle + 1)
-      $display("collisions: the kill waited until %0d cycles after the CONFIG, so it is read as a kill alone", kill_cycle - config_cycle);
+      fail($sformatf("the kill on lane 1 was accepted %0d cycles after the CONFIG, not in the next cycle, so the rule for a kill in the cycle after a CONFIG is not checked", kill_cycle - config_cycle));
     if (ctx_state[c] != CX_ACTIVE || ctx_kill_cycle[c] != kill_cycle)
       fail($sformatf("the kill of pages %0d..%0d accepted in cycle %0d did not take context %0d", first, last, kill_cycle, c));
     finish_reads();
