@@ -38,6 +38,28 @@ cycle it arrives. It is still written into the queue, which steps both pointers 
 once, so the queue's pointers and count change on registers alone, as before. The arbiter and the
 response select still start from registers. The filter's wake is unchanged.
 
+A kill accepted after a CONFIG
+------------------------------
+
+A kill on a higher lane in a CONFIG's own cycle, or accepted in the cycle after it (``reqN_ready`` comes
+from a register, so a message is still accepted then), waits for the configuration's write before its
+response is queued: the first in the decode registers, the second in its lane register, since the lanes
+hold while a configuration is pending. Its context then reads free until shortly after the CONFIG's
+response. The bench reads ``CTX_STATE`` in every cycle after such kills, on open lanes::
+
+    FIGURE kill_active_cycles 4
+    FIGURE config_kill_active_cycles 13
+    FIGURE config_kill_active_after_response_cycles -1
+    FIGURE config_next_kill_active_cycles 13
+    FIGURE config_next_kill_active_after_response_cycles 0
+
+The last figure of each pair counts from the cycle in which the CONFIG's ``rsp0_valid`` rose. A scratch
+commit that reported each allocation from the filter's context table, at decode, read 3, 3, -11, 12
+and -1: the kill in the CONFIG's own cycle then showed early, and the kill in the next cycle did not,
+because it is not decoded before the write. It would have restarted the filter's build for one of the
+two cases, and was not kept. The interface states both cases: a read accepted within 4 cycles after the
+CONFIG's response is queued may still show such a kill's context free.
+
 The bench before and after
 --------------------------
 
