@@ -1,10 +1,15 @@
 name,figure,value
 tru,bench_completion_latency_cycles,12
-tru,bench_cycles,3881
+tru,bench_config_kill_active_after_response_cycles,-1
+tru,bench_config_kill_active_cycles,13
+tru,bench_config_next_kill_active_after_response_cycles,0
+tru,bench_config_next_kill_active_cycles,13
+tru,bench_cycles,3873
 tru,bench_grant_latency_cycles,11
 tru,bench_grants_updates_per_cycle,4
 tru,bench_idle_end_ns,1982.5
 tru,bench_idle_start_ns,482.5
+tru,bench_kill_active_cycles,4
 tru,bench_kill_wait_cycles,4
 tru,bench_split_updates_per_cycle,4
 tru,bench_updates_per_cycle,4
@@ -24,11 +29,16 @@ tru,synth_cells,18862
 tru,timed_endpoints,32492
 tru,wire_length_um,459136
 tru_filter,bench_completion_latency_cycles,12
-tru_filter,bench_cycles,3881
+tru_filter,bench_config_kill_active_after_response_cycles,-1
+tru_filter,bench_config_kill_active_cycles,13
+tru_filter,bench_config_next_kill_active_after_response_cycles,0
+tru_filter,bench_config_next_kill_active_cycles,13
+tru_filter,bench_cycles,3873
 tru_filter,bench_grant_latency_cycles,11
 tru_filter,bench_grants_updates_per_cycle,4
 tru_filter,bench_idle_end_ns,1982.5
 tru_filter,bench_idle_start_ns,482.5
+tru_filter,bench_kill_active_cycles,4
 tru_filter,bench_kill_wait_cycles,4
 tru_filter,bench_split_updates_per_cycle,4
 tru_filter,bench_updates_per_cycle,4
@@ -47,11 +57,16 @@ tru_filter,synth_cells,26802
 tru_filter,timed_endpoints,31644
 tru_filter,wire_length_um,276828
 tru_slice,bench_completion_latency_cycles,12
-tru_slice,bench_cycles,3881
+tru_slice,bench_config_kill_active_after_response_cycles,-1
+tru_slice,bench_config_kill_active_cycles,13
+tru_slice,bench_config_next_kill_active_after_response_cycles,0
+tru_slice,bench_config_next_kill_active_cycles,13
+tru_slice,bench_cycles,3873
 tru_slice,bench_grant_latency_cycles,11
 tru_slice,bench_grants_updates_per_cycle,4
 tru_slice,bench_idle_end_ns,1982.5
 tru_slice,bench_idle_start_ns,482.5
+tru_slice,bench_kill_active_cycles,4
 tru_slice,bench_kill_wait_cycles,4
 tru_slice,bench_split_updates_per_cycle,4
 tru_slice,bench_updates_per_cycle,4
