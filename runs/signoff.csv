@@ -44,18 +44,18 @@ tru_filter,bench_split_updates_per_cycle,4
 tru_filter,bench_updates_per_cycle,4
 tru_filter,bench_workload_end_ns,1766.5
 tru_filter,bench_workload_start_ns,516.5
-tru_filter,cell_area_um2,5358.62
+tru_filter,cell_area_um2,5377.82
 tru_filter,core_area_um2,8333.23
 tru_filter,die_area_um2,8775.99
 tru_filter,excepted_endpoints,4
 tru_filter,exceptions,3
-tru_filter,hold_slack_ns,0.001516
+tru_filter,hold_slack_ns,-0.006723
 tru_filter,period_ns,1
-tru_filter,power_mw,8.68087
-tru_filter,setup_slack_ns,0.000461
-tru_filter,synth_cells,26802
-tru_filter,timed_endpoints,31644
-tru_filter,wire_length_um,276828
+tru_filter,power_mw,8.68151
+tru_filter,setup_slack_ns,-0.010021
+tru_filter,synth_cells,26953
+tru_filter,timed_endpoints,31686
+tru_filter,wire_length_um,281627
 tru_slice,bench_completion_latency_cycles,12
 tru_slice,bench_config_kill_active_after_response_cycles,-1
 tru_slice,bench_config_kill_active_cycles,13
