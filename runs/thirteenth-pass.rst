@@ -116,3 +116,56 @@ to see the new path from a queue's ``available`` register through the arbiter to
 
 The eleventh pass's top placement read -6.5 ps. The path through a bypassing result, from
 ``u_merge.g_lane[1].u_lane.g_pipe[0].u_queue.available_reg`` to ``rsp1_msg[44]_reg``, kept 12 ps.
+
+The rebuild of c85f794
+----------------------
+
+The filter and the top were rebuilt with ``make -j2 all`` from a clean clone of commit c85f794 on an empty
+build folder, from 12:07 UTC, and signed off from later commits on that build folder. Those commits add only
+the bench's new checks, documents, the committed views, the pending rows and the recorded figures, none of
+which is an input of a layout stage. The slice was rebuilt too, and its views equal the committed ones byte for
+byte. The machine ran CI and the function checks beside the partitions' routes, which slowed the filter's
+detailed route to 2 h 7 min (1 h 42 min alone in the release run of 178f080).
+
+The slice
+~~~~~~~~~
+
+``signoff run signoff/tru_slice.toml`` at 5998008 read ``SIGNOFF PASS tru_slice: 29 passed``. The first run,
+at ac975d4, failed only ``record``, since the bench's five new figures were not yet in ``runs/signoff.csv``;
+``signoff run --only bench --record`` at every level added them.
+
+The filter
+~~~~~~~~~~
+
+The filter met timing in its own flow (``timing 6_final: WNS 6.9 ps``) and failed sign-off at its boundary
+registers (``signoff run signoff/tru_filter.toml --record`` at f3fd508)::
+
+    FAIL  slack        27 of 30 items passed
+      fail setup/func/SS: -0.010021 ns (at least 0), ctx_free[1] to free_q[1]_reg/D; 7 of 15207 endpoints miss, by 0.03897 ns in all
+      fail hold/func/FF: -0.006723 ns (at least 0), dsp3_credit to g_dispatch[3].u_dispatch.credit_q_reg/D; 8 of 15211 endpoints miss, by 0.02467 ns in all
+      fail hold/shift/FF: -0.006719 ns (at least 0), dsp3_credit to g_dispatch[3].u_dispatch.credit_q_reg/D; 8 of 15211 endpoints miss, by 0.02467 ns in all
+    FAIL  clocks       9 of 10 items passed
+      fail port_skew/func/SS/clk: 0.057801 ns (at most 0.05), g_dispatch[5].u_dispatch.credit_q_reg/CLK at 0.4338, mean 0.376; 1 of 1004 port registers over
+    SIGNOFF FAIL tru_filter (not signed off): 25 passed; failed: slack, clocks
+
+Every miss is at a boundary register. The worst setup path runs from ``ctx_free[1]`` through four hold
+buffers and an AND into ``free_q[1]_reg``, on a leaf 12 ps before the mean arrival that the budgets count from.
+The hold misses end at the dispatch credit registers, on leaves after the mean. The earlier builds of the same
+flow on the RTL before c85f794 passed (setup +0.46 ps, hold +1.5 ps, port registers within 32.1 ps). The nine
+new boundary flops moved the placement and the tree, and the partitions' flow, unlike the top's, neither
+balances its port registers nor budgets its ports again on the routed extraction. Its routed stage, timed
+against the placement's mean arrival, read setup +6.9 ps and hold -15.8 ps, and it does not repair hold.
+
+The top's routed repair (``eco_timing_repair``, ``eco_reroute`` 0 and ``eco_rebudget``) was tried on a copy of
+the filter's filled database in a scratch folder. Budgeted at the routed mean arrival (394.6 ps), the stage
+read setup -24.7 ps, hold -7.4 ps and port registers 54.2 ps from their mean. Its hold swaps, two leaf swaps and
+853 setup swaps left sign-off's ``--only slack,clocks`` at::
+
+    FAIL  slack        29 of 30 items passed
+      fail setup/func/SS: -0.020488 ns (at least 0), dsp2_credit to g_dispatch[2].u_dispatch.credit_q_reg/D; 4 of 15207 endpoints miss, by 0.06876 ns in all
+    PASS  clocks       10 of 10 items passed
+
+Hold and skew were met there, and the dispatch credit inputs, each through three hold buffers (25 ps each in
+RVT at SS), missed setup. The swaps leave alone a cell with less than 15 ps of hold slack at its output.
+Any change of the filter's layout changes its views, which the top's floorplan, placement and tree stages
+read, so the top would be built again after it. The misses stand on the pending list.
