@@ -148,8 +148,8 @@ registers (``signoff run signoff/tru_filter.toml --record`` at f3fd508)::
       fail port_skew/func/SS/clk: 0.057801 ns (at most 0.05), g_dispatch[5].u_dispatch.credit_q_reg/CLK at 0.4338, mean 0.376; 1 of 1004 port registers over
     SIGNOFF FAIL tru_filter (not signed off): 25 passed; failed: slack, clocks
 
-Every miss is at a boundary register. The worst setup path runs from ``ctx_free[1]`` through four hold
-buffers and an AND into ``free_q[1]_reg``, on a leaf 12 ps before the mean arrival that the budgets count from.
+Every miss is at a boundary register. The worst setup path runs from ``ctx_free[1]`` through its input
+buffer, five hold buffers and an AND into ``free_q[1]_reg``, on a leaf 12 ps before the mean arrival that the budgets count from.
 The hold misses end at the dispatch credit registers, on leaves after the mean. The earlier builds of the same
 flow on the RTL before c85f794 passed (setup +0.46 ps, hold +1.5 ps, port registers within 32.1 ps). The nine
 new boundary flops moved the placement and the tree, and the partitions' flow, unlike the top's, neither
