@@ -166,6 +166,10 @@ read setup -24.7 ps, hold -7.4 ps and port registers 54.2 ps from their mean. It
     PASS  clocks       10 of 10 items passed
 
 Hold and skew were met there, and the dispatch credit inputs, each through three hold buffers (25 ps each in
-RVT at SS), missed setup. The swaps leave alone a cell with less than 15 ps of hold slack at its output.
+RVT at SS), missed setup. The swaps leave alone a cell with less than 15 ps of hold slack at its output. With
+that guard at 5 ps the same stage swapped 897 cells and then 77 back for hold, and sign-off read setup
+-16.5 ps (``dsp3_credit`` to ``g_dispatch[3].u_dispatch.credit_q_reg``, 5 endpoints, 60.1 ps in all). Threshold
+swaps alone do not close these inputs: each needs one hold buffer fewer, which is a change of placement and
+routing.
 Any change of the filter's layout changes its views, which the top's floorplan, placement and tree stages
 read, so the top would be built again after it. The misses stand on the pending list.
