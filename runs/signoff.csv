@@ -15,19 +15,19 @@ tru,bench_split_updates_per_cycle,4
 tru,bench_updates_per_cycle,4
 tru,bench_workload_end_ns,1766.5
 tru,bench_workload_start_ns,516.5
-tru,cell_area_um2,4958.5
+tru,cell_area_um2,5169.27
 tru,core_area_um2,65328.4
 tru,die_area_um2,66460.3
 tru,die_aspect,1.49846
 tru,excepted_endpoints,24
 tru,exceptions,5
-tru,hold_slack_ns,0.000355
+tru,hold_slack_ns,0.000741
 tru,period_ns,1
-tru,power_mw,311.032
-tru,setup_slack_ns,0.02418
-tru,synth_cells,18862
-tru,timed_endpoints,32492
-tru,wire_length_um,459136
+tru,power_mw,311.315
+tru,setup_slack_ns,0.02854
+tru,synth_cells,20897
+tru,timed_endpoints,32520
+tru,wire_length_um,496163
 tru_filter,bench_completion_latency_cycles,12
 tru_filter,bench_config_kill_active_after_response_cycles,-1
 tru_filter,bench_config_kill_active_cycles,13
