@@ -94,3 +94,6 @@ eleventh-1,tru,4e82a5d,sign-off,8.5,0.0,-7.0,0,0,not counted,not counted,scratch
 eleventh-4,tru,4e82a5d,sign-off,22.6,0.0,3.9,0,0,not counted,not counted,the same routed database with the ECO stage of 4e82a5d; sign-off FAIL only on the removable clocks pending row and on rebuilt/levels/record of a scratch folder; OPEN slew 356.2 ps at 1 pin; flat timing hold -0.4 and -12.1 ps and 25 budget items fail
 twelfth-1,tru,178f080,global route,10.6,0.0,not counted,0,not run,not counted,not counted,scratch build of the top on the eleventh pass's copies of the release run's partitions from its tree database: the final slew rounds left 2 clock buffer inputs over 320 ps on the routes; the balancing step took its leaves in another order than the eleventh pass's build; its detailed route was stopped at iteration 0 for a build of 16ebeb5
 twelfth-2,tru,16ebeb5,global route,-5.8,-10.4,not counted,0,not run,not counted,not counted,scratch build of the top from the release run's tree database (equal byte for byte to the eleventh pass's): leaves taken in the order of their names; one final slew round; its committed views are this build's
+thirteenth-1,tru_slice,c85f794,sign-off,12.8,0.0,3.4,0,0,16351,2507.3,rebuild from a clean clone; views equal to the committed ones; SIGNOFF PASS at 5998008
+thirteenth-2,tru_filter,c85f794,sign-off,-10.0,-39.0,-6.7,0,0,30328,5377.8,rebuild from a clean clone with sts_allocated and sts_configured; SIGNOFF OPEN at bfdbc56 on slack and clocks (port registers 57.8 ps from their mean)
+thirteenth-3,tru,c85f794,sign-off,28.5,0.0,0.7,0,0,28735,5169.3,rebuild from a clean clone with the merge bypass; SIGNOFF OPEN at 23dc3d2 on clocks (clock pin 69.5 ps at TT; port registers 62.3 ps from their mean at FF) and levels
