@@ -10,8 +10,8 @@ to place the two units, feed their clock, reset and supplies, and time their por
 carry is specified in *Translation retirement unit: interface*, and the structure behind them in
 *Translation retirement unit: specification*.
 
-The figures below come from the release run of record, described in *Release 1.0 runs*, section
-"Run at commit 178f080". Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW
+The figures below come from the rebuild of commit c85f794, described in *Thirteenth pass*, section
+"The rebuild of c85f794". Figures marked (estimate) rest on the typical-only SRAM model or on the 3 mW
 taken for each SRAM (see `Typical-only SRAM model`_).
 
 Outline and pins
@@ -113,11 +113,11 @@ the top logic. The top's registers are balanced to the partitions' trees.
      - SS
      - FF
    * - insertion delay, ``clk`` pin to the mean of the 276 port registers
-     - 466.1 ps
-     - 286.4 ps
+     - 477.9 ps
+     - 298.0 ps
    * - port register skew, worst register from that mean (limit 50 ps)
-     - 42.8 ps
-     - 48.7 ps
+     - 42.6 ps
+     - 62.3 ps (open)
 
 Every port budget below counts from the mean clock arrival at the port registers, not from the
 ``clk`` pin. Your clock to the unit must therefore arrive that insertion delay earlier than at the
@@ -205,18 +205,17 @@ sign-off workload with each SRAM taken at 3 mW.
      - about 444 mA (311.0 mW over 0.7 V)
      -
    * - drop in the top grid, worse rail (estimate)
-     - 1.961% (13.7 mV)
+     - 1.094% (7.66 mV, VSS)
      - 2%
    * - drop inside a slice (estimate)
      - 0.83% on VDD, 0.52% on VSS
      - 1%
    * - drop inside the filter (estimate)
-     - 0.37% on VDD, 0.31% on VSS
+     - 0.29% on VDD, 0.31% on VSS
      - 1%
 
-The partitions' figures come from their own sign-off. The release run reports no power figure, so
-the current comes from the power in the sign-off record, which that run's record check matched
-within 2%.
+The partitions' figures come from their own sign-off, and the current from the power of the top's
+sign-off workload (311.3 mW).
 
 Port budgets
 ============
@@ -282,28 +281,28 @@ with an ideal clock): the slices' earliest input arrived at 47.2 ps, the filter'
 outputs needed at most -2.7 ps. Once the trees are built, the top's registers that capture the
 partitions' outputs are clocked late against the partitions' boundary registers, and the top's
 request registers at the west edge ahead of the filter's mean, so flat timing on the final netlists
-finds budget items that these figures do not cover. In the release run 25 items fail. The worst of
-each kind are listed below.
+finds budget items that these figures do not cover. In the rebuild 28 items fail. The worst of each
+kind are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24
 
    * - Budget item
-     - Worst in the release run
+     - Worst in the rebuild
      - Constraint
    * - slice minimum output delay
-     - -49.1 ps needed (``u_slice2``, FF)
+     - -83.7 ps needed (``u_slice2``, SS)
+     - -3 ps
+   * - filter minimum output delay
+     - -46.9 ps needed (``cfg_data``, SS)
      - -3 ps
    * - slice minimum input delay
-     - 5.1 ps arrival (``u_slice0``, FF)
+     - 12.5 ps arrival (``u_slice1``, FF)
      - 20 ps
    * - filter minimum input delay
-     - -24.8 ps arrival (``req2_msg``, SS)
+     - -31.7 ps arrival (``req3_msg``, SS, shift mode)
      - 10 ps
-   * - slice maximum input delay, shift mode (``scan_in``)
-     - 844.9 ps arrival (``u_slice0``, SS)
-     - 775 ps
 
 Budgets that cover the built trees (slice inputs 0 and outputs -65 ps, filter inputs -25 and
 outputs -40 ps) were tried and could not be met inside the partitions, whose registers behind those
@@ -328,23 +327,23 @@ earlier one.
      - Chain lengths
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - top logic
-     - 7,420
-     - 1,855 each
+     - 7,427
+     - 1,856, 1,857, 1,857, 1,857
    * - ``[7:4]``
      - ``u_filter``
-     - 7,507
-     - 1,876, 1,877, 1,877, 1,877
+     - 7,514
+     - 1,878, 1,879, 1,878, 1,879
    * - ``[11:8]``, ``[15:12]``, ``[19:16]``, ``[23:20]``
      - ``u_slice0`` to ``u_slice3``
      - 3,048 each
      - 762 each
 
-The 27,119 flops load in 1,877 shift cycles, 18.8 us at 100 MHz. ``scan_en`` high selects the
+The 27,133 flops load in 1,879 shift cycles, 18.8 us at 100 MHz. ``scan_en`` high selects the
 shift path of every flop and opens every clock gate, whose test enable it drives. The ``shift``
 mode times the unit at a 10 ns period with the same port budgets and ``scan_en`` held at 1, and the
 functional mode holds it at 0. Neither mode times a change of ``scan_en``, so you must change it
-only while no capture is under way. The shift simulation through every chain passes on the release
-run's final netlists, at every level and flat.
+only while no capture is under way. The shift simulation through every chain passes on the rebuild's
+final netlists, at every level and flat.
 
 Views
 =====
@@ -414,13 +413,13 @@ Open items
 The unit is signed off when one rebuild gives SIGNOFF PASS at every level and the project's own
 checks pass. These items are open:
 
-- the top's sign-off: in the release run both partitions read SIGNOFF PASS, and the top, routed
-  clean, failed its check that the committed views equal the rebuilt ones, since the top does not yet
-  rebuild alike, and a pending row that the run made removable,
+- sign-off: in the rebuild the slice reads SIGNOFF PASS, and the filter and the top, routed clean,
+  read SIGNOFF OPEN. The filter misses setup (-10.0 ps at SS), hold (-6.7 ps at FF) and port register
+  skew (57.8 ps) at its boundary registers. The top misses one clock pin's slew (69.5 ps at TT) and its
+  port register skew at TT and FF (see `Clock`_),
 - eight shootdowns in flight: the unit has six contexts (``CONTEXTS`` = 6), which the requirements
   accept, so the sustained workload runs with six,
 - the SRAM model above, whose figures stay estimates,
-- flat timing's budget items (see `Partition budgets`_) and its shift-mode hold at ``scan_out[0]``,
-  which misses by 9.6 ps at FF in the release run,
-- thin margins: the top's hold at FF (+4.5 ps in both modes), its port register skew at FF (see
-  `Clock`_) and its grid's drop (see `Power grid`_).
+- flat timing's budget items (see `Partition budgets`_) and its hold into the counting tree, which
+  misses by 5.9 ps at FF in both modes,
+- thin margins: the top's hold at FF (+0.7 ps in both modes).
