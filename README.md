@@ -75,7 +75,7 @@ views and pictures, pending rows and recorded figures, none of them an input of 
 | flat timing across the levels, both modes | at least 0 | setup +17.0 ps at SS; hold -5.9 ps at FF in both modes, open | `make flat-timing` |
 | partition budgets in every placed copy | every item met | 28 items fail, open | `make flat-timing` |
 | scan shift through every chain | every chain | pass, 27,133 flops on 24 chains | `make scan-sim` |
-| four-state reset, control outputs | none unknown | none unknown | `make reset-sim` |
+| four-state reset, control outputs | none unknown | none of 101 unknown | `make reset-sim` |
 | DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | sign-off of each level |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | sign-off of each level, `runs/mutants.rst` |
