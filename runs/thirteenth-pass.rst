@@ -2,8 +2,9 @@ Thirteenth pass: allocations learned from the filter, and a grant path with room
 ==============================================================================================
 
 This pass mended two faults of the frozen RTL (D1 and D2 of the design review), in the filter and the
-top, rebuilt both from a clean clone of commit c85f794, and signed off every level on that build. The
-slice's RTL, flow and views are unchanged.
+top, rebuilt every level from a clean clone of commit c85f794, and ran the sign-off of every level on that
+build: the slice reads SIGNOFF PASS, and the filter and the top read SIGNOFF OPEN. The slice's RTL, flow and
+views are unchanged.
 
 A kill's context read free while its accept waited behind a held lane
 ---------------------------------------------------------------------
