@@ -189,6 +189,17 @@ clock pin at 69.5 ps at TT and, after one leaf swap, its port registers 50.8 ps 
     levels fail tru_filter | build/signoff/tru_filter/report.json says OPEN
     SIGNOFF OPEN tru (not signed off): 28 passed; open: clocks, levels; not applicable: frozen, antenna, faults, record
 
+Both misses come from where the tree reaches two ``u_mgmt`` registers in the final database:
+
+- ``u_mgmt.config_offered_q[2]_reg`` sits at (3.7, 50.8) um by the request pins, on the leaf
+  ``clkbuf_leaf_42_clk_top_regs`` (already SLVT, from the routed stage's swap), 150 um west of the root
+  gates. The wire from the root dominates its delay and falls less from SS to FF than the cell-dominated
+  branches to the other port registers, so it lies 42.6 ps after the mean at SS, 54.5 ps at TT and 62.3 ps
+  at FF, which is the cause of the flat budget misses too.
+- ``u_mgmt.underflow_q[6]_reg`` at (245.9, 69.4) um hangs directly from ``clknet_2_1_0_clk_top_regs``, a
+  branch net of nine pins that spans 90 um from its BUFx12f driver at (171.2, 94.5) um, and its clock pin
+  reads 69.5 ps at TT.
+
 An earlier run of the same build, at 3e20383 and without the top's rows, was stopped after LVS once its
 clocks check had failed, and was run again with them. The run took 22 min on 12 cores; DRC, which took
 1 h 26 min on 4 cores in the release run of 178f080, took most of it.
