@@ -1,10 +1,10 @@
-"""Top parasitics with the dispatch routes into u_slice3 three times as long."""
+"""Top parasitics with the dispatch routes into u_slice3 five times as long."""
 
 import re
 import sys
 from pathlib import Path
 
-SCALE = 3.0
+SCALE = 5.0
 source, target = (Path(name) for name in sys.argv[1:3])
 text = source.read_text()
 if "*NAME_MAP" in text:
