@@ -247,6 +247,18 @@ chains), four-state reset and idle power, and failed flat timing: hold -5.9 ps a
 ``u_slice2/tot_data[161]_reg`` into the counting tree, and 28 budget items, the worst a slice output that
 needs -83.7 ps of minimum output delay against -3.
 
+Two of the project's bad inputs no longer made their checks fail on this build, and were changed:
+
+- the reset check's unreset merge queue is a patch applied at fixed lines, and the queue's read pointer
+  comment had grown by three lines, so the check stopped with ``cannot run``; the patch was moved to the new
+  lines;
+- the flat timing check's long dispatch routes into ``u_slice3`` were three times as long as built, which took
+  the slice's latest input to 555.0 ps here, within 775, because the rebuilt top buffers those routes beside
+  the slice; five times takes it to 1,162.8 ps.
+
+``make sim-cases`` and ``make physical-cases`` then saw every check fail on its bad input, at f7ef5cc and
+on the commit after it.
+
 Each stage's wall time
 ~~~~~~~~~~~~~~~~~~~~~~
 
