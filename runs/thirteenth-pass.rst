@@ -256,8 +256,8 @@ Two of the project's bad inputs no longer made their checks fail on this build, 
   the slice's latest input to 555.0 ps here, within 775, because the rebuilt top buffers those routes beside
   the slice; five times takes it to 1,162.8 ps.
 
-``make sim-cases`` and ``make physical-cases`` then saw every check fail on its bad input, at f7ef5cc and
-on the commit after it.
+``make sim-cases`` at f7ef5cc and ``make physical-cases`` at 61705ef then saw every check fail on its bad
+input.
 
 Each stage's wall time
 ~~~~~~~~~~~~~~~~~~~~~~
