@@ -95,7 +95,7 @@ four-state reset, idle power, flat setup), each seen to fail on a bad input (`ma
 
 Open:
 
-- the filter's boundary: setup -10.0 ps at SS on seven inputs through hold buffers, hold -6.7 ps at FF
+- the filter's boundary: setup -10.0 ps at SS on seven endpoints, the worst an input through hold buffers, hold -6.7 ps at FF
   into the dispatch credit registers, and one of those registers 57.8 ps from the port registers' mean.
   The filter's flow, unlike the top's, neither balances its port registers nor budgets its ports again on
   the routed extraction. The top's routed threshold repair, tried on a copy, met hold and skew and left
@@ -105,8 +105,9 @@ Open:
   54.5 ps (TT) and 62.3 ps (FF) from the port registers' mean. The top's routed stage saw both and neither
   splits leaves nor routes again. Its hold margin is +0.7 ps at FF.
 - release 1.0: not made. The committed views are those of the rebuild of c85f794, committed after it, so a
-  `make signoff` from a clean clone can pass `rebuilt` only if every level repeats that build; the slice has
-  repeated byte for byte in every rebuild, the filter and the top have not been built twice from one commit.
+  `make signoff` from a clean clone can pass `rebuilt` only if every level repeats that build; the slice
+  repeated byte for byte in this rebuild and in both release runs, and the filter and the top have not been
+  built twice from one commit.
 - flat timing: hold -5.9 ps at FF in both modes, from `u_slice2/tot_data[161]_reg` into the counting tree,
   and 28 budget items. The top's tree clocks the registers that capture the partitions' outputs late
   against the partitions' registers, since its branches along the channels are slowed by wire, which falls
