@@ -79,6 +79,18 @@ proc port_register_clocks {} {
   return $pins
 }
 
+# Worst rise or fall slew at a pin in one corner, in ps
+proc pin_slew {pin corner} {
+  set scene [sta::find_scene $corner]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
+    }
+  }
+  return $worst
+}
+
 # Driver instance of a net, or "" for a port or an undriven net
 proc net_driver {net} {
   set iterm [$net getFirstOutput]
@@ -88,29 +100,88 @@ proc net_driver {net} {
   return [$iterm getInst]
 }
 
-# Latest arrival at a pin over the loaded corners, in ps
-proc pin_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+# Latest arrival at a pin over the loaded corners, in ps, or its late arrival at one corner
+proc pin_arrival {pin {corner ""}} {
+  set latest [get_property $pin arrival_max_rise]
+  if {$corner eq ""} {
+    return $latest
+  }
+  # The property above has the timer find the pin's arrivals, which the path walk below only reads
+  set times [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  set key [list clk $corner rise]
+  if {![dict exists $times $key]} {
+    error "no clock arrives at [get_full_name $pin] at $corner"
+  }
+  return [sta::time_sta_ui [dict get $times $key]]
 }
 
-# Print the port registers' spread of clock arrivals at the latest corner
-proc report_port_skew {stage} {
-  set pins [port_register_clocks]
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
+# Corners at which a level judges its port registers' skew, each against that corner's mean
+# Empty, the default, judges the latest arrival over the loaded corners. The thirteenth pass's top balanced its
+# port registers on the latest arrivals, at SS, to 29.1 ps on the global routes, and sign-off read one register
+# at the west edge 42.6 ps from the mean at SS, 54.5 ps at TT and 62.3 ps at FF: its leaf lies at the end of a
+# 150 um wire, whose delay falls less from SS to FF than the cells' of the other branches.
+if {![info exists port_skew_corners]} {
+  set port_skew_corners {}
+}
+proc skew_corners {} {
+  global port_skew_corners
+  return [expr {[llength $port_skew_corners] ? $port_skew_corners : [list ""]}]
+}
+
+# Each pin's deviation from the pins' mean arrival at each judged corner: a dict of corner to a list in the
+# pins' order, and the dict of means
+proc port_deviations {pins} {
+  set deviations [dict create]
+  set means [dict create]
+  foreach corner [skew_corners] {
+    set times [lmap pin $pins {pin_arrival $pin $corner}]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / max(1, [llength $times])}]
+    dict set means $corner $mean
+    dict set deviations $corner [lmap time $times {expr {$time - $mean}}]
   }
-  set mean [expr {$total / max(1, [llength $pins])}]
+  return [list $deviations $means]
+}
+
+# The deviation of largest size over the corners, for the pin at one index
+proc worst_deviation {deviations index} {
   set worst 0.0
-  set worst_pin ""
-  foreach pin $pins {
-    set deviation [expr {abs([pin_arrival $pin] - $mean)}]
-    if {$deviation > $worst} {
+  dict for {corner list} $deviations {
+    set deviation [lindex $list $index]
+    if {abs($deviation) > abs($worst)} {
       set worst $deviation
-      set worst_pin [get_full_name $pin]
     }
   }
-  puts [format "skew %s: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it at %s" \
+  return $worst
+}
+
+# The largest deviation of any pin from the pins' mean over the judged corners
+proc worst_port_skew {pins} {
+  lassign [port_deviations $pins] deviations
+  set worst 0.0
+  dict for {corner list} $deviations {
+    foreach deviation $list {
+      set worst [expr {max($worst, abs($deviation))}]
+    }
+  }
+  return $worst
+}
+
+# Print the port registers' spread of clock arrivals at the judged corners
+proc report_port_skew {stage} {
+  set pins [port_register_clocks]
+  lassign [port_deviations $pins] deviations means
+  set worst 0.0
+  set worst_pin ""
+  for {set i 0} {$i < [llength $pins]} {incr i} {
+    set deviation [expr {abs([worst_deviation $deviations $i])}]
+    if {$deviation > $worst} {
+      set worst $deviation
+      set worst_pin [get_full_name [lindex $pins $i]]
+    }
+  }
+  set mean [join [lmap corner [dict keys $means] {format "%.1f ps%s" [dict get $means $corner] \
+    [expr {$corner eq "" ? "" : " at $corner"}]}] ", "]
+  puts [format "skew %s: %d port registers, mean clock arrival %s, worst %.1f ps from it at %s" \
     $stage [llength $pins] $mean $worst $worst_pin]
 }
 
@@ -126,23 +197,26 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
   if {![llength $pins]} {
     return 0
   }
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  set mean [expr {$total / [llength $pins]}]
-  # Collect each leaf's port registers, and mark the leaves with a late one
+  lassign [port_deviations $pins] deviations means
+  # Collect each leaf's port registers with their deviations at each judged corner, and mark the leaves with
+  # a late one
   set worst 0.0
   set by_leaf [dict create]
   set late {}
   set early {}
+  set index 0
   foreach pin $pins {
-    set deviation [expr {[pin_arrival $pin] - $mean}]
+    set deviation [worst_deviation $deviations $index]
     set worst [expr {max($worst, abs($deviation))}]
     set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
     if {$leaf ne ""} {
-      dict lappend by_leaf $leaf $deviation
+      set at_corners [dict create]
+      foreach corner [dict keys $deviations] {
+        dict set at_corners $corner [lindex [dict get $deviations $corner] $index]
+      }
+      dict lappend by_leaf $leaf $at_corners
     }
+    incr index
     if {abs($deviation) <= $port_skew_limit * 0.7} {
       continue
     }
@@ -156,8 +230,9 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
     }
     lappend late $leaf
   }
-  puts [format "clock: %d port registers, mean clock arrival %.1f ps, worst %.1f ps from it" \
-    [llength $pins] $mean $worst]
+  set mean [join [lmap corner [dict keys $means] {format "%.1f ps%s" [dict get $means $corner] \
+    [expr {$corner eq "" ? "" : " at $corner"}]}] ", "]
+  puts [format "clock: %d port registers, mean clock arrival %s, worst %.1f ps from it" [llength $pins] $mean $worst]
   # Take the late leaves in the order of their names
   # Each move changes the arrivals that the next one reads, and the list holds database handles, whose order
   # is that of their addresses: a rebuild of the eleventh pass's top from the same tree database took the same
@@ -167,8 +242,19 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   foreach name [lsort -unique [lmap leaf $late {$leaf getName}]] {
     set leaf [$block findInst $name]
-    set deviations [dict get $by_leaf $leaf]
-    set shift [expr {([tcl::mathfunc::max {*}$deviations] + [tcl::mathfunc::min {*}$deviations]) / 2.0}]
+    # The leaf's latest and earliest port register at each corner
+    set latest [dict create]
+    set earliest [dict create]
+    set worst_latest -1e9
+    set worst_earliest 1e9
+    foreach corner [skew_corners] {
+      set values [lmap at_corners [dict get $by_leaf $leaf] {dict get $at_corners $corner}]
+      dict set latest $corner [tcl::mathfunc::max {*}$values]
+      dict set earliest $corner [tcl::mathfunc::min {*}$values]
+      set worst_latest [expr {max($worst_latest, [dict get $latest $corner])}]
+      set worst_earliest [expr {min($worst_earliest, [dict get $earliest $corner])}]
+    }
+    set shift [expr {($worst_latest + $worst_earliest) / 2.0}]
 
     # Climb the leaf's own chain, whose nets drive nothing else
     set head $leaf
@@ -190,14 +276,16 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
       puts "clock: leaf [$leaf getName] hangs from [$branch_driver getName], not a buffer, left as it is"
       continue
     }
-    set branch_arrival [pin_arrival $branch_pin]
+    set branch_arrival [dict create]
+    foreach corner [skew_corners] {
+      dict set branch_arrival $corner [pin_arrival $branch_pin $corner]
+    }
 
     # Take the lowest ancestor net, above buffers only, that brings the leaf within half the limit
     # A higher net takes more time from the paths into the leaf's registers.
-    set latest [tcl::mathfunc::max {*}$deviations]
-    set earliest [tcl::mathfunc::min {*}$deviations]
+    # At several corners, a net is judged by its worst corner
     set best_net ""
-    set best_error [expr {max(abs($latest), abs($earliest))}]
+    set best_error [expr {max(abs($worst_latest), abs($worst_earliest))}]
     set driver $branch_driver
     while {[string match BUF* [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
@@ -212,8 +300,11 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
       if {![llength $upper_pin]} {
         break
       }
-      set gain [expr {$branch_arrival - [pin_arrival $upper_pin]}]
-      set error [expr {max(abs($latest - $gain), abs($earliest - $gain))}]
+      set error 0.0
+      foreach corner [skew_corners] {
+        set gain [expr {[dict get $branch_arrival $corner] - [pin_arrival $upper_pin $corner]}]
+        set error [expr {max($error, abs([dict get $latest $corner] - $gain), abs([dict get $earliest $corner] - $gain))}]
+      }
       if {$error < $best_error} {
         set best_error $error
         set best_net $net
@@ -243,15 +334,25 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
     incr moved
   }
   if {[llength $early]} {
-    incr moved [pad_early_registers $early $mean $refresh]
+    incr moved [pad_early_registers $early $means $refresh]
   }
   return $moved
 }
 
+# A pin's earliest deviation from the means of the judged corners
+proc early_deviation {pin means} {
+  set earliest 1e9
+  dict for {corner mean} $means {
+    set earliest [expr {min($earliest, [pin_arrival $pin $corner] - $mean)}]
+  }
+  return $earliest
+}
+
 # Delay each early port register by pad buffers on its own clock pin, until it is within a third of the limit
+# at every judged corner
 # The registers that enable the root clock gates sit beside the gates on the ungated clock, and arrived up to
 # 53.4 ps before the port registers' mean at sign-off. Their paths to the gates keep over 500 ps of setup.
-proc pad_early_registers {pins mean refresh} {
+proc pad_early_registers {pins means refresh} {
   global port_skew_limit cts_pad_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cts_pad_buffer]
@@ -259,12 +360,12 @@ proc pad_early_registers {pins mean refresh} {
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    set start [expr {[pin_arrival $pin] - $mean}]
+    set start [early_deviation $pin $means]
     set count 0
-    while {[pin_arrival $pin] - $mean < -$port_skew_limit / 3.0} {
+    while {[early_deviation $pin $means] < -$port_skew_limit / 3.0} {
       if {$count == 4} {
         puts [format "clock: port register %s still %.1f ps early after 4 pad buffers" [get_full_name $pin] \
-          [expr {[pin_arrival $pin] - $mean}]]
+          [early_deviation $pin $means]]
         break
       }
       set source_net [$iterm getNet]
@@ -287,7 +388,7 @@ proc pad_early_registers {pins mean refresh} {
     }
     if {$count} {
       puts [format "clock: port register %s padded by %d buffers, %.1f -> %.1f ps from the mean" \
-        [get_full_name $pin] $count $start [expr {[pin_arrival $pin] - $mean}]]
+        [get_full_name $pin] $count $start [early_deviation $pin $means]]
       incr padded
     }
   }

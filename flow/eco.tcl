@@ -6,6 +6,12 @@ source $project_dir/flow/route_settings.tcl
 source $project_dir/flow/fill_cells.tcl
 source $project_dir/flow/clock_repair.tcl
 
+# A level's settings for its routed stages alone, which only those stages read, so that a change to them
+# rebuilds the level from this stage on
+if {[file exists $project_dir/flow/${level}_routed.tcl]} {
+  source $project_dir/flow/${level}_routed.tcl
+}
+
 read_db $build/5_3_fill.odb
 
 # Time the repair corners, and TT, where the clock slew limit applies
@@ -41,8 +47,10 @@ if {![info exists eco_reroute]} {
 }
 set eco_setup_margin 30
 
-# Setup swaps leave alone a cell with less hold slack than this at its output
-set eco_swap_hold_guard 15
+# Setup swaps leave alone a cell with less hold slack than this at its output, unless the level sets it
+if {![info exists eco_swap_hold_guard]} {
+  set eco_swap_hold_guard 15
+}
 
 # Hold buffers keep 40 ps of setup slack, since the repair times their new nets without wires: on the top,
 # one put in front of the 150 um wire from rspN_ready took 60 ps.
@@ -57,18 +65,6 @@ set eco_hold_path_margin 8
 # over 320 ps, and the reroute ended with 270, so it is given a wider margin. A length limit of 120 um put
 # repeaters into the channels beside the slices, whose nets the router then took 800 um round (2 ns).
 set eco_slew_margin 20
-
-# Worst rise or fall slew at a pin in one corner, in ps
-proc pin_slew {pin corner} {
-  set scene [sta::find_scene $corner]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
-    }
-  }
-  return $worst
-}
 
 # Annotate every corner with one extraction
 proc read_parasitics {spef} {
@@ -341,15 +337,16 @@ proc swap_port_leaves {share} {
   set kept 0
   for {set round 1} {$round <= 4} {incr round} {
     set pins [port_register_clocks]
-    set times [lmap pin $pins {pin_arrival $pin}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set worst [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $mean)}}]]
+    set worst [worst_port_skew $pins]
     if {$worst <= $port_skew_limit * $share} {
       break
     }
+    lassign [port_deviations $pins] deviations
     set leaves [dict create]
-    foreach pin $pins time $times {
-      set deviation [expr {$time - $mean}]
+    set index 0
+    foreach pin $pins {
+      set deviation [worst_deviation $deviations $index]
+      incr index
       if {abs($deviation) <= $port_skew_limit * $share} {
         continue
       }
@@ -373,9 +370,7 @@ proc swap_port_leaves {share} {
       set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
       replace_cell $cell [get_name [lindex $other 0]]
-      set times_after [lmap pin $pins {pin_arrival $pin}]
-      set mean_after [expr {[tcl::mathop::+ {*}$times_after] / [llength $times_after]}]
-      set worst_after [tcl::mathfunc::max {*}[lmap time $times_after {expr {abs($time - $mean_after)}}]]
+      set worst_after [worst_port_skew $pins]
       set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
       set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
       if {$worst_after >= $worst || $setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)} {

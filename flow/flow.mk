@@ -59,6 +59,8 @@ endef
 # Errors that a stage logs and then handles itself: the patch stage routes again when the router stops on a
 # pin without access
 handled_errors_5_5_patch := DRT-1231
+handled_errors_5_5_retime_1 := DRT-1231
+handled_errors_5_5_retime_2 := DRT-1231
 # the top's legalizing of cells over a partition, which flow/tru.tcl tries again within a wider window
 handled_errors_3_place := DPL-0036
 handled_errors_4_cts := DPL-0036
@@ -221,6 +223,24 @@ lef_deps_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level).lef)
 GDS_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \
 	asap7sc7p5t_28_SL_220121a.gds)
 
+# Levels that retime registers on the routed database after the patch stage, and the files that retiming reads
+# The patch stage's database is renamed 5_5_retime_0, each of the two retiming phases reads the extraction
+# of its input from a session of its own, and the second phase writes 5_5_patch.odb.
+RETIME_LEVELS := tru_filter tru
+retime_inputs := flow/retime.tcl flow/extract.tcl flow/clock.tcl
+define retime_steps
+	mv build/$(1)/5_5_patch.odb build/$(1)/5_5_retime_0.odb
+	$(call run_stage,$(1),5_5_extract_0,STAGE=5_5_retime_0 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,$(1),5_5_retime_1,RETIME_PHASE=1 RETIME_INPUT=5_5_retime_0 RETIME_OUTPUT=5_5_retime_1 $(OPENROAD_RUN) flow/retime.tcl)
+	$(call run_stage,$(1),5_5_extract_1,STAGE=5_5_retime_1 $(OPENROAD_RUN) flow/extract.tcl)
+	$(call run_stage,$(1),5_5_retime_2,RETIME_PHASE=2 RETIME_INPUT=5_5_retime_1 RETIME_OUTPUT=5_5_patch $(OPENROAD_RUN) flow/retime.tcl)
+endef
+
+# Settings of a level's routed stages alone
+routed_extra_tru_slice :=
+routed_extra_tru_filter := flow/tru_filter_routed.tcl
+routed_extra_tru :=
+
 define route_rules
 route-$(1): build/$(1)/6_final.gds
 
@@ -246,19 +266,21 @@ build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef &: build/$(1)/5_3_fill.inputs
 
 build/$(1)/5_4_eco.inputs: build/$(1)/5_3_fill.odb build/$(1)/5_3_fill.spef flow/eco.tcl flow/clock_repair.tcl \
 		flow/route_settings.tcl flow/cts_settings.tcl \
-		flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
+		flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl $(routed_extra_$(1)) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_4_eco.odb build/$(1)/5_4_eco.spef &: build/$(1)/5_4_eco.inputs
 	$$(call run_stage,$(1),5_4_eco,$(OPENROAD_RUN) flow/eco.tcl)
 
 build/$(1)/5_5_patch.inputs: build/$(1)/5_4_eco.odb build/$(1)/5_4_eco.spef flow/patch.tcl flow/clock_repair.tcl \
-		flow/route_settings.tcl flow/cts_settings.tcl flow/fill_cells.tcl $(COMMON_TCL) flow/$(1).tcl \
+		flow/route_changed.tcl flow/route_settings.tcl flow/cts_settings.tcl flow/fill_cells.tcl $(COMMON_TCL) \
+		flow/$(1).tcl $(routed_extra_$(1)) $(if $(filter $(1),$(RETIME_LEVELS)),$(retime_inputs)) \
 		constraints/$(1).func.sdc $(views_extra_$(1)) FORCE
 	$$(record_inputs)
 
 build/$(1)/5_5_patch.odb: build/$(1)/5_5_patch.inputs
 	$$(call run_stage,$(1),5_5_patch,$(OPENROAD_RUN) flow/patch.tcl)
+	$(if $(filter $(1),$(RETIME_LEVELS)),$$(call retime_steps,$(1)))
 
 build/$(1)/6_final.inputs: build/$(1)/5_5_patch.odb flow/final.tcl flow/route_settings.tcl flow/cts_settings.tcl \
 		$(COMMON_TCL) constraints/$(1).func.sdc $(views_extra_$(1)) FORCE

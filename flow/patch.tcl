@@ -5,6 +5,7 @@ source $project_dir/flow/cts_settings.tcl
 source $project_dir/flow/route_settings.tcl
 source $project_dir/flow/fill_cells.tcl
 source $project_dir/flow/clock_repair.tcl
+source $project_dir/flow/route_changed.tcl
 
 read_db $build/5_4_eco.odb
 
@@ -278,86 +279,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "patch: [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/5_5_congestion.rpt
-
-# Pins that the router found without an access point, from this stage's log
-proc pins_without_access {} {
-  global build
-  set path $build/5_5_patch.log
-  if {![file readable $path]} {
-    error "patch: the router stopped and its log $path can't be read for the pins it found without access"
-  }
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set pins {}
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  return [lsort -unique $pins]
-}
-
-# Route the changed nets around the kept wires
-# A new cell can take every access point of an unchanged neighbour's pin. On the eighth pass's top, the router
-# stopped without a result on the scan enable of the register beside a new repeater (DRT-1231), so the nets of
-# such pins lose their wires as well and the route runs again. Where it stops again or leaves markers, every
-# wire is removed and the block is routed again on its guides, as the ECO stage does. The route stage's
-# marker rounds are left out here.
-set ::reroute_active 1
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set stopped [catch {
-    detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-    set markers [detailed_route_num_drvs]
-  } message]
-  if {!$stopped || $attempt == 2} {
-    break
-  }
-  set count 0
-  foreach pin [pins_without_access] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "patch: the router found $pin without access, which is no connected pin of the block"
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  if {!$count} {
-    break
-  }
-  puts "patch: the router stopped ($message), $count nets of pins without access unrouted as well"
-}
-unset ::reroute_active
-if {$stopped || $markers > 0} {
-  puts "patch: the route of the changed nets [expr {$stopped ? "stopped ($message)" : "left $markers markers"}],\
-    every net routed again on its guides"
-  set count 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  puts "patch: $count wires removed"
-  detailed_route -output_drc $build/5_5_patch.drc -droute_end_iter $route_end_iteration -or_seed 1 -verbose 1
-  set markers [detailed_route_num_drvs]
-}
-puts "patch: $markers markers after detailed routing"
-if {$markers > 0} {
-  write_db $build/5_5_patch_failed.odb
-  error "the patch's detailed routing left $markers markers"
-}
-fill_rows
-check_placement -verbose
+route_changed_nets $touched 5_5_patch patch
 write_db $build/5_5_patch.odb
