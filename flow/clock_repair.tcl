@@ -130,10 +130,13 @@ proc skew_corners {} {
 
 # Each pin's deviation from the pins' mean arrival at each judged corner: a dict of corner to a list in the
 # pins' order, and the dict of means
-proc port_deviations {pins} {
+proc port_deviations {pins {corners ""}} {
+  if {![llength $corners]} {
+    set corners [skew_corners]
+  }
   set deviations [dict create]
   set means [dict create]
-  foreach corner [skew_corners] {
+  foreach corner $corners {
     set times [lmap pin $pins {pin_arrival $pin $corner}]
     set mean [expr {[tcl::mathop::+ 0.0 {*}$times] / max(1, [llength $times])}]
     dict set means $corner $mean
@@ -198,6 +201,10 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
     return 0
   }
   lassign [port_deviations $pins] deviations means
+  # Early registers are judged and padded on the latest arrivals over the loaded corners alone
+  # Judged at SS and FF, the tree stage of a trial top padded the registers beside the root gates with two
+  # buffers each for their FF arrival, which took them 63 to 76 ps late at SS on the first global routes.
+  lassign [port_deviations $pins [list ""]] latest_deviations latest_means
   # Collect each leaf's port registers with their deviations at each judged corner, and mark the leaves with
   # a late one
   set worst 0.0
@@ -207,6 +214,7 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
   set index 0
   foreach pin $pins {
     set deviation [worst_deviation $deviations $index]
+    set latest_deviation [lindex [dict get $latest_deviations ""] $index]
     set worst [expr {max($worst, abs($deviation))}]
     set leaf [net_driver [[sta::sta_to_db_pin $pin] getNet]]
     if {$leaf ne ""} {
@@ -217,11 +225,11 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
       dict lappend by_leaf $leaf $at_corners
     }
     incr index
-    if {abs($deviation) <= $port_skew_limit * 0.7} {
+    if {$latest_deviation < -$port_skew_limit * 0.7} {
+      lappend early $pin
       continue
     }
-    if {$deviation < 0} {
-      lappend early $pin
+    if {$deviation <= $port_skew_limit * 0.7} {
       continue
     }
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
@@ -334,7 +342,7 @@ proc balance_port_registers {{refresh {estimate_parasitics -placement}}} {
     incr moved
   }
   if {[llength $early]} {
-    incr moved [pad_early_registers $early $means $refresh]
+    incr moved [pad_early_registers $early $latest_means $refresh]
   }
   return $moved
 }
