@@ -54,10 +54,15 @@ set retime_setup_margin 10
 set retime_hold_margin 5
 # Leaves whose buffer lies within this many um of the register may take it
 set retime_leaf_distance 40
-# The router may stop on a pin without access up to this many times before every net is routed again
-# The first trial on the filter stopped once (DRT-1231) on a scan input pin of a register that no change
-# touched; each attempt walks the whole block, about 10 min on the filter.
+# The router may stop on a pin without access up to this many times, and routes the changed nets in this many
+# passes, accepting markers that name none of them
+# Each pass walks the whole block, about 13 min on the filter on 10 threads. A rerun of the router on the
+# filter's routed database as the route stage had left it, with no change at all, reported 275 markers by
+# 30% of its first pass, and on the retimed filter its first three passes read 1,313, 1,222 and 1,543
+# markers: it rips up and routes again wires that sign-off's DRC had passed. The trials stopped on a pin
+# without access (DRT-1231) on a scan input and a scan enable that no change had touched.
 set retime_route_attempts 4
+set retime_route_passes 1
 # Scan inputs get hold buffers of this cell, each counted at this delay at FF, in ps
 set retime_hold_cell BUFx2_ASAP7_75t_R
 set retime_hold_buffer_delay 10
@@ -524,7 +529,7 @@ if {$phase == 1} {
     puts "retime: dry run, [llength [lsort -unique $touched]] nets to route again, nothing written"
     exit
   }
-  route_changed_nets $touched $stage retime $retime_route_attempts
+  route_changed_nets $touched $stage retime $retime_route_attempts $retime_route_passes 1
   write_db $build/$output.odb
   exit
 }
@@ -556,5 +561,5 @@ if {[info exists ::env(RETIME_DRY_RUN)]} {
   puts "retime: dry run, nothing written"
   exit
 }
-route_changed_nets $touched $stage retime $retime_route_attempts
+route_changed_nets $touched $stage retime $retime_route_attempts $retime_route_passes 1
 write_db $build/$output.odb
