@@ -100,6 +100,9 @@ proc route_changed_nets {touched stage prefix {attempts 2} {end_iteration ""} {a
   unset ::reroute_active
   if {!$stopped && $markers > 0 && $accept_unchanged} {
     lassign [markers_on_nets $build/$stage.drc $touched] on_touched total
+    if {$total != $markers} {
+      error "$prefix: the router counted $markers markers, and its report $build/$stage.drc lists $total"
+    }
     puts "$prefix: $markers markers after $end_iteration passes, $on_touched of the $total reported on a changed net"
     if {$on_touched} {
       write_db $build/${stage}_failed.odb

@@ -97,3 +97,6 @@ twelfth-2,tru,16ebeb5,global route,-5.8,-10.4,not counted,0,not run,not counted,
 thirteenth-1,tru_slice,c85f794,sign-off,12.8,0.0,3.4,0,0,16351,2507.3,rebuild from a clean clone; views equal to the committed ones; SIGNOFF PASS at 5998008
 thirteenth-2,tru_filter,c85f794,sign-off,-10.0,-39.0,-6.7,0,0,30328,5377.8,rebuild from a clean clone with sts_allocated and sts_configured; SIGNOFF OPEN at bfdbc56 on slack and clocks (port registers 57.8 ps from their mean)
 thirteenth-3,tru,c85f794,sign-off,28.5,0.0,0.7,0,0,28735,5169.3,rebuild from a clean clone with the merge bypass; SIGNOFF OPEN at 23dc3d2 on clocks (clock pin 69.5 ps at TT; port registers 62.3 ps from their mean at FF) and levels
+fourteenth-1,tru_filter,1b10b1d,routed ECO,-16.6,-60.6,2.5,0,not run,not counted,not counted,copy of the thirteenth pass's rebuild from its fill stage with the top's routed repair and a 5 ps hold guard on setup swaps: 897 SLVT and 77 RVT swaps; port registers 47.4 ps from their mean; settings not kept
+fourteenth-2,tru_filter,822aeb4,retiming,not run,not run,not run,0,111,not counted,not counted,on fourteenth-1: 5 clock pins moved and 9 hold buffers off and 1 on (predicted setup +12.5 to +20.3 ps and hold +11.7 to +16.5 ps on the five credit registers); the route of the 16 changed nets stopped on 111 markers on them after two passes (1222 in all); not kept
+fourteenth-3,tru,680b1dc,global route,not run,not run,not counted,not run,not run,not counted,not counted,tree and global route of the thirteenth pass's placement with port register skew judged at SS and FF: port registers within 29.1 ps of their mean at both on the first global routes; stopped after its first balancing; not kept

@@ -31,6 +31,13 @@ merge queue empty bids for its lane from its capture register, so a grant is ans
 offer on an awake unit, and the first grant after an idle period 11 cycles after its offer. The slice's RTL
 is unchanged.
 
+The fourteenth pass (`runs/fourteenth-pass.rst`) added a routed retiming stage and a per-corner judgement of
+port register skew to the flow, tried both on copies of the rebuild below, and kept them switched off: the
+retiming stage's choices close the filter's setup and hold on its extraction, but the route of the changed
+nets on the routed filter did not end clean. No level was built again for sign-off, and every figure below is
+still the rebuild's. The slice's and the filter's routed stages, run again on the changed scripts, wrote
+databases equal byte for byte to the rebuild's.
+
 Every level was rebuilt with `make -j2 all` from a clean clone of c85f794 on an empty build folder, and
 signed off on that build from later commits, which add the bench's new checks, documents, the committed
 views and pictures, pending rows and recorded figures, none of them an input of a layout stage
@@ -97,13 +104,21 @@ Open:
 
 - the filter's boundary: setup -10.0 ps at SS on seven endpoints, the worst an input through hold buffers, hold -6.7 ps at FF
   into the dispatch credit registers, and one of those registers 57.8 ps from the port registers' mean.
-  The filter's flow, unlike the top's, neither balances its port registers nor budgets its ports again on
-  the routed extraction. The top's routed threshold repair, tried on a copy, met hold and skew and left
-  setup at -16.5 ps on the credit inputs, each through three hold buffers (`runs/thirteenth-pass.rst`).
-  Any change of the filter's layout rebuilds the top after it.
+  The top's routed threshold repair, tried on a copy, met hold and skew and left setup at -16.5 ps on five
+  credit inputs (`runs/thirteenth-pass.rst`). Their registers hang on the half of the filter's register tree
+  that arrives about 30 ps late at both corners, behind up to four hold buffers, so no threshold swap closes
+  them. The retiming stage (`flow/retime.tcl`, off) moves each to a leaf of the earlier half and takes one or two
+  hold buffers off, which on the extraction leaves 12 to 20 ps of setup and 12 to 16 ps of hold; but the router,
+  given the 16 changed nets of the routed filter, also reported markers on wires that it had left clean and
+  had not changed (275 to 1,543), and left 111 on the changed nets after two passes (`runs/fourteenth-pass.rst`).
+  Next: make the same moves before detailed routing, at the cost of the filter's detailed route. Any change of
+  the filter's layout rebuilds the top after it.
 - the top's clocks: one clock pin at 69.5 ps at TT on a `u_mgmt` register, and `u_mgmt.config_offered_q[2]_reg`
-  54.5 ps (TT) and 62.3 ps (FF) from the port registers' mean. The top's routed stage saw both and neither
-  splits leaves nor routes again. Its hold margin is +0.7 ps at FF.
+  54.5 ps (TT) and 62.3 ps (FF) from the port registers' mean. That register's clock crosses a 299.5 um net round
+  the filter, whose wire delay falls less from SS to FF than the other branches' cell delay; the global routes
+  read it within 29.1 ps at both SS and FF, so only a routed stage sees it, and no leaf within 100 um is
+  earlier. The retiming stage would move the slow clock pin to a nearer leaf (slew margin +28.0 ps in a dry
+  run), with the same routing fault as the filter. Its hold margin is +0.7 ps at FF.
 - release 1.0: not made. The committed views are those of the rebuild of c85f794, committed after it, so a
   `make signoff` from a clean clone can pass `rebuilt` only if every level repeats that build; the slice
   repeated byte for byte in this rebuild and in both release runs, and the filter and the top have not been
@@ -145,6 +160,10 @@ The Murphi models also need the Debian package `rumur`.
 | `python3 model/tru_ref.py` | the reference model's self-test, and regenerates `tests/cases/tru_directed.hex` |
 | `signoff run signoff/tru.toml --only bench` | the bench at the top level |
 | `make bench-cases` | the bench's idle and collisions runs on the RTL, then on each bad input in `tests/cases` that their slice clock, round-robin and context state checks must catch |
+
+A level listed in `RETIME_LEVELS` (`flow/flow.mk`) runs the routed retiming stage (`flow/retime.tcl`) after its
+patch stage, and a level may give its routed stages their own settings in `flow/LEVEL_routed.tcl`; no level
+does either yet (`runs/fourteenth-pass.rst`).
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
 Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 10, `tru` 14,
