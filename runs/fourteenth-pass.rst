@@ -51,9 +51,9 @@ The flow changes
 Each change below is in the flow, and none of them is meant to change a layout as committed: no level is
 listed in ``RETIME_LEVELS``, no level has a routed settings file, and the top does not set
 ``port_skew_corners``. On a copy of the thirteenth pass's build folder at 2f6feb2, ``make`` ran the slice's and
-the filter's ECO and patch stages again on the changed scripts, and each wrote a database equal byte for byte
-to the rebuild's, so no later stage of either ran again and their views are the committed ones. The top's
-stages were not run at 2f6feb2: its tree, global-route and ECO stages call the changed procedures on their
+the filter's ECO and patch stages again on the changed scripts, and at 5b8cdd1 their patch stages once more;
+each wrote a database equal byte for byte to the rebuild's, so no later stage of either ran again and their
+views are the committed ones. The top's stages were not run at either commit: its tree, global-route and ECO stages call the changed procedures on their
 default path, whose arithmetic is unchanged, but that was read, not run.
 
 

@@ -36,7 +36,7 @@ port register skew to the flow, tried both on copies of the rebuild below, and k
 retiming stage's choices close the filter's setup and hold on its extraction, but the route of the changed
 nets on the routed filter did not end clean. No level was built again for sign-off, and every figure below is
 still the rebuild's. The slice's and the filter's routed stages, run again on the changed scripts, wrote
-databases equal byte for byte to the rebuild's.
+databases equal byte for byte to the rebuild's (at 5b8cdd1).
 
 Every level was rebuilt with `make -j2 all` from a clean clone of c85f794 on an empty build folder, and
 signed off on that build from later commits, which add the bench's new checks, documents, the committed
