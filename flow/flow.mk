@@ -82,6 +82,7 @@ THREADS_tru_filter := 10
 THREADS_tru := 14
 level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(THREADS_$(1)))
 OPENROAD_RUN = THREADS=$(call level_threads,$(1)) $(OPENROAD) -exit -no_init -no_splash -threads $(call level_threads,$(1))
+OPENROAD_PYTHON_RUN = THREADS=$(call level_threads,$(1)) $(OPENROAD) -python -exit -no_init -no_splash -threads $(call level_threads,$(1))
 
 # Extra inputs of each level's floorplan: the partitions' outlines and views
 floorplan_extra_tru_slice := build/tru_filter/1_synth.v
@@ -226,22 +227,23 @@ GDS_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22012
 # Levels that retime registers on the routed database after the patch stage, and the files that retiming reads
 # The patch stage's database is renamed 5_5_retime_0, each of the two retiming phases reads the extraction
 # of its input from a session of its own, and the second phase writes 5_5_patch.odb.
-# No level retimes yet: on the routed filter the router, given the changed nets, also reported markers on
-# wires that it had left clean and had not changed, and left 111 markers on the changed nets after two passes
-# (runs/fourteenth-pass.rst).
-RETIME_LEVELS :=
-retime_inputs := flow/retime.tcl flow/extract.tcl flow/clock.tcl
+# After each phase the changed nets are routed with every other wire held (flow/route_held.py). The top does
+# not retime yet (runs/fourteenth-pass.rst).
+RETIME_LEVELS := tru_filter
+retime_inputs := flow/retime.tcl flow/route_held.py flow/extract.tcl flow/clock.tcl
 define retime_steps
 	mv build/$(1)/5_5_patch.odb build/$(1)/5_5_retime_0.odb
 	$(call run_stage,$(1),5_5_extract_0,STAGE=5_5_retime_0 $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_stage,$(1),5_5_retime_1,RETIME_PHASE=1 RETIME_INPUT=5_5_retime_0 RETIME_OUTPUT=5_5_retime_1 $(OPENROAD_RUN) flow/retime.tcl)
+	$(call run_stage,$(1),5_5_route_1,STAGE=5_5_retime_1 OUTPUT=5_5_retime_1 $(OPENROAD_PYTHON_RUN) flow/route_held.py)
 	$(call run_stage,$(1),5_5_extract_1,STAGE=5_5_retime_1 $(OPENROAD_RUN) flow/extract.tcl)
 	$(call run_stage,$(1),5_5_retime_2,RETIME_PHASE=2 RETIME_INPUT=5_5_retime_1 RETIME_OUTPUT=5_5_patch $(OPENROAD_RUN) flow/retime.tcl)
+	$(call run_stage,$(1),5_5_route_2,STAGE=5_5_retime_2 OUTPUT=5_5_patch $(OPENROAD_PYTHON_RUN) flow/route_held.py)
 endef
 
 # Settings of a level's routed stages alone
 routed_extra_tru_slice :=
-routed_extra_tru_filter :=
+routed_extra_tru_filter := flow/tru_filter_routed.tcl
 routed_extra_tru :=
 
 define route_rules

@@ -16,9 +16,9 @@
 # much as it takes setup at SS, and a buffer taken off gives setup at SS about 2.5 times what it takes from hold
 # at FF. The choice is worked out from the extracted timing before any change: the leaf and number of buffers
 # whose least margin (setup and hold into and out of the register, the skew and the clock slew) is highest.
-# The changed nets alone are then routed again. Phase 2 reads a new extraction and repairs hold with buffers
-# where the moves left a path short, such as a moved register's scan output into the next register of its
-# chain.
+# The changed nets are then written out for the held route (flow/route_held.py), which routes them with every
+# other wire kept. Phase 2 reads a new extraction and repairs hold with buffers where the moves left a path
+# short, such as a moved register's scan output into the next register of its chain.
 #
 # Each phase reads a database and its extraction and writes a database, since an extraction in the session
 # that routes would drop the kept wires' patches.
@@ -29,7 +29,6 @@ source $project_dir/flow/route_settings.tcl
 source $project_dir/flow/fill_cells.tcl
 source $project_dir/flow/clock.tcl
 source $project_dir/flow/clock_repair.tcl
-source $project_dir/flow/route_changed.tcl
 if {[file exists $project_dir/flow/${level}_routed.tcl]} {
   source $project_dir/flow/${level}_routed.tcl
 }
@@ -38,6 +37,7 @@ set phase $::env(RETIME_PHASE)
 set input $::env(RETIME_INPUT)
 set output $::env(RETIME_OUTPUT)
 set stage 5_5_retime_$phase
+file delete $build/${stage}_edit.def $build/$stage.nets
 
 # Corners that the stage times: SS for setup, FF for hold, TT for clock slew; the skew is judged at each
 set retime_corners {SS FF TT}
@@ -54,15 +54,6 @@ set retime_setup_margin 10
 set retime_hold_margin 5
 # Leaves whose buffer lies within this many um of the register may take it
 set retime_leaf_distance 40
-# The router may stop on a pin without access up to this many times, and routes the changed nets in this many
-# passes, accepting markers that name none of them
-# Each pass walks the whole block, about 13 min on the filter on 10 threads. A rerun of the router on the
-# filter's routed database as the route stage had left it, with no change at all, reported 275 markers by
-# 30% of its first pass, and on the retimed filter its first three passes read 1,313, 1,222 and 1,543
-# markers: it rips up and routes again wires that sign-off's DRC had passed. The trials stopped on a pin
-# without access (DRT-1231) on a scan input and a scan enable that no change had touched.
-set retime_route_attempts 4
-set retime_route_passes 1
 # Scan inputs get hold buffers of this cell, each counted at this delay at FF, in ps
 set retime_hold_cell BUFx2_ASAP7_75t_R
 set retime_hold_buffer_delay 10
@@ -152,6 +143,25 @@ proc changed_cell_nets {places} {
     }
   }
   return $nets
+}
+
+# Take the wires off the changed nets and write the database as DEF, with their names, for the held route
+# (flow/route_held.py), which writes the phase's database
+proc hand_over {touched} {
+  global build stage
+  set names {}
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend names [$net getName]
+  }
+  set handle [open $build/$stage.nets w]
+  puts $handle [join $names "\n"]
+  close $handle
+  write_def $build/${stage}_edit.def
+  puts "retime: [llength $names] changed nets written for the held route"
 }
 
 # Write the database unchanged
@@ -529,8 +539,7 @@ if {$phase == 1} {
     puts "retime: dry run, [llength [lsort -unique $touched]] nets to route again, nothing written"
     exit
   }
-  route_changed_nets $touched $stage retime $retime_route_attempts $retime_route_passes 1
-  write_db $build/$output.odb
+  hand_over $touched
   exit
 }
 
@@ -561,5 +570,4 @@ if {[info exists ::env(RETIME_DRY_RUN)]} {
   puts "retime: dry run, nothing written"
   exit
 }
-route_changed_nets $touched $stage retime $retime_route_attempts $retime_route_passes 1
-write_db $build/$output.odb
+hand_over $touched
