@@ -71,23 +71,131 @@ for net in block.getNets():
     held.append((net, wire, swire))
 print(f"route_held: {len(held)} nets held, {len(changed)} to route, in {time.time() - start:.1f} s", flush=True)
 
-# Route the changed nets
+
+def route(round_number):
+    """Route in detail the nets that are not held, on their global routes, and stop on any marker."""
+    start = time.time()
+    design.evalTclString(f"detailed_route -output_drc {build}/{stage}_held.drc -droute_end_iter $route_end_iteration "
+                         "-or_seed 1 -verbose 1")
+    markers = int(design.evalTclString("detailed_route_num_drvs"))
+    print(f"route_held: round {round_number}, {markers} markers after detailed routing, in {time.time() - start:.1f} s",
+          flush=True)
+    if markers:
+        raise SystemExit(f"route_held: the route of the changed nets left {markers} markers")
+
+
+def wire_boxes(wire):
+    """Each shape of a wire as (layer names, x1, y1, x2, y2); a via's outline counts on both of its metals."""
+    boxes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            else:
+                layers = (shape.getTechLayer().getName(),)
+            boxes.append((layers, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return boxes
+
+
+def corner_conflicts(limit):
+    """Held nets with a shape whose corner lies within limit of a routed net's shape on one metal, diagonally.
+
+    The router reported no marker where, in the first filter so routed, sign-off's deck found two M3
+    corner-to-corner spacings under 20 nm between a rerouted clock leaf net and a held net.
+    """
+    grid = 2000
+    index = {}
+    for name in routed_names:
+        net = block.findNet(name)
+        if net.getWire() is None:
+            continue
+        for layers, x1, y1, x2, y2 in wire_boxes(net.getWire()):
+            for layer in layers:
+                for gx in range((x1 - limit) // grid, (x2 + limit) // grid + 1):
+                    for gy in range((y1 - limit) // grid, (y2 + limit) // grid + 1):
+                        index.setdefault((layer, gx, gy), []).append((name, x1, y1, x2, y2))
+    found = {}
+    for net, wire, swire in held_now():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() if box.getTechVia() is not None else box.getBlockVia()
+                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            else:
+                layers = (box.getTechLayer().getName(),)
+            x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+            for layer in layers:
+                for gx in range(x1 // grid, x2 // grid + 1):
+                    for gy in range(y1 // grid, y2 // grid + 1):
+                        for name, a1, b1, a2, b2 in index.get((layer, gx, gy), ()):
+                            dx = max(a1, x1) - min(a2, x2)
+                            dy = max(b1, y1) - min(b2, y2)
+                            if dx > 0 and dy > 0 and dx * dx + dy * dy < limit * limit:
+                                found.setdefault(net.getName(), set()).add(name)
+    return found
+
+
+def held_now():
+    return [entry for entry in held if entry[0].getName() not in released]
+
+
+def release(names):
+    """Give held nets their own wires back and take the wires off, so that they are routed with the others."""
+    for net, wire, swire in held:
+        if net.getName() in names and net.getName() not in released:
+            odb.dbSWire_destroy(swire)
+            net.clearSpecial()
+            wire.attach(net)
+            odb.dbWire_destroy(wire)
+            released.add(net.getName())
+
+
+# Route the changed nets, then route them again with the held nets near a corner of theirs released, until none
+# is that near
 design.evalTclString("set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer")
+released = set()
+routed_names = set(changed)
+corner_limit = int(round(0.025 * block.getDbUnitsPerMicron()))
 design.evalTclString("global_route -verbose")
-start = time.time()
-design.evalTclString(f"detailed_route -output_drc {build}/{stage}_held.drc -droute_end_iter $route_end_iteration "
-                     "-or_seed 1 -verbose 1")
-markers = int(design.evalTclString("detailed_route_num_drvs"))
-print(f"route_held: {markers} markers after detailed routing, in {time.time() - start:.1f} s", flush=True)
-if markers:
-    raise SystemExit(f"route_held: the route of the changed nets left {markers} markers")
-unrouted = [name for name in changed if block.findNet(name).getWire() is None
+for round_number in range(1, 5):
+    route(round_number)
+    conflicts = corner_conflicts(corner_limit)
+    if not conflicts:
+        break
+    if round_number == 4:
+        raise SystemExit(f"route_held: {len(conflicts)} held nets still lie corner to corner with routed ones")
+    near = set()
+    for names in conflicts.values():
+        near |= names
+    print(f"route_held: {len(conflicts)} held nets within {corner_limit} units of a corner of {len(near)} routed nets, "
+          "all routed again", flush=True)
+    # The global router routes again only the nets whose pins changed, so each net to route has a pin taken off
+    # and put back
+    design.evalTclString("global_route -start_incremental")
+    release(set(conflicts))
+    routed_names |= set(conflicts)
+    for name in sorted(near | set(conflicts)):
+        net = block.findNet(name)
+        wire = net.getWire()
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+        iterms = list(net.getITerms())
+        if iterms:
+            iterms[0].disconnect()
+            iterms[0].connect(net)
+    design.evalTclString("global_route -end_incremental")
+unrouted = [name for name in routed_names if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     raise SystemExit(f"route_held: {len(unrouted)} changed nets have no wire, such as {unrouted[0]}")
 
 # Give the held nets their own wires back
-for net, wire, swire in held:
+for net, wire, swire in held_now():
     odb.dbSWire_destroy(swire)
     net.clearSpecial()
     wire.attach(net)
