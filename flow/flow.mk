@@ -227,9 +227,10 @@ GDS_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22012
 # Levels that retime registers on the routed database after the patch stage, and the files that retiming reads
 # The patch stage's database is renamed 5_5_retime_0, each of the two retiming phases reads the extraction
 # of its input from a session of its own, and the second phase writes 5_5_patch.odb.
-# After each phase the changed nets are routed with every other wire held (flow/route_held.py)
-# (runs/fourteenth-pass.rst).
-RETIME_LEVELS := tru_filter tru
+# After each phase the changed nets are routed with every other wire held (flow/route_held.py). No level
+# retimes yet: on the filter the held route leaves routes corner to corner with held wires, and releasing
+# those is not done yet (runs/fourteenth-pass.rst).
+RETIME_LEVELS :=
 retime_inputs := flow/retime.tcl flow/route_held.py flow/extract.tcl flow/clock.tcl
 define retime_steps
 	mv build/$(1)/5_5_patch.odb build/$(1)/5_5_retime_0.odb
@@ -243,7 +244,7 @@ endef
 
 # Settings of a level's routed stages alone
 routed_extra_tru_slice :=
-routed_extra_tru_filter := flow/tru_filter_routed.tcl
+routed_extra_tru_filter :=
 routed_extra_tru :=
 
 define route_rules

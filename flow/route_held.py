@@ -6,7 +6,8 @@ special wires and sets those nets special, so that the router keeps them as they
 gives each held net its own wire back, fills the rows, joins every cell to the supplies and writes the
 database (OUTPUT.odb). The router reads markers on unchanged wires when it is run again on a routed database,
 and rips them up (runs/fourteenth-pass.rst); held, they are obstacles only. From the database rather than the
-DEF, the router stopped on writing its result back (DRT-0300).
+DEF, the router stopped on writing its result back (DRT-0300). The router reports no marker where a route's
+corner lies too near a held wire's, so the session stops where one does.
 """
 
 import os
@@ -121,7 +122,7 @@ def corner_conflicts(limit):
                     for gy in range((y1 - limit) // grid, (y2 + limit) // grid + 1):
                         index.setdefault((layer, gx, gy), []).append((name, x1, y1, x2, y2))
     found = {}
-    for net, wire, swire in held_now():
+    for net, wire, swire in held:
         for box in swire.getWires():
             if box.isVia():
                 via = box.getTechVia() if box.getTechVia() is not None else box.getBlockVia()
@@ -140,62 +141,29 @@ def corner_conflicts(limit):
     return found
 
 
-def held_now():
-    return [entry for entry in held if entry[0].getName() not in released]
-
-
-def release(names):
-    """Give held nets their own wires back and take the wires off, so that they are routed with the others."""
-    for net, wire, swire in held:
-        if net.getName() in names and net.getName() not in released:
-            odb.dbSWire_destroy(swire)
-            net.clearSpecial()
-            wire.attach(net)
-            odb.dbWire_destroy(wire)
-            released.add(net.getName())
-
-
-# Route the changed nets, then route them again with the held nets near a corner of theirs released, until none
-# is that near
+# Route the changed nets, and stop where a route lies corner to corner with a held wire
+# Releasing such held nets and routing them again in this session is not done yet: a second global route left
+# them without guides, and taking a pin of a released net off inside an incremental global route crashed the
+# global router (GlobalRouter::addDirtyNet).
 design.evalTclString("set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer")
-released = set()
 routed_names = set(changed)
 corner_limit = int(round(0.025 * block.getDbUnitsPerMicron()))
 design.evalTclString("global_route -verbose")
-for round_number in range(1, 5):
-    route(round_number)
-    conflicts = corner_conflicts(corner_limit)
-    if not conflicts:
-        break
-    if round_number == 4:
-        raise SystemExit(f"route_held: {len(conflicts)} held nets still lie corner to corner with routed ones")
+route(1)
+conflicts = corner_conflicts(corner_limit)
+if conflicts:
     near = set()
     for names in conflicts.values():
         near |= names
-    print(f"route_held: {len(conflicts)} held nets within {corner_limit} units of a corner of {len(near)} routed nets, "
-          "all routed again", flush=True)
-    # The global router routes again only the nets whose pins changed, so each net to route has a pin taken off
-    # and put back
-    design.evalTclString("global_route -start_incremental")
-    release(set(conflicts))
-    routed_names |= set(conflicts)
-    for name in sorted(near | set(conflicts)):
-        net = block.findNet(name)
-        wire = net.getWire()
-        if wire is not None:
-            odb.dbWire_destroy(wire)
-        iterms = list(net.getITerms())
-        if iterms:
-            iterms[0].disconnect()
-            iterms[0].connect(net)
-    design.evalTclString("global_route -end_incremental")
+    raise SystemExit(f"route_held: {len(conflicts)} held nets within {corner_limit} units of a corner of {len(near)} "
+                     "routed nets")
 unrouted = [name for name in routed_names if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     raise SystemExit(f"route_held: {len(unrouted)} changed nets have no wire, such as {unrouted[0]}")
 
 # Give the held nets their own wires back
-for net, wire, swire in held_now():
+for net, wire, swire in held:
     odb.dbSWire_destroy(swire)
     net.clearSpecial()
     wire.attach(net)

@@ -52,10 +52,6 @@ set eco_reroute 0
 # skew there by threshold swaps
 set eco_rebudget 1
 
-# Judge the port registers' skew at SS and at FF, each against its own mean, in the tree, global-route, ECO and
-# retiming stages
-set port_skew_corners {SS FF}
-
 # Repair hold to 10 ps in the tree and global-route stages, and slew with a 20% margin at global route
 # The routed top read -10.9 ps of hold at FF on the fill stage's extraction after a 5 ps repair, and 335 pins
 # over 320 ps at SS on the long nets into the slices' pins, which the global-route stage had met on its

@@ -100,3 +100,6 @@ thirteenth-3,tru,c85f794,sign-off,28.5,0.0,0.7,0,0,28735,5169.3,rebuild from a c
 fourteenth-1,tru_filter,1b10b1d,routed ECO,-16.6,-60.6,2.5,0,not run,not counted,not counted,copy of the thirteenth pass's rebuild from its fill stage with the top's routed repair and a 5 ps hold guard on setup swaps: 897 SLVT and 77 RVT swaps; port registers 47.4 ps from their mean; settings not kept
 fourteenth-2,tru_filter,822aeb4,retiming,not run,not run,not run,0,111,not counted,not counted,on fourteenth-1: 5 clock pins moved and 9 hold buffers off and 1 on (predicted setup +12.5 to +20.3 ps and hold +11.7 to +16.5 ps on the five credit registers); the route of the 16 changed nets stopped on 111 markers on them after two passes (1222 in all); not kept
 fourteenth-3,tru,680b1dc,global route,not run,not run,not counted,not run,not run,not counted,not counted,tree and global route of the thirteenth pass's placement with port register skew judged at SS and FF: port registers within 29.1 ps of their mean at both on the first global routes; stopped after its first balancing; not kept
+fourteenth-4,tru_filter,d791cfb,sign-off,5.2,0.0,0.9,0,2,not counted,5377.2,fourteenth-1 retimed with the held route (16 nets clean in 148 s); views committed at 9ead4e7 and put back after; sign-off FAIL on routing (6 M3 corner spacings between rerouted clock leaf nets and held nets) and OPEN on drc (2 M3.S.6 in 36 of 90 windows); slack and clocks pass; not kept
+fourteenth-5,tru_filter,4da7c2b,retiming,not run,not run,not run,0,not run,not counted,not counted,held route with held nets near a routed corner released: round 1 found 27 held nets near 10 routed ones; the global router crashed on the pin taken off to route them again; not kept
+fourteenth-6,tru,4d387f2,global route,-29.0,-35.5,not counted,not run,not run,not counted,not counted,on fourteenth-4's filter views with retiming and port register skew judged at SS and FF: port registers 54.0 ps from their mean on the first global routes and 34.1 ps after two balancing rounds; stopped by hand in the global-route stage; not kept

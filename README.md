@@ -31,12 +31,14 @@ merge queue empty bids for its lane from its capture register, so a grant is ans
 offer on an awake unit, and the first grant after an idle period 11 cycles after its offer. The slice's RTL
 is unchanged.
 
-The fourteenth pass (`runs/fourteenth-pass.rst`) added a routed retiming stage and a per-corner judgement of
-port register skew to the flow, tried both on copies of the rebuild below, and kept them switched off: the
-retiming stage's choices close the filter's setup and hold on its extraction, but the route of the changed
-nets on the routed filter did not end clean. No level was built again for sign-off, and every figure below is
-still the rebuild's. The slice's and the filter's routed stages, run again on the changed scripts, wrote
-databases equal byte for byte to the rebuild's (at 5b8cdd1).
+The fourteenth pass (`runs/fourteenth-pass.rst`) added a routed retiming stage, a route of the changed nets
+with every other wire held, routed settings for a level's ECO stage, and a per-corner judgement of port
+register skew to the flow, and tried them on a copy of the rebuild below. Retimed, the filter passed sign-off's
+slack and clocks checks (setup +5.2 ps, hold +0.9 ps, at 9ead4e7) and failed its routing and DRC checks on M3
+corner-to-corner spacings between rerouted clock leaf nets and held nets, which the held route cannot yet route
+again. No level retimes, so every figure below is still the rebuild's, and the committed views are its views.
+The slice's and the filter's routed stages, run again on the changed scripts, wrote databases equal byte for
+byte to the rebuild's (at 5b8cdd1).
 
 Every level was rebuilt with `make -j2 all` from a clean clone of c85f794 on an empty build folder, and
 signed off on that build from later commits, which add the bench's new checks, documents, the committed
@@ -107,18 +109,21 @@ Open:
   The top's routed threshold repair, tried on a copy, met hold and skew and left setup at -16.5 ps on five
   credit inputs (`runs/thirteenth-pass.rst`). Their registers hang on the half of the filter's register tree
   that arrives about 30 ps late at both corners, behind up to four hold buffers, so no threshold swap closes
-  them. The retiming stage (`flow/retime.tcl`, off) moves each to a leaf of the earlier half and takes one or two
-  hold buffers off, which on the extraction leaves 12 to 20 ps of setup and 12 to 16 ps of hold; but the router,
-  given the 16 changed nets of the routed filter, also reported markers on wires that it had left clean and
-  had not changed (275 to 1,543), and left 111 on the changed nets after two passes (`runs/fourteenth-pass.rst`).
-  Next: make the same moves before detailed routing, at the cost of the filter's detailed route. Any change of
-  the filter's layout rebuilds the top after it.
+  them. The retiming stage (`flow/retime.tcl`) moves each to a leaf of the earlier half and takes one or two
+  hold buffers off; a plain incremental route of the 16 changed nets did not end, since the router also
+  reported markers on wires that it had left clean, and the held route (`flow/route_held.py`) routed them
+  clean in 2 to 3 min. Signed off, that filter passed slack (+5.2 ps, +0.9 ps) and clocks, and failed
+  `routing` on 6 M3 corner-to-corner spacings (2 in the DRC windows) between rerouted clock leaf nets and held
+  nets, where the router reports no marker. Releasing those held nets and routing them again crashed the
+  global router in the same session; a fresh session from a new DEF is the next step
+  (`runs/fourteenth-pass.rst`). Any change of the filter's layout rebuilds the top after it.
 - the top's clocks: one clock pin at 69.5 ps at TT on a `u_mgmt` register, and `u_mgmt.config_offered_q[2]_reg`
   54.5 ps (TT) and 62.3 ps (FF) from the port registers' mean. That register's clock crosses a 299.5 um net round
   the filter, whose wire delay falls less from SS to FF than the other branches' cell delay; the global routes
   read it within 29.1 ps at both SS and FF, so only a routed stage sees it, and no leaf within 100 um is
   earlier. The retiming stage would move the slow clock pin to a nearer leaf (slew margin +28.0 ps in a dry
-  run), with the same routing fault as the filter. Its hold margin is +0.7 ps at FF.
+  run). A build of the top on the retimed filter, with both corners judged, balanced the port registers to
+  34.1 ps on the global routes and was stopped there. Its hold margin is +0.7 ps at FF.
 - release 1.0: not made. The committed views are those of the rebuild of c85f794, committed after it, so a
   `make signoff` from a clean clone can pass `rebuilt` only if every level repeats that build; the slice
   repeated byte for byte in this rebuild and in both release runs, and the filter and the top have not been
