@@ -126,7 +126,15 @@ again with the routed nets near them. A second global route in the same session 
 guides, and taking a pin off each inside an incremental global route, so that the global router would route
 it again, crashed the global router (``GlobalRouter::addDirtyNet``) in the filter's rebuild at 4da7c2b, after
 the first round had found 27 held nets near 10 routed ones. The held route now stops where it finds such a
-corner; routing them again, for instance in a fresh session from a new DEF, is the next step.
+corner.
+
+Routing them again in a fresh session was then tried with a scratch driver (not in the tree): after each
+round the held nets near a routed corner were released, their wires and those of the routed nets near them
+taken off, a new DEF written and the held route run on it again. It diverged: the first round routed 16 nets
+and found 27 held nets near 10 of them, the second routed 37 and found 123 near 24, and the third had 147 to
+route when it was stopped. The router places its routes without regard to the corner spacing of held wires,
+so a next attempt would leave unheld from the start every net with wires near the changed nets, for the
+router to judge corners among regular wires.
 
 Other changes
 ~~~~~~~~~~~~~
@@ -229,9 +237,9 @@ filter was to be routed again, and was neither finished nor signed off.
 What is open
 ------------
 
-- The filter's boundary: retimed, it passes slack and clocks at sign-off; its held route must route again the
-  nets that lie corner to corner with held wires (in a fresh session from a new DEF, or with the near nets
-  left unheld from the start) before it can be listed in ``RETIME_LEVELS``.
+- The filter's boundary: retimed, it passes slack and clocks at sign-off; its held route must keep routes off
+  the corners of held wires (releasing the near nets round by round diverged; leaving them unheld from the
+  start was not tried) before it can be listed in ``RETIME_LEVELS``.
 - The top: its slow clock pin is a retiming target; its request-ready registers cross 299.5 um of clock wire
   round the filter, and only a routed stage sees them late at FF. Both corners judged on the global routes
   balanced them to 34.1 ps in the unfinished build; whether that holds after routing was not seen.
@@ -247,6 +255,6 @@ and from the database in scratch sessions, then within the flow; the top's tree 
 global-route stage twice on the rebuild's placement, each global route stopped after its first balancing;
 phase 1 dry runs on the routed filter and top, and phase 2 on the filter up to its repair (12 hold buffers,
 nothing written); the filter's build from its patch stage at d791cfb and its sign-off twice; the filter's
-build at 4da7c2b, which stopped in the held route's second round; the top's build at 4d387f2 up to its
-global-route stage. Not run: the top's sign-off, ``make signoff`` from a clean clone, and the flat timing and
+build at 4da7c2b, which stopped in the held route's second round; three rounds of the corner repair in fresh
+sessions (the third stopped by hand); the top's build at 4d387f2 up to its global-route stage. Not run: the top's sign-off, ``make signoff`` from a clean clone, and the flat timing and
 the project's other physical checks on the retimed filter.

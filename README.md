@@ -115,8 +115,9 @@ Open:
   clean in 2 to 3 min. Signed off, that filter passed slack (+5.2 ps, +0.9 ps) and clocks, and failed
   `routing` on 6 M3 corner-to-corner spacings (2 in the DRC windows) between rerouted clock leaf nets and held
   nets, where the router reports no marker. Releasing those held nets and routing them again crashed the
-  global router in the same session; a fresh session from a new DEF is the next step
-  (`runs/fourteenth-pass.rst`). Any change of the filter's layout rebuilds the top after it.
+  global router in the same session, and in fresh sessions round by round it diverged (27, then 123 held nets
+  near new routes); leaving the near nets unheld from the start is untried (`runs/fourteenth-pass.rst`). Any
+  change of the filter's layout rebuilds the top after it.
 - the top's clocks: one clock pin at 69.5 ps at TT on a `u_mgmt` register, and `u_mgmt.config_offered_q[2]_reg`
   54.5 ps (TT) and 62.3 ps (FF) from the port registers' mean. That register's clock crosses a 299.5 um net round
   the filter, whose wire delay falls less from SS to FF than the other branches' cell delay; the global routes
