@@ -21,7 +21,7 @@ The run records are in `runs/`.
 
 ## Status
 
-Every level reads SIGNOFF PASS on one build, the fifteenth pass's, and release 1.0 has not been made.
+The design is not signed off: no `make signoff` from a clean checkout has given SIGNOFF PASS at every level with the project's checks passing, and flat timing fails on the last build (hold -5.9 ps at FF, 30 budget items). Release 1.0 has not been made.
 
 Commit c85f794 changes the RTL of the filter and of the top (faults D1 and D2 of the design review). The
 filter reports each allocation and each finished configuration as it queues their responses, so a kill's
@@ -38,8 +38,9 @@ detailed routing leaves markers on, and a clock repeater move in retiming. The f
 on a copy of the thirteenth pass's build folder, each from the first stage whose inputs' content had changed
 (the filter from its ECO stage, the top from synthesis); the slice's routed stages ran again on the changed
 scripts and wrote the same databases. Two of the top's stages were run by hand with the recipe's commands and
-their input records written after them (`runs/fifteenth-pass.rst`, "How the build was made"). The figures
-below are those builds' sign-off runs, except where a row names another run:
+their input records written after them (`runs/fifteenth-pass.rst`, "How the build was made"). That build is
+not one rebuild. Each level reads SIGNOFF PASS on it, and the figures below are those builds' sign-off runs,
+except where a row names another run:
 
 - `tru_slice` reads SIGNOFF PASS (29 passed) at a640c3d, on the same layout as the thirteenth pass's, whose
   views equal the committed ones byte for byte;
@@ -82,7 +83,7 @@ below are those builds' sign-off runs, except where a row names another run:
 | DRC, LVS, equivalence, gate-level bench | pass | pass at every level | sign-off of each level |
 | line and branch coverage | at least 90% per level | 100% and 100% at every level | sign-off of each level |
 | mutants killed | 26 of 30 and 14 of 20 | slice 26 and 18, filter 28 and 16, top 30 and 20 | sign-off of each level, `runs/mutants.rst` |
-| sign-off verdict, one build | SIGNOFF PASS at every level | slice PASS, filter PASS, top PASS | `runs/fifteenth-pass.rst` |
+| sign-off verdict, one rebuild | SIGNOFF PASS at every level from one `make signoff` of a clean checkout, with the project's checks passing | not met: no such run; on the fifteenth pass's build, which is not one rebuild, slice PASS, filter PASS, top PASS, and flat timing fails | `runs/fifteenth-pass.rst` |
 
 Timing figures of the slice, and of every path through its SRAMs, rest on the SRAM's typical-only model
 with a 10% derate, and power and drop figures on 3 mW for each SRAM. They are estimates.
@@ -91,12 +92,14 @@ Closed: the specification and the review table, two Murphi models (no error foun
 model, full-size RTL of every level (frozen, with the two mends of c85f794), the bench (twelve runs, all
 passing), mutants and coverage in CI at every level, constraints for both modes at every level, the flow
 from synthesis to GDS and the hand-off views at every level, the outline at 1.5:1 inside the
-specification's area, every level signed off on it (SIGNOFF PASS at every level on one build, `runs/fifteenth-pass.rst`), and the project's own checks (SLVT share, channels and starting utilization, scan shift,
+specification's area, and the project's own checks (SLVT share, channels and starting utilization, scan shift,
 four-state reset, idle power, flat setup), each seen to fail on a bad input (`make physical-cases`,
 `make sim-cases`).
 
 Open:
 
+- the design's sign-off: no `make signoff` from a clean checkout has passed. On the fifteenth pass's build,
+  which is not one rebuild, each level reads SIGNOFF PASS and flat timing fails (below).
 - flat timing: hold -5.9 ps at FF in both modes, from `u_slice2/tot_data[161]_reg` into the counting tree,
   and 30 budget items. The top's tree clocks the registers that capture the partitions' outputs late
   against the partitions' registers, since its branches along the channels are slowed by wire, which falls
