@@ -99,11 +99,25 @@ views_extra_tru_slice :=
 views_extra_tru_filter :=
 views_extra_tru := $(foreach level,$(PARTITIONS),$(foreach corner,SS TT FF,build/$(level)/views/$(level)_$(corner).lib))
 
+# The partitions' budget views, against which the top's stages from the tree on repair at SS and FF
+# (flow/budget_view.py, flow/tru.tcl): each timing view with its port arcs set to the partition's budgets
+BUDGET_CORNERS := SS FF
+budget_views := $(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),\
+	$(foreach side,min max,build/tru/budget/$(level)_$(corner)_$(side).lib)))
+define budget_rules
+build/tru/budget/$(1)_$(2)_$(3).lib: build/$(1)/views/$(1)_$(2).lib build/$(1)/views/$(1)_$(2).latency \
+		constraints/$(1).func.sdc constraints/tru.func.sdc flow/budget_view.py
+	@mkdir -p $$(@D)
+	python3 flow/budget_view.py $$(wordlist 1,4,$$^) $(3) $$@
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(BUDGET_CORNERS),$(foreach side,min max,\
+	$(eval $(call budget_rules,$(level),$(corner),$(side))))))
+
 # The top's tree balances to the partitions' latencies at FF, and reports them at SS
 route_extra_tru_slice :=
 route_extra_tru_filter :=
 route_extra_tru := $(foreach level,$(PARTITIONS),build/$(level)/views/$(level)_FF.lib build/$(level)/views/$(level)_SS.latency \
-	build/$(level)/views/$(level)_FF.latency) flow/top_clock.tcl flow/clock_repair.tcl
+	build/$(level)/views/$(level)_FF.latency) flow/top_clock.tcl flow/clock_repair.tcl flow/budget_view.py $(budget_views)
 
 define level_rules
 synth-$(1): build/$(1)/1_synth.v
@@ -259,7 +273,7 @@ endef
 # Settings of a level's routed stages alone
 routed_extra_tru_slice :=
 routed_extra_tru_filter := flow/tru_filter_routed.tcl
-routed_extra_tru :=
+routed_extra_tru := flow/budget_view.py $(budget_views)
 
 define route_rules
 route-$(1): build/$(1)/6_final.gds

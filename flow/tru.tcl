@@ -81,6 +81,42 @@ set scan_chains 4
 set place_corners {SS}
 set place_density 0.40
 
+# Repair the top against the partitions' budgets from the tree stage on
+# The slices' outputs reach the top registers that capture them through a tree whose branches along the channels
+# are slowed by wire, which falls less from SS to FF than the partitions' trees do. Timed against the partitions'
+# own views, the fifteenth pass's top met hold on those paths by the hold that the slices' outputs keep beyond
+# their budget, and flat timing read -5.9 ps at FF and 30 budget items missed, down to a minimum output delay
+# of -83.6 ps needed against -3. At SS and FF the stages that build and repair the tree, route and mend the
+# routes read each partition's budget view (flow/budget_view.py) in place of its timing view: every output
+# leaves between the earliest and the latest time that its budget allows, and every input is checked against
+# its budget, all counted from the partition's mean register latency. The typical corner and the other stages
+# keep the partitions' own views.
+set budget_stages {cts global_route eco patch retime}
+set budget_corners {SS FF}
+if {[info commands ord::get_db] ne "" && [info commands flow_read_liberty] eq ""} {
+  rename read_liberty flow_read_liberty
+  proc read_liberty {args} {
+    global budget_stages budget_corners project_dir
+    set file [lindex $args end]
+    set stage [file rootname [file tail [info script]]]
+    if {$stage in $budget_stages && [regexp {^(tru_slice|tru_filter)_(\w+)\.lib$} [file tail $file] -> partition corner]
+        && $corner in $budget_corners && [file normalize $file] eq
+        [file normalize $project_dir/build/$partition/views/${partition}_$corner.lib]} {
+      set options [lrange $args 0 end-1]
+      foreach side {min max} {
+        set view $project_dir/build/tru/budget/${partition}_${corner}_$side.lib
+        if {![file exists $view]} {
+          error "no budget view $view"
+        }
+        flow_read_liberty {*}$options -$side $view
+      }
+      puts "budget: $partition at $corner timed by its budget views in $stage"
+      return
+    }
+    flow_read_liberty {*}$args
+  }
+}
+
 # Keep the root gates and the partitions out of the tree builder
 # Seen as sinks, the partitions' clock pins carry their views' latest register latency, and the tree builder
 # delays the top's registers to it, which left them about 90 ps late at FF in a trial. The root gates are
@@ -688,55 +724,6 @@ if {[info commands pdngen] ne ""} {
   trace add execution pdngen leave trim_partition_straps
 }
 
-# Route again the nets of any marker that detailed routing leaves
-# In a trial the router ended 57 passes with one short, a wire on M6 of the net to a filter pin on M4 at the
-# block's edge, inside the block's M6 obstruction. Those nets' wires are removed and routed once more from their
-# guides. A rerun on a routed database can stop on a pin that it finds no access point for (DRT-1231), on a net
-# that was not touched: that net's wire is removed too and the rerun starts again.
-proc reroute_marker_nets {command args} {
-  global reroute_active
-  if {[info exists reroute_active]} {
-    return
-  }
-  set markers [detailed_route_num_drvs]
-  set report [lindex $command [expr {[lsearch -exact $command -output_drc] + 1}]]
-  set log [file rootname $report].reroute.log
-  set block [ord::get_db_block]
-  set reroute_active 1
-  for {set round 1} {$round <= 2 && $markers > 0} {incr round} {
-    set handle [open $report]
-    set names [lmap name [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $handle]]] {string range $name 4 end}]
-    close $handle
-    puts "route: $markers markers left, round $round"
-    for {set attempt 1} {$attempt <= 6} {incr attempt} {
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "route: wire of $name removed"
-        }
-      }
-      if {![catch {tee -file $log [list detailed_route {*}[lrange $command 1 end]]} message]} {
-        break
-      }
-      set handle [open $log]
-      set text [read $handle]
-      close $handle
-      if {$attempt == 6 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-        unset reroute_active
-        error $message
-      }
-      set slash [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-      set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-      set names [list [[$iterm getNet] getName]]
-      puts "route: no access point on $pin_name"
-    }
-    set markers [detailed_route_num_drvs]
-  }
-  unset reroute_active
-}
-
 # Keep the vias above each partition's highest pin layer off the partition's edges
 # The eleventh pass's scratch build of the top left 3 markers after detailed routing, and 6 after each of two
 # rounds that routed the marked nets again, all on M6 at u_filter's east edge, where the filter's pins lie on
@@ -810,5 +797,4 @@ proc guard_partition_edges {args} {
 
 if {[info commands detailed_route] ne ""} {
   trace add execution detailed_route enter guard_partition_edges
-  trace add execution detailed_route leave reroute_marker_nets
 }

@@ -116,9 +116,6 @@ Open:
   checker also reports markers between unchanged nets (85 on the thirteenth pass's routed filter, which
   sign-off reads clean), so only markers that name a changed net are read; sign-off's routing and DRC checks
   remain the judges.
-- the top's own reroute of marker nets inside the route stage (`flow/tru.tcl`) did not clear the 6 markers
-  at the filter's east edge and walks the whole die again; the held route after it (`flow/route_mend.tcl`)
-  did, in one round.
 - the filter's detailed route is the longest stage (2 h 7 min on 10 threads in the thirteenth pass's
   rebuild): it carries two and a half times the slice's wire on the same area.
 - a kill accepted in a CONFIG's cycle or the cycle after waits for the configuration's write, and its
@@ -157,6 +154,17 @@ rounds checked by the router's checker (`flow/route_held_rounds.py`). A level in
 hands the nets that detailed routing leaves markers on to the same held route (`flow/route_mend.tcl`). A level
 may give its routed stages their own settings in `flow/LEVEL_routed.tcl` (the filter does;
 `runs/fifteenth-pass.rst`).
+
+The top's stages from the clock tree to retiming (`cts`, `global_route`, `eco`, `patch`, `retime`) time each
+partition at SS and FF by its budget views (`build/tru/budget`, written by `flow/budget_view.py` from the
+partition's timing view, its mean register latency and its constraints) in place of its own timing view:
+every output leaves between the earliest and the latest time that the partition's budget allows, and every
+input is checked against its budget, counted from the partition's mean register latency, with 3 ps kept on
+setup and 5 ps on hold. The top's repairs therefore meet the partitions' budgets, which flat timing judges,
+and not only the partitions' present paths. The typical corner, the final stage and the views keep the
+partitions' own timing views, as sign-off does.
+
+`flow/retired/` holds scripts that the flow no longer runs, each with the commit whose flow it runs with.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes.
 Each level's stages run on the thread count of its recorded runs (`tru_slice` 4, `tru_filter` 10, `tru` 14,
