@@ -47,6 +47,28 @@ done
 # See the bench's slice clock and round-robin checks fail on their bad inputs
 run_check "bench-cases" make -s bench-cases SIM_THREADS=3
 
+# Write the budget views of the committed slice view, and see the writer refuse an arc that no budget covers
+# At a mean latency of 346.8 ps and the slice's and the top's constraints, the early side's outputs leave at
+# (346.8 + 8 + 3 - 5) / 0.95 ps, and every input's setup check is 1000 - 25 - 346.8 - 775 + 3 ps and its hold
+# check 346.8 + 20 - 8 + 5 ps.
+budget_view_case() {
+  local dir=build/ci/budget_view
+  mkdir -p "${dir}"
+  printf 'mean 346.80\n' > "${dir}/tru_slice_SS.latency"
+  python3 flow/budget_view.py views/tru_slice_SS.lib "${dir}/tru_slice_SS.latency" constraints/tru_slice.func.sdc \
+    constraints/tru.func.sdc min "${dir}/good.lib" || return 1
+  head -n 1 "${dir}/good.lib" | grep -q 'clock to output 371.37 ps, input setup -143.80 ps, input hold 363.80 ps' || {
+    echo "budget view: unexpected values: $(head -n 1 "${dir}/good.lib")"; return 1; }
+  sed '0,/timing_type : rising_edge;/s//timing_type : combinational;/' views/tru_slice_SS.lib > "${dir}/bad_view.lib"
+  if python3 flow/budget_view.py "${dir}/bad_view.lib" "${dir}/tru_slice_SS.latency" constraints/tru_slice.func.sdc \
+      constraints/tru.func.sdc min "${dir}/bad.lib" > "${dir}/bad.log" 2>&1; then
+    echo "budget view: a combinational arc was not refused"; return 1
+  fi
+  grep -q 'which the budget does not cover' "${dir}/bad.log" || { cat "${dir}/bad.log"; return 1; }
+  echo "budget view: values as expected, and the bad view refused: $(tail -n 1 "${dir}/bad.log")"
+}
+run_check "budget-view" budget_view_case
+
 # Build both partitions through placement, and synthesize the top
 # The filter is placed so that its early check sees the scan chains, which the functional mode's scan-input
 # exception needs to match a path.

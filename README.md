@@ -133,7 +133,7 @@ The Murphi models also need the Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the bench's bad inputs (`make bench-cases`), the slice and filter flows through placement, the floorplan check and `signoff run --early` at every level |
+| `make test` | the CI checks (`.ci/run` calls it): `signoff run --only lock,design,bench,mutants,coverage` at every level, the bench's bad inputs (`make bench-cases`), the budget views' writer on the committed slice view and on a bad view, the slice and filter flows through placement, the floorplan check and `signoff run --early` at every level |
 | `make place` | synthesis, floorplan, power grid and placement of every level under `build/` |
 | `make route-LEVEL` | one level through clock tree, routing, fill, extraction and GDS |
 | `make` (`make views`) | every level to GDS, and its hand-off views in `build/LEVEL/handoff`: GDS (the top's with both partitions' layouts), LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode as `write_sdc` resolves it |
