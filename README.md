@@ -23,6 +23,13 @@ The run records are in `runs/`.
 
 The design is not signed off: no `make signoff` from a clean checkout has given SIGNOFF PASS at every level with the project's checks passing, and flat timing fails on the last build (hold -5.9 ps at FF, 30 budget items). Release 1.0 has not been made.
 
+The top's stages from the clock tree on now repair against the partitions' budget views (below), the mend
+of the flat timing misses. The sixteenth pass (`runs/sixteenth-pass.rst`) rebuilds every level on that flow
+from an empty build folder with `make`. Its slice equals the committed views byte for byte and reads SIGNOFF
+PASS (29 passed) at afb3694; its filter and top have not finished at this commit. The last finished layout of
+the filter and the top is the fifteenth pass's (views at a640c3d, built with the flow of 6b2833e), and the
+figures below are of that build, unless a row names another run.
+
 Commit c85f794 changes the RTL of the filter and of the top (faults D1 and D2 of the design review). The
 filter reports each allocation and each finished configuration as it queues their responses, so a kill's
 context is active at the top, and can complete, a fixed few cycles after its acceptance whatever the
