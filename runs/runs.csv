@@ -109,3 +109,5 @@ fifteenth-3,tru,c7cd170,sign-off,31.8,0.0,3.9,0,not run,not counted,not counted,
 fifteenth-4,tru,c7cd170,retiming,19.8,0.0,3.5,0,not run,not counted,not counted,trial on fifteenth-3's retimed database: a BUFx12f repeater halfway along the 96 um clock branch to the west-edge leaf with the held route and an extraction: config_offered_q[2] -7.6/+0.7/+5.8 ps from the mean at SS/TT/FF; scratch scripts; not kept
 fifteenth-1b,tru_filter,fed6f42,sign-off,5.3,0.0,0.6,0,0,not counted,5377.2,fifteenth-1 built again with the held route's blockages above M6 and the retiming repeater move: the same choices and markers; views byte-equal; SIGNOFF PASS
 fifteenth-5,tru,a640c3d,sign-off,13.3,0.0,0.8,0,0,19481,5169.5,fifteenth-3 with the retiming repeater on the west-edge clock branch (config_offered_q 31.3/22.1/19.4 ps worst port register skew at SS/TT/FF) and underflow_q[6] moved; sign-off at a640c3d failed levels and record only (the slice's run had not ended); signed off again: SIGNOFF PASS
+sixteenth-1,tru,7d8dde8,global route,-20.5,-26.4,-0.2,0,not run,not counted,not counted,trial of the budget views on the committed partition views with estimated filter latencies on 4 threads: 4635 hold buffers in the tree stage; stopped in detailed route; not kept
+sixteenth-2,tru_slice,afb3694,sign-off,12.8,0.0,3.4,0,0,16351,2507.3,rebuild from an empty build folder; views equal to the committed ones; SIGNOFF PASS 29 passed
