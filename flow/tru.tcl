@@ -117,6 +117,28 @@ if {[info commands ord::get_db] ne "" && [info commands flow_read_liberty] eq ""
   }
 }
 
+# Repair the top's hold with the kit's hold cells as well as buffers
+# Against the partitions' budget views the tree stage's hold repair of the sixteenth pass's rebuild met its cap of
+# 20% of the instances at 5,879 buffers with hold still -11.6 ps short of its margin (RSZ-0060), on paths from the
+# slices' outputs into the counting tree. HB1xp67 to HB4xp67, which the platform's dont_use list bars with every
+# *xp* cell, give HB4xp67 67 to 83 ps at SS on a small load against 24 to 39 ps for BUFx2; the top frees the RVT
+# ones for its hold repairs alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+if {[info commands ord::get_db] ne "" && [info commands flow_repair_timing] eq ""} {
+  rename repair_timing flow_repair_timing
+  proc repair_timing {args} {
+    global hold_delay_cells
+    if {[lsearch -exact $args -hold] < 0} {
+      return [flow_repair_timing {*}$args]
+    }
+    set cells [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
+    unset_dont_use $cells
+    set status [catch {flow_repair_timing {*}$args} message options]
+    set_dont_use $cells
+    return -options $options $message
+  }
+}
+
 # Keep the root gates and the partitions out of the tree builder
 # Seen as sinks, the partitions' clock pins carry their views' latest register latency, and the tree builder
 # delays the top's registers to it, which left them about 90 ps late at FF in a trial. The root gates are
