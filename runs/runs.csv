@@ -111,3 +111,5 @@ fifteenth-1b,tru_filter,fed6f42,sign-off,5.3,0.0,0.6,0,0,not counted,5377.2,fift
 fifteenth-5,tru,a640c3d,sign-off,13.3,0.0,0.8,0,0,19481,5169.5,fifteenth-3 with the retiming repeater on the west-edge clock branch (config_offered_q 31.3/22.1/19.4 ps worst port register skew at SS/TT/FF) and underflow_q[6] moved; sign-off at a640c3d failed levels and record only (the slice's run had not ended); signed off again: SIGNOFF PASS
 sixteenth-1,tru,7d8dde8,global route,-20.5,-26.4,-0.2,0,not run,not counted,not counted,trial of the budget views on the committed partition views with estimated filter latencies on 4 threads: 4635 hold buffers in the tree stage; stopped in detailed route; not kept
 sixteenth-2,tru_slice,afb3694,sign-off,12.8,0.0,3.4,0,0,16351,2507.3,rebuild from an empty build folder; views equal to the committed ones; SIGNOFF PASS 29 passed
+sixteenth-2,tru_filter,2ef335a,sign-off,1.6,0.0,3.1,0,0,not counted,5376.9,rebuild from an empty build folder; views differ from the fifteenth pass's and are committed; sign-off before that: every check but rebuilt passed
+sixteenth-2,tru,7d8dde8,tree,not counted,not counted,-11.6,not run,not run,not counted,not counted,tree stage against the budget views stopped at the hold repair's cap (RSZ-0060) with 5879 buffers; not kept

@@ -87,4 +87,25 @@ and its sign-off at afb3694 reads **SIGNOFF PASS** (29 passed): setup +12.8 ps, 
 figures. Its detailed route took 91 min 38 s on 4 threads, beside the filter's route and, for part of the
 time, the trial's.
 
+The filter's detailed route took 3 h 41 min on 10 threads (13,294 s; 11,335, 2,686, 2,051, 105 and 6
+violations after its first five iterations), beside the slice's route and, for half an hour, the trial's. Its
+retiming moved one credit register's clock pin (``g_dispatch[7].u_dispatch.credit_q_reg``, setup from its
+input -19.6 to +9.3 ps) and took one hold buffer off; the held route cleared in two rounds. Its abstract equals
+the committed one, but its timing views do not: this machine's build of the filter is another draw than the
+fifteenth pass's (cell area 5,376.9 um2 against 5,377.2), and its views are committed with this record.
+
+Sign-off of the filter on this build before its views were committed read every check but ``rebuilt``, which
+compared the fifteenth pass's views, passing: 27 passed; setup +1.6 ps at SS (``dsp2_credit`` into
+``g_dispatch[2].u_dispatch.credit_q_reg``), hold +3.1 ps, port registers within 36.2, 26.7 and 21.6 ps of
+their mean at SS, TT and FF, clock pins under 38.1 ps of slew at TT, signals under 278.7 ps at SS, mutants 28
+of 30 and 16 of 20, coverage 100% and 100%.
+
+The top's tree stage against the budget views stopped with RSZ-0060: its hold repair met its cap of 20% of
+the instances at 5,879 buffers, 11.6 ps short of its 10 ps hold margin (TNS -1,916 ps), with the worst
+endpoint ``u_tree.g_slice[3].g_context[5].entry[21]_reg/D``, on a path from a slice's outputs into the
+counting tree. The top's hold repairs now also use the kit's RVT hold cells HB1xp67 to HB4xp67, which give
+HB4xp67 about twice a BUFx2's delay at SS and which the platform's list of cells not to use bars with every
+weak cell (2ef335a, ``flow/tru.tcl``). The top was started again from its synthesis, since its settings file is
+an input of every stage.
+
 RESULTS

@@ -26,9 +26,12 @@ The design is not signed off: no `make signoff` from a clean checkout has given 
 The top's stages from the clock tree on now repair against the partitions' budget views (below), the mend
 of the flat timing misses. The sixteenth pass (`runs/sixteenth-pass.rst`) rebuilds every level on that flow
 from an empty build folder with `make`. Its slice equals the committed views byte for byte and reads SIGNOFF
-PASS (29 passed) at afb3694; its filter and top have not finished at this commit. The last finished layout of
-the filter and the top is the fifteenth pass's (views at a640c3d, built with the flow of 6b2833e), and the
-figures below are of that build, unless a row names another run.
+PASS (29 passed) at afb3694. Its filter is another draw than the fifteenth pass's, whose views it replaces at
+this commit; its sign-off before that read every check but `rebuilt` passing (setup +1.6 ps, hold +3.1 ps).
+Its top stopped in the tree stage at the hold repair's buffer cap and is being built again with the kit's hold
+cells freed; it has not finished at this commit. The last finished layout of the top is the fifteenth pass's
+(views at a640c3d, built with the flow of 6b2833e), and the figures below are of the fifteenth pass's build,
+unless a row names another run.
 
 Commit c85f794 changes the RTL of the filter and of the top (faults D1 and D2 of the design review). The
 filter reports each allocation and each finished configuration as it queues their responses, so a kill's
